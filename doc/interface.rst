@@ -481,8 +481,8 @@ box line.
    * - 511:508
      - 0
 
-For each axis, over the leaf boxes ``[L_c, H_c]`` that the node received, with
-union ``[L, H]``:
+For each axis, over the leaf boxes ``[L_c, H_c]`` that the node holds when it
+closes, with union ``[L, H]``:
 
 1. ``g = max(bmax, 24) - 23``, where ``bmax`` is the larger exponent field of
    ``L`` and ``H``, and ``D = qc(H, g) - qf(L, g)``.
@@ -506,7 +506,9 @@ oldest open node unwritten, counts it in ``NODES_DROPPED`` and sets
 ``NODE_DROPPED``. Nodes still open when the job's last leaf has been
 processed are not written. They are counted in ``NODES_DROPPED`` and set
 ``NODE_UNWRITTEN``, and the table is then empty. Node lines leave the node
-port in the order in which the nodes close.
+port in the order in which the nodes close. A later leaf that names a node
+already written or dropped opens it again as a new node. A leaf that names a
+17th node drops the oldest open node even if the new node would close at once.
 
 Job
 ---

@@ -1,0 +1,305 @@
+Whirlwind-RFU plan
+==================
+
+Whirlwind-RFU is the compressed-leaf refit unit of one shader cluster. Each
+frame it reads every leaf block of a job together with the block's new vertex
+positions, re-encodes the block against a new frame, writes it back in place
+and folds its box into the parent 8-wide node. It is built flat, as one level
+``rfu``, in ASAP7 at 833 ps (1.2 GHz). The interface specification gives the
+ports, registers and formats. The microarchitecture note gives the units and
+their streams. This note derives the sizes, rates, budgets, floorplan and
+clocking.
+
+Rate
+----
+
+The clock follows from memory. One 64-byte line a cycle at 1.2 GHz is
+76.8 GB/s, one twentieth of the chip's 1,536 GB/s, so each of the 20 units may
+read one line a cycle. A block needs five lines (two block lines and three of
+positions), so the read port sets the rate at one block every five cycles.
+
+.. list-table:: Port cycles per block
+   :header-rows: 1
+
+   * - Resource
+     - Cycles a block
+     - Available
+   * - read port
+     - 5
+     - 5
+   * - block input buffer (single port, two banks)
+     - 2 writes, 2 reads
+     - 5
+   * - vertex buffer (separate write and read ports)
+     - 4 writes, 4 reads (8 reads for a split block)
+     - 5 each
+   * - lanes, four of them
+     - 4 (8 for a split block)
+     - 5
+   * - write port
+     - 2 lines (up to 4 for a split block)
+     - 5
+   * - node port
+     - at most 1 line
+     - 5
+
+The lanes are the resource that splits consume. A split block takes eight lane
+cycles and one decision cycle for each coarsening step ``c``, so a split share
+``s`` is carried at five cycles a block while ``4 (1 - s) + (8 + c) s <= 5``,
+that is ``s <= 1 / (4 + c)``. We specify the rate for a split share of one
+block in eight with up to four coarsening steps, or one in four with none. The
+sustained workload of the testbench splits exactly one block in eight.
+
+With ``LANES`` set to 2 a block takes eight lane cycles, and with 3 it takes
+six, so the rate becomes eight or six cycles a block. ``LANES`` is set at the
+trial synthesis to the count whose placed size lies nearest 50,000 cells.
+
+Read window
+~~~~~~~~~~~
+
+The fetcher issues a block's five requests while one of the 128 record slots
+of the input buffer is free, so up to 640 lines are in flight. At five cycles
+a block this covers 640 cycles of return latency, above the L1's round trip of
+about 600 cycles under load. Returns are taken in order. Position lines need a
+vertex-buffer slot, and ``rd_rsp_ready`` falls only while all 32 slots are in
+use.
+
+Block fit limits
+----------------
+
+A slot holds ``P0 + n W`` bits, with ``P0 = 224 + 8 v + 12 t`` for ``v``
+vertices and ``t`` triangles and ``W`` the sum of the three widths. The limit
+of 1,024 bits gives these widths for a block written whole.
+
+.. list-table:: Largest record width W that fits a whole block
+   :header-rows: 1
+
+   * - v
+     - t
+     - P0
+     - W
+   * - 16
+     - 16
+     - 544
+     - 30 (10 bits on every axis)
+   * - 16
+     - 8
+     - 448
+     - 36
+   * - 12
+     - 12
+     - 464
+     - 46
+   * - 8
+     - 8
+     - 384
+     - 48 (16 bits on every axis)
+
+A block of at most four vertices and two triangles at 30 bits a vertex uses
+400 bits and is written as one line. An overflow slot holds ``192 + n W``
+bits, so a half of 16 vertices fits at 16 bits on every axis (960 bits), and an
+overflow slot never needs coarsening for its size, only for a width above 16.
+
+A full block whose halves keep 15 vertices each needs ``544 + 15 W`` bits in
+its own slot, so half A fits only at ``W <= 32``. Such a half is coarsened,
+which is the case that the review found with a fixed 16-bit fallback.
+
+Memories
+--------
+
+All macros are ASAP7 fakeram views with a typical Liberty only, so every timing
+figure through them is an estimate that carries a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Words
+     - Use
+   * - block input buffer
+     - ``fakeram_256x128``
+     - 2
+     - 256 x 256 bits
+     - topology records of two rows, 128 blocks
+   * - triangle indices
+     - ``fakeram7_256x32``
+     - 2
+     - 512 x 32 bits
+     - triangles of queued blocks
+   * - vertex IDs
+     - ``fakeram7_256x32``
+     - 2
+     - 512 x 32 bits
+     - vertex IDs of queued blocks
+   * - vertex buffer
+     - ``fakeregfile_128x64``
+     - 6
+     - 128 x 384 bits
+     - 32 blocks of four rows of four vertices
+   * - output staging
+     - ``fakeram_256x128``
+     - 2
+     - 128 lines
+     - lines parked while ``wr_ready`` is 0
+   * - partial nodes
+     - ``fakeram7_64x256``
+     - 2
+     - 128 x 256 bits
+     - 16 open nodes of eight child boxes
+
+A fakeram macro's clock-to-output is 218 ps, or 240 ps with the derate. Every
+wrapper registers both the macro's inputs and its read data, so no macro pin
+shares a cycle with pipeline logic. A read returns in the third cycle after it
+is presented.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - port ``clk``
+     - 833 ps
+     - 10 ns
+   * - ``sens_clk``
+     - port ``sens_clk``, asynchronous to ``clk``
+     - 10 ns
+     - 10 ns
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes, with 5%
+derates early and late at the slow (SS, 0.63 V, 100 C) and fast corners. The
+only crossings are the sensor handshake and the two resets. The handshake's
+request and acknowledge pass two-flop synchronisers, and the 10-bit code is
+held stable by the sensor side from before its acknowledge rises until the core
+drops its request, so it crosses as qualified data. The constraints bound each
+crossing path by one ``clk`` period with ``set_max_delay -ignore_clock_latency``
+and remove its hold check, because the synchronisers, not the clock relation,
+set the timing.
+
+No ASAP7 scan flip-flop has an asynchronous reset, so each reset is taken
+through two flip-flops of its own clock and then used synchronously.
+
+- ``rst_n`` must stay low for 8 ``clk`` cycles: two synchroniser stages, one
+  cycle for the synchronous reset to act, and margin for the request and
+  output registers that must read 0 before the L1 and memory see the unit
+  idle.
+- ``sens_rst_n`` must stay low for 4 ``sens_clk`` cycles: two stages, one to
+  act and one of margin.
+
+The L1 drops the returns of every request that it accepted before ``rst_n``
+rose, because the unit's request register is cleared only after the
+synchroniser delay, so up to three requests can be accepted after ``rst_n``
+falls.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 by case
+analysis and both clocks run at 10 ns. Scan flip-flops are ``SDFH`` cells,
+whose ``QN`` output makes every chain invert. Sixteen chains serve ``clk`` and
+one serves ``sens_clk``, so no chain mixes clocks and no lockup latch is
+needed. Clock gates are inferred at synthesis as ``ICGx1_ASAP7_75t_R`` with
+``SE`` on ``scan_en``.
+
+Port budgets
+------------
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF. Budgets
+count from the mean clock arrival at the registers. The budget left inside the
+unit is the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside delay
+     - Inside
+     - Plan
+   * - ``bus_in`` to the west station
+     - 460 ps
+     - 348 ps
+     - about 70 um of buffered wire
+   * - west to east station
+     - none
+     - about 760 ps
+     - about 90 um
+   * - east station to ``bus_out``
+     - 420 ps
+     - 388 ps less clock to output
+     - about 70 um
+   * - ``rd_rsp_*`` to the intake flop
+     - 375 ps
+     - 433 ps
+     - flop within 15 um of the pin
+   * - ``rd_req_*`` outputs
+     - 330 ps
+     - 478 ps less clock to output
+     - flop beside the pin
+   * - write and node ports
+     - 330 ps
+     - 478 ps less clock to output
+     - flop beside the pin
+   * - register port
+     - 290 ps
+     - 518 ps less clock to output
+     - flop beside the pin
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 to 1 with the long edges north and south, at
+52% utilisation of the synthesised cell and macro area. The macros take
+11,960 um2 (four ``fakeram_256x128`` at 1,404 um2, four ``fakeram7_256x32`` at
+351 um2, six ``fakeregfile_128x64`` at 281 um2, two ``fakeram7_64x256`` at
+1,556 um2 and the sensor at 140 um2). With about 5,500 um2 of standard cells
+the core is about 33,600 um2, or 232 by 145 um. The trial synthesis fixes the
+figure, and the floorplan script computes the outline from the netlist until
+RTL freeze.
+
+Data flows from north to south. Read returns enter at the north edge beside
+the input buffer and the vertex buffer. The lanes sit below the vertex buffer
+around the sensor, and the write and node ports leave at the south edge beside
+the output staging and the partial nodes. Every fakeram pin lies on the
+macro's west edge on M4, so each pair faces a shared channel (left macro
+``MY``, right macro ``R0``) that holds the wrapper registers.
+
+The 552-bit return bus crosses from west to east in two cycles. Its pins lie
+in bit order in a band at mid height on both side edges. The west station
+stands as a column about 70 um from the west edge and the east station about
+70 um from the east edge, and the bus runs between them on M6 over the
+macros, which obstruct only M1 to M4.
+
+The sensor sits at the centroid of the four lane regions, with a 4 um hard
+placement blockage around it. Its LEF obstructs M1 to M5 over the whole cell,
+so no signal below M6 passes over it. Its signal pins are on M4 at the edge
+that faces the sensor interface.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 rails, M8 horizontal and M9 vertical straps, and via
+stacks from M9 to the rails, to every macro's M4 supply pins and to the
+sensor's M6 stripes. There are no power straps on M3 to M7. At least one M9
+strap of each net crosses every macro and the sensor.
+
+The power figures give 33.4 mW for the macros and the sensor (3 mW for each
+``fakeram_256x128`` and ``fakeram7_64x256``, 1.5 mW for each other macro and
+0.4 mW for the sensor). With an estimated 25 mW of cells and clock at the
+sustained workload, the grid carries about 93 mA at 0.63 V, or 1.75 W/mm2.
+The 2% limit is 12.6 mV a rail and the sensor's 1% is 6.3 mV. The grid is fed
+at the chip's bumps, one array per rail at a 40 um pitch, each modelled as
+points across a 16 um pad on the M9 straps, with a VDD and a VSS pad over the
+sensor. Single feed points 50 um apart would read near 3% at this density.
+
+Signals use M1 to M7 only.
+
+Vt and size
+-----------
+
+Synthesis maps to RVT and LVT, and timing repair may use SLVT up to 28% of the
+cells. The planned size is about 50,000 placed cells. The locked limits allow
+up to 1.5 times their planned 100,000 cells in the synthesised netlist.
