@@ -448,8 +448,12 @@ topology fields and the vertex ID and triangle sections are written as read.
 with ``COARSE`` set, own and overflow slots alike, and any such slot sets
 ``PRECISION_LOST``.
 
-The overflow slot is written before the block's own slot. Lines leave the
-write port in the order of the blocks, and line 0 of a slot before line 1.
+Every slot is written once in a job, line 0 before line 1. A block that is
+written unsplit leaves the write port in block order among the other unsplit
+blocks. A split block is written later, when the unit's split queue has taken
+it, with its overflow slot before its own slot, so a reader never finds
+``SPLIT`` set ahead of the overflow data that it links. The order between
+different blocks' lines is otherwise free.
 
 Leaf box
 ~~~~~~~~

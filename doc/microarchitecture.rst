@@ -2,11 +2,14 @@ Whirlwind-RFU microarchitecture
 ===============================
 
 The unit is one flat level, ``rfu``, with one module per file under ``rtl/``.
-Blocks pass through the pipeline strictly in job order, so every output,
-including the order of leaf boxes into the node refit, follows from the job's
-input alone. A split block holds the lanes for its extra passes and the blocks
-behind it wait. The interface specification gives the formats and rules that
-this section refers to.
+Blocks are read, gathered and decided strictly in job order, and each block's
+leaf box goes to the node refit when its frames are decided, so the nodes, the
+counters and the overflow allocation follow from the job's input alone. An
+unsplit block goes on to the lanes at once. A split block is parked in the
+split queue, which holds its record and its decision in the triangle-index and
+vertex-ID memories while its vertex-buffer rows stay in place, and the split
+engine runs its two passes when the lanes are free. Only the order of lines on
+the write port therefore depends on timing.
 
 Units
 -----
@@ -25,13 +28,14 @@ Units
      - position rows into the vertex buffer, box per block and per half
    * - ``u_encode``
      - ``rfu_encode_ctl``
-     - frame choice, split decision, coarsening, lane passes, leaf boxes
+     - frame choice, split decision, coarsening, split queue, lane passes,
+       leaf boxes
    * - ``u_encode.gen_lane[k].u_lane``
      - ``rfu_lane``
      - one vertex a cycle from binary32 to offsets
    * - ``u_writer``
      - ``rfu_writer``
-     - topology queue, slot packing, output staging, write port
+     - slot packing, output staging, write port
    * - ``u_refit``
      - ``rfu_refit``
      - open node table, partial nodes, node box lines, node port
@@ -67,13 +71,15 @@ its domain's synchroniser. Widths are those of the streams below.
        ``rd_req_valid``, ``rd_req_addr``, ``rd_req_ready``, ``rd_rsp_valid``,
        ``rd_rsp_data``, ``rd_rsp_ready``; ``rec_*``; ``pos_*``
    * - ``rfu_gather``
-     - ``job_start``; ``pos_*``; ``box_*``; ``vbuf_release``;
+     - ``job_start``; ``pos_*``; ``box_*``; ``vbuf_release``,
+       ``vbuf_release_slot``;
        ``vbuf_rd_en``, ``vbuf_rd_row``, ``vbuf_rd_data``
    * - ``rfu_encode_ctl``
      - ``job_start``, ``block_base``, ``precision``, ``overflow_base``,
        ``overflow_limit``, ``overflow_next``, ``overflow_take``;
        ``event_split``, ``event_overflow_full``, ``event_coarse``; ``rec_*``;
-       ``box_*``; ``vbuf_release``, ``vbuf_rd_*``; ``topo_*``; ``slot_*``;
+       ``box_*``; ``vbuf_release``, ``vbuf_release_slot``, ``vbuf_rd_*``;
+       ``topo_*``; ``slot_*``;
        ``row_*``; ``leaf_*``
    * - ``rfu_writer``
      - ``job_start``; ``topo_*``; ``slot_*``; ``row_*``; ``wr_valid``,
@@ -123,7 +129,7 @@ write in a cycle. The macro inside each wrapper is instance ``u_macro``.
      - ``u_fetch.u_ibuf_bank0``, ``_bank1``; ``u_writer.u_stage_bank0``, ``_bank1``
    * - ``rfu_sram_256x32``
      - ``fakeram7_256x32``
-     - ``u_writer.u_tri_bank0``, ``_bank1``; ``u_writer.u_vid_bank0``, ``_bank1``
+     - ``u_encode.u_tri_bank0``, ``_bank1``; ``u_encode.u_vid_bank0``, ``_bank1``
    * - ``rfu_regfile_128x64``
      - ``fakeregfile_128x64``
      - ``u_gather.u_vbuf_bank0`` to ``_bank5``
@@ -205,9 +211,11 @@ holds three boxes of six binary32 values each (``lo_x``, ``lo_y``, ``lo_z``,
 from bit 0, half A from bit 192 and half B from bit 384. The box of an empty
 set is unspecified and never used.
 
-Slots are used in ring order. ``u_encode`` returns each with the pulse
-``vbuf_release`` once its last pass has read the rows, and ``u_gather``
-holds ``pos_ready`` at 0 for a new block while all 32 slots are in use.
+``u_gather`` takes each block's slot from a list of free slots, which holds
+all 32 after reset and at ``job_start``. ``u_encode`` returns a slot with the
+pulse ``vbuf_release`` and its number on ``vbuf_release_slot[4:0]`` once the
+block's last pass has read the rows, in any order. ``u_gather`` holds
+``pos_ready`` at 0 for a new block while no slot is free.
 
 Vertex buffer read (``u_encode`` to ``u_gather``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,17 +224,28 @@ Vertex buffer read (``u_encode`` to ``u_gather``)
 cycles later, by the wrapper timing above. The write port belongs to
 ``u_gather``, which never writes a row of a slot that is in use.
 
-Topology queue (``u_encode`` to ``u_writer``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Split queue (inside ``u_encode``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``topo_valid``, ``topo_ready``, ``topo_data[433:0]`` in the record layout,
-one for each block as ``u_encode`` takes its record. ``u_writer`` stores it in
-the triangle index memories (16 words of 12 bits a block, one triangle a word,
-over two banks) and the vertex ID memories (the base and the 16 deltas, over
-two banks), 32 blocks deep, and reads it back when it packs the block's own
-slot. The input buffer's single port already carries two writes and two reads
-a block, so the writer cannot read records there, and the queue frees an
-input buffer record as soon as encode control has read it.
+A block that splits is parked with its record and its decision (both frames,
+headers, masks, addresses and vertex-buffer slot), up to 32 blocks, in the
+triangle-index memories ``u_encode.u_tri_bank0`` and ``_bank1`` and the
+vertex-ID memories ``u_encode.u_vid_bank0`` and ``_bank1`` (``rfu_sram_256x32``).
+The four banks move 128 bits a cycle, so parking or fetching a block takes at
+most eight cycles, which only split blocks pay. Routing every block's topology
+through these 32-bit memories would need 704 bits of port traffic a block,
+more than five cycles of the four ports together, which is why they serve only
+the split path. The split engine takes the lanes when no unsplit block is ready
+for them or when the queue is full, and runs a parked block's overflow pass and
+then its own pass without a break. Decisions stall only while the queue is full
+or the previous split block is still being parked.
+
+Topology (``u_encode`` to ``u_writer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``topo_valid``, ``topo_ready``, ``topo_data[433:0]`` in the record layout, one
+for each own slot, sent before that slot's header. ``u_writer`` holds at most
+two in flip-flops and uses the head one for the next own slot.
 
 Slot header (``u_encode`` to ``u_writer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,7 +269,8 @@ Leaf box (``u_encode`` to ``u_refit``)
 
 ``leaf_valid``, ``leaf_ready``, ``leaf_parent[15:0]``, ``leaf_child[2:0]``,
 ``leaf_children[3:0]``, ``leaf_box[191:0]`` (``lo_x`` to ``hi_z`` as
-binary32), one for each block in job order.
+binary32), one for each block in job order, sent when the block's frames are
+decided.
 
 Sensor (``u_cfg`` to ``u_sensor_if``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

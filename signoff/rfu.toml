@@ -1,0 +1,54 @@
+include = "signoff/rfu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rfu/synth/rfu.v"
+odb = "build/rfu/6_final.odb"
+gds = "build/rfu/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["views/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "td_sensor"
+lef = "views/td_sensor.lef"
+lib = { slow = "views/td_sensor_ss.lib", typical = "views/td_sensor_tt.lib", fast = "views/td_sensor_ff.lib" }
+model = ["views/models/td_sensor.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL carries the scan ports with scan_out tied low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "sens_rst_n"]
+modes = ["func"]
+reason = "each reset enters its own domain through a two-flop synchroniser and is then used synchronously"
