@@ -16,6 +16,35 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS BEYOND THE LOCKED BUDGETS
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "sens_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
