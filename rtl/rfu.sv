@@ -196,29 +196,31 @@ module rfu
   logic [4:0]          box_slot;
   logic [575:0]        box_data;
   logic                vbuf_release;
+  logic [4:0]          vbuf_release_slot;
   logic                vbuf_rd_en;
   logic [6:0]          vbuf_rd_row;
   logic [ROW_BITS-1:0] vbuf_rd_data;
 
   rfu_gather u_gather (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .job_start    (job_start),
-    .pos_valid    (pos_valid),
-    .pos_ready    (pos_ready),
-    .pos_data     (pos_data),
-    .pos_line     (pos_line),
-    .pos_vcount   (pos_vcount),
-    .pos_mask_a   (pos_mask_a),
-    .pos_mask_b   (pos_mask_b),
-    .box_valid    (box_valid),
-    .box_ready    (box_ready),
-    .box_slot     (box_slot),
-    .box_data     (box_data),
-    .vbuf_release (vbuf_release),
-    .vbuf_rd_en   (vbuf_rd_en),
-    .vbuf_rd_row  (vbuf_rd_row),
-    .vbuf_rd_data (vbuf_rd_data)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .job_start         (job_start),
+    .pos_valid         (pos_valid),
+    .pos_ready         (pos_ready),
+    .pos_data          (pos_data),
+    .pos_line          (pos_line),
+    .pos_vcount        (pos_vcount),
+    .pos_mask_a        (pos_mask_a),
+    .pos_mask_b        (pos_mask_b),
+    .box_valid         (box_valid),
+    .box_ready         (box_ready),
+    .box_slot          (box_slot),
+    .box_data          (box_data),
+    .vbuf_release      (vbuf_release),
+    .vbuf_release_slot (vbuf_release_slot),
+    .vbuf_rd_en        (vbuf_rd_en),
+    .vbuf_rd_row       (vbuf_rd_row),
+    .vbuf_rd_data      (vbuf_rd_data)
   );
 
   // ===========================================================================
@@ -268,6 +270,7 @@ module rfu
     .box_slot            (box_slot),
     .box_data            (box_data),
     .vbuf_release        (vbuf_release),
+    .vbuf_release_slot   (vbuf_release_slot),
     .vbuf_rd_en          (vbuf_rd_en),
     .vbuf_rd_row         (vbuf_rd_row),
     .vbuf_rd_data        (vbuf_rd_data),

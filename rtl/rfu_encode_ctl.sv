@@ -1,4 +1,4 @@
-// Encode control: frame choice, split decision, lane passes, slot headers and leaf boxes.
+// Encode control: frame choice, split decision, split queue, lane passes, slot headers and leaf boxes.
 module rfu_encode_ctl
   import rfu_pkg::*;
 (
@@ -28,11 +28,12 @@ module rfu_encode_ctl
 
   // VERTEX BUFFER
   output logic           vbuf_release,
+  output logic [4:0]     vbuf_release_slot,
   output logic           vbuf_rd_en,
   output logic [6:0]     vbuf_rd_row,
   input  logic [383:0]   vbuf_rd_data,
 
-  // TOPOLOGY QUEUE
+  // TOPOLOGY
   output logic           topo_valid,
   input  logic           topo_ready,
   output logic [433:0]   topo_data,
@@ -72,24 +73,37 @@ module rfu_encode_ctl
   localparam logic [1:0] MODE_SPLIT = 2'd1;
   localparam logic [1:0] MODE_WHOLE = 2'd2;   // whole block, coarsened
 
+  // A decided frame: grid low (96), step exponents (24), width codes (9),
+  // COARSE, the step exponents plus 23 (27) and the low 16 bits of minus the
+  // origin index (48), per axis
+  localparam int FRAME_BITS = 205;
+  localparam int F_EXP = 96;
+  localparam int F_CODE = 120;
+  localparam int F_COARSE = 129;
+  localparam int F_SHIFT = 130;
+  localparam int F_ORIGIN = 157;
+
+  // Rows 4 to 7 of a parked block, after the record in rows 0 to 3
+  localparam int P_FRAME_B = 0;
+  localparam int P_FRAME_A = 205;
+  localparam int P_OWN_ADDR = 410;
+  localparam int P_OVERFLOW_ADDR = 442;
+  localparam int P_LINK = 474;
+  localparam int P_COUNT_B = 490;
+  localparam int P_SLOT = 495;
+  localparam int PARK_BITS = 500;
+
   // FUNCTIONS
 
-  // Step exponent max(bmax, 24) - 23 + precision + k, held at 255 so that
-  // values outside the specified range cannot wrap the field.
-  function automatic logic [7:0] step_exponent(
-    input logic [7:0]  low,         // exponent fields of the extremes
-    input logic [7:0]  high,
-    input logic [3:0]  allowed,
-    input logic        coarser
-  );
-    logic [7:0] largest;
-    logic [8:0] sum;
-    largest = (low > high) ? low : high;
-    if (largest < 8'd24) begin
-      largest = 8'd24;
+  // max(bmax, 24) of a pair of exponent fields
+  function automatic logic [7:0] largest_field(input logic [7:0] low, input logic [7:0] high);
+    if (low < 8'd24 && high < 8'd24) begin
+      largest_field = 8'd24;
+    end else if (low > high) begin
+      largest_field = low;
+    end else begin
+      largest_field = high;
     end
-    sum = {1'b0, largest} - 9'd23 + {5'd0, allowed} + {8'd0, coarser};
-    step_exponent = sum[8] ? 8'd255 : sum[7:0];
   endfunction
 
   function automatic logic [7:0] saturate_increment(input logic [7:0] exponent);
@@ -124,54 +138,174 @@ module rfu_encode_ctl
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
+  // Slot header of a frame. The topology fields are given for an own slot and zero otherwise.
+  function automatic logic [HEADER_BITS-1:0] header_of(
+    input logic [FRAME_BITS-1:0] frame,
+    input logic [4:0]            vcount,
+    input logic [45:0]           topology   // tcount, parent, child, children, link, linked, split
+  );
+    header_of = '0;
+    header_of[H_ORIGIN +: 96] = frame[95:0];
+    header_of[H_EXP +: 24] = frame[F_EXP +: 24];
+    header_of[H_WIDTH +: 12] = {1'b0, frame[F_CODE + 6 +: 3], 1'b0, frame[F_CODE + 3 +: 3], 1'b0, frame[F_CODE +: 3]};
+    header_of[H_VCOUNT +: 5] = vcount;
+    header_of[H_TCOUNT +: 45] = topology[44:0];
+    header_of[H_SPLIT] = topology[45];
+    header_of[H_COARSE] = frame[F_COARSE];
+  endfunction
+
+  // ===========================================================================
+  // INTAKE
+  // ===========================================================================
+
+  // A box is taken as soon as the next-block register is free, so the
+  // gather's box register empties quickly. The block's record stays in
+  // block_record until its own frame is decided, or until a split block's
+  // record has been parked.
+  logic                   running;          // out of reset
+  logic                   next_valid;       // next_box holds the next block's box
+  logic                   next_aged;        // next_box was loaded a cycle ago or earlier
+  logic [575:0]           next_box;
+  logic [4:0]             next_slot;
+  logic [7:0]             step_offset;      // precision - 23
+  logic [7:0]             step_offset_coarser;
+  logic [7:0]             intake_field [3][3];  // max(bmax, 24) per set and axis
+  logic [23:0]            intake_first;     // whole block at k = 0
+  logic [23:0]            intake_base [3];  // next exponent to try, per set
+  logic                   next_ready;
+  logic                   accept_open;
+  logic                   accept;
+
+  logic [RECORD_BITS-1:0] block_record;
+  logic [575:0]           block_box;
+  logic [4:0]             block_slot;
+  logic [15:0]            block_link;
+  logic                   block_linked;
+  logic                   block_split;
+  logic                   block_single;     // one triangle or none, never split
+  logic [4:0]             block_vcount;
+  logic [4:0]             block_tcount;
+  logic [15:0]            block_mask_a;
+  logic [15:0]            block_mask_b;
+  logic [31:0]            own_addr;         // line 0 of the block's own slot
+  logic [31:0]            own_addr_next;
+  logic [31:0]            record_link_addr; // line 0 of overflow slot LINK
+  logic [31:0]            next_link_addr;   // line 0 of overflow slot OVERFLOW_NEXT
+  logic [31:0]            overflow_addr;    // line 0 of the block's overflow slot
+
+  assign block_vcount = block_record[R_VCOUNT +: 5];
+  assign block_tcount = block_record[R_TCOUNT +: 5];
+  assign block_mask_a = block_record[R_MASK_A +: 16];
+  assign block_mask_b = block_record[R_MASK_B +: 16];
+
+  // Nothing is taken in reset, even when a neighbour offers.
+  always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
+
+  assign box_ready = running && !next_valid;
+  assign next_ready = next_valid && next_aged;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_aged <= 1'b0;
+    end else if (box_valid && box_ready) begin
+      next_valid <= 1'b1;
+      next_aged <= 1'b0;
+    end else begin
+      if (accept) begin
+        next_valid <= 1'b0;
+      end
+      next_aged <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (box_valid && box_ready) begin
+      next_box <= box_data;
+      next_slot <= box_slot;
+    end
+  end
+
+  // The step exponents of the next block are formed from next_box in the
+  // cycle after it is loaded.
+  always_ff @(posedge clk) begin
+    step_offset <= {4'd0, precision} - 8'd23;
+    step_offset_coarser <= {4'd0, precision} - 8'd22;
+    for (int axis = 0; axis < 3; axis++) begin
+      intake_first[8*axis +: 8] <= intake_field[SET_WHOLE][axis] + step_offset;
+      intake_base[SET_WHOLE][8*axis +: 8] <= intake_field[SET_WHOLE][axis] + step_offset_coarser;
+      intake_base[SET_A][8*axis +: 8] <= intake_field[SET_A][axis] + step_offset;
+      intake_base[SET_B][8*axis +: 8] <= intake_field[SET_B][axis] + step_offset;
+    end
+  end
+
+  always_comb begin
+    for (int set_index = 0; set_index < 3; set_index++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        intake_field[set_index][axis] = largest_field(next_box[192*set_index + 32*axis + 23 +: 8], next_box[192*set_index + 96 + 32*axis + 23 +: 8]);
+      end
+    end
+  end
+
+  // A block starts with its record and its box.
+  assign accept = rec_valid && next_ready && accept_open;
+  assign rec_ready = next_ready && accept_open;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      block_record <= rec_data[RECORD_BITS-1:0];
+      block_box <= next_box;
+      block_slot <= next_slot;
+      block_single <= (rec_data[R_TCOUNT +: 5] < 5'd2);
+    end
+  end
+
+  // Addresses are formed ahead of the results that use them.
+  always_ff @(posedge clk) begin
+    own_addr_next <= own_addr + 32'd2;
+    record_link_addr <= overflow_base + {15'd0, block_record[R_LINK +: 16], 1'b0};
+    next_link_addr <= overflow_base + {15'd0, overflow_next, 1'b0};
+  end
+
+  // ===========================================================================
   // DECISION STATE
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
 
   logic           block_busy;
-  logic           block_gen;
+  logic           block_parity;      // marks the evaluations of this block
   logic [1:0]     block_mode;
-  logic [575:0]   block_box;
-  logic [4:0]     block_slot;
-  logic [4:0]     block_vcount;
-  logic [4:0]     block_tcount;
-  logic           block_single;      // one triangle or none, never split
-  logic [15:0]    block_parent;
-  logic [2:0]     block_child;
-  logic [3:0]     block_children;
-  logic [15:0]    block_link;
-  logic           block_linked;
-  logic           block_split;
-  logic [15:0]    block_mask_a;
-  logic [15:0]    block_mask_b;
   logic [5:0]     issue_count [3];   // next k to issue, per set
   logic [23:0]    next_exponent [3]; // step exponents of that k, per set
   logic [4:0]     expect_count [3];  // smallest k not yet known to fail, per set
   logic [2:0]     resolved;
   logic           alternate;
-  logic [1:0]     alloc_ptr;
+  logic           record_parked;     // a split block's record is in the queue
 
-  // Sizes per set, one cycle behind the block registers
-  logic [4:0]     count_whole;
+  // Sizes per set, a cycle behind the block registers (the halves' two)
   logic [4:0]     count_a;
   logic [4:0]     count_b;
   logic [11:0]    limit_whole;
   logic [11:0]    limit_a;
   logic [11:0]    limit_b;
+  logic [7:0]     multiple_whole [3];  // 3, 5 and 6 times the vertex count
+  logic [7:0]     multiple_a [3];
+  logic [7:0]     multiple_b [3];
 
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
   // EVALUATION PIPELINE
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
 
   logic           issue_valid;
-  logic           issue_gen;
+  logic           issue_parity;
   logic [1:0]     issue_set;
   logic [4:0]     issue_k;
   logic [23:0]    issue_exponent;
   logic [191:0]   issue_values;     // lo x, y, z, hi x, y, z of the set
 
   logic           e1_valid;
-  logic           e1_gen;
+  logic           e1_parity;
   logic [1:0]     e1_set;
   logic [4:0]     e1_k;
   logic [23:0]    e1_exponent;
@@ -182,125 +316,89 @@ module rfu_encode_ctl
   logic [4:0]     e1_distance [6];
 
   logic           e2_valid;
-  logic           e2_gen;
+  logic           e2_parity;
   logic [1:0]     e2_set;
   logic [4:0]     e2_k;
   logic [23:0]    e2_exponent;
-  logic [31:0]    e2_grid [6];      // extremes on the grid, binary32
-  logic [47:0]    e2_origin;        // low 16 bits of the origin index per axis
+  logic [30:0]    e2_kept [6];      // extremes with the bits below the grid cleared
+  logic [4:0]     e2_distance [6];
+  logic [5:0]     e2_increment;
+  logic [5:0]     e2_sign;
+  logic [5:0]     e2_zero;
+  logic [47:0]    e2_origin;        // low 16 bits of minus the origin index per axis
   logic [2:0]     e2_over;
+  logic [4:0]     e2_count;
+  logic [7:0]     e2_multiple [3];
+  logic [11:0]    e2_limit;
   logic [5:0]     e2_high [3];
 
-  logic           e3_valid;
-  logic           e3_gen;
+  logic           e3_live;          // the result counts, see RESULTS
   logic [1:0]     e3_set;
   logic [4:0]     e3_k;
   logic [23:0]    e3_exponent;
+  logic [26:0]    e3_shift;         // step exponents plus 23
   logic [31:0]    e3_grid [6];
   logic [47:0]    e3_origin;
   logic [8:0]     e3_code;
   logic           e3_fit;
 
-  // ---------------------------------------------------------------------------
-  // SLOT RINGS
-  // ---------------------------------------------------------------------------
-  // A pass has a position (alloc_ptr and the pointers below count positions).
-  // Its header part lives in header entry position[0] until its slot header
-  // and leaf step are done, and its lane part in lane entry position[1:0]
-  // until its last row has been read.
+  // ===========================================================================
+  // RESULTS
+  // ===========================================================================
 
-  logic [1:0]     hdr_valid;
-  logic [1:0]     hdr_sent;
-  logic [1:0]     hdr_stepped;
-  logic [1:0]     hdr_own;
-  logic [1:0]     hdr_first;
-  logic [95:0]    hdr_low [2];
-  logic [95:0]    hdr_high [2];
-  logic [23:0]    hdr_exponent [2];
-  logic [8:0]     hdr_code [2];
-  logic [1:0]     hdr_coarse;
-  logic [15:0]    hdr_mask [2];
-  logic [4:0]     hdr_vcount [2];
-  logic [4:0]     hdr_tcount [2];
-  logic [15:0]    hdr_parent [2];
-  logic [2:0]     hdr_child [2];
-  logic [3:0]     hdr_children [2];
-  logic [15:0]    hdr_link [2];
-  logic [31:0]    hdr_addr [2];
-  logic [1:0]     hdr_linked;
-  logic [1:0]     hdr_split;
-
-  logic [3:0]     lane_valid;
-  logic [3:0]     lane_issued;
-  logic [3:0]     lane_own;
-  logic [23:0]    lane_exponent [4];
-  logic [47:0]    lane_origin [4];
-  logic [4:0]     lane_slot [4];
-
-  logic [1:0]     issue_ptr;
-  logic [1:0]     issue_row;
-  logic           issue_pause;
-  logic [1:0]     slot_ptr;
-  logic [1:0]     leaf_ptr;
-  logic [23:0]    block_index;      // own slots captured in this job
-
-  // ---------------------------------------------------------------------------
-  // RESULT HANDLING
-  // ---------------------------------------------------------------------------
-
-  logic           set_active;
-  logic           result_live;
   logic           result_fail;
   logic           result_fit;
-  logic [1:0]     target_ptr;
-  logic           target_free;
-  logic           stall;
+  logic           whole_target_free;
+  logic           half_target_free;
   logic           capture;
+  logic           replay;
+  logic           hold;              // a whole frame waits in stage 3
   logic           completes;
   logic           finishing;
   logic           probe_fail;
   logic           can_split;
-  logic           accept_open;
-  logic           accept;
+  logic           leaf_free;
+  logic           topo_free;
+  logic           ring_free_one;
+  logic           insert;
+  logic           frames_held;       // a split block's frames wait to be parked
+  logic           record_leaving;    // the last record row is written now
+  logic           topo_from_stage;   // topology offered from the stage buffer
+  logic           leaf_merge;        // the second half's box waits to widen the leaf
 
-  always_comb begin
-    case (block_mode)
-      MODE_SPLIT: set_active = (e3_set == SET_A) || (e3_set == SET_B);
-      default: set_active = (e3_set == SET_WHOLE);
-    endcase
-  end
+  // Results return in issue order, several of them tried ahead. A result
+  // counts only for the current block (parity), for a set that its mode uses,
+  // and at the smallest k of that set not yet known to fail, so the first
+  // frame that fits is the one taken and the results behind it are dropped.
+  // The test is made as the result enters stage 3, against the state that
+  // this cycle leaves, so a result is judged by one flip-flop.
+  assign result_fail = e3_live && !e3_fit;
+  assign result_fit = e3_live && e3_fit;
 
-  assign result_live = e3_valid && block_busy && (e3_gen == block_gen) && set_active && !resolved[e3_set] && (e3_k == expect_count[e3_set]);
-  assign result_fail = result_live && !e3_fit;
-  assign result_fit = result_live && e3_fit;
-
-  // Half B goes to the first position of a split block and half A to the second.
-  assign target_ptr = (e3_set == SET_A) ? (alloc_ptr + 2'd1) : alloc_ptr;
-  assign target_free = !hdr_valid[target_ptr[0]] && !lane_valid[target_ptr];
-  assign stall = result_fit && !target_free;
-  assign capture = result_fit && target_free;
+  // A whole frame that fits while its target is taken waits in stage 3, and
+  // the results behind it, which that block no longer needs, pass by. A
+  // half's frame is evaluated again later instead, because the other half's
+  // results behind it still count. Neither stalls the earlier stages.
+  assign leaf_free = (!leaf_valid || leaf_ready) && !leaf_merge;
+  assign topo_free = !topo_valid || topo_ready;
+  assign whole_target_free = ring_free_one && topo_free && leaf_free;
+  assign half_target_free = !frames_held && (leaf_free || resolved[SET_A] || resolved[SET_B]);
+  assign capture = result_fit && ((e3_set == SET_WHOLE) ? whole_target_free : half_target_free);
+  assign hold = result_fit && (e3_set == SET_WHOLE) && !whole_target_free;
+  assign replay = result_fit && (e3_set != SET_WHOLE) && !half_target_free;
   assign completes = (e3_set == SET_WHOLE) || ((e3_set == SET_A) && resolved[SET_B]) || ((e3_set == SET_B) && resolved[SET_A]);
   assign finishing = capture && completes;
 
   assign probe_fail = result_fail && (block_mode == MODE_PROBE);
   assign can_split = !block_single && (block_linked || ({1'b0, overflow_next} < overflow_limit));
 
-  // ---------------------------------------------------------------------------
-  // BLOCK INTAKE
-  // ---------------------------------------------------------------------------
-  // The record and the box are taken together, and the record goes on to the
-  // writer's topology queue in the same transfer.
+  // The next block is taken as the last frame of this one is decided, once
+  // a split block's record has left block_record for the queue.
+  assign accept_open = running && (!block_busy || finishing) && (!block_split || record_parked || record_leaving);
 
-  assign accept_open = (!block_busy || finishing) && !stall;
-  assign accept = rec_valid && box_valid && topo_ready && accept_open;
-  assign rec_ready = box_valid && topo_ready && accept_open;
-  assign box_ready = rec_valid && topo_ready && accept_open;
-  assign topo_valid = rec_valid && box_valid && accept_open;
-  assign topo_data = rec_data[RECORD_BITS-1:0];
-
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
   // ISSUE
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
 
   logic           want_whole;
   logic           want_a;
@@ -308,102 +406,106 @@ module rfu_encode_ctl
   logic           issue_any;
   logic [1:0]     issue_choice;
   logic [4:0]     choice_k;
-  logic [23:0]    first_exponent;
-  logic [23:0]    base_exponent [3];
-
-  assign want_whole = !resolved[SET_WHOLE] && !issue_count[SET_WHOLE][5];
-  assign want_a = !resolved[SET_A] && !issue_count[SET_A][5];
-  assign want_b = !resolved[SET_B] && !issue_count[SET_B][5];
+  logic           issue_next;
 
   // Before the whole block's first result is known, the halves of a block
-  // that may split, or the coarser frames of one that cannot, are tried ahead.
+  // that may split, or the coarser frames of one that cannot, are tried
+  // ahead. A whole frame sent back by a replay is issued first.
+  assign want_whole = (block_mode != MODE_SPLIT) && !resolved[SET_WHOLE] && !issue_count[SET_WHOLE][5] && ((block_mode == MODE_WHOLE) || block_single || (issue_count[SET_WHOLE] == 6'd0));
+  assign want_a = (block_mode != MODE_WHOLE) && !block_single && !resolved[SET_A] && !issue_count[SET_A][5];
+  assign want_b = (block_mode != MODE_WHOLE) && !block_single && !resolved[SET_B] && !issue_count[SET_B][5];
+
   always_comb begin
-    issue_any = 1'b0;
-    issue_choice = SET_WHOLE;
-    if (block_mode == MODE_WHOLE || (block_mode == MODE_PROBE && block_single)) begin
-      issue_any = want_whole;
+    issue_any = 1'b1;
+    if (want_whole) begin
       issue_choice = SET_WHOLE;
     end else if (want_a && want_b) begin
-      issue_any = 1'b1;
       issue_choice = alternate ? SET_B : SET_A;
     end else if (want_a) begin
-      issue_any = 1'b1;
       issue_choice = SET_A;
     end else if (want_b) begin
-      issue_any = 1'b1;
       issue_choice = SET_B;
+    end else begin
+      issue_any = 1'b0;
+      issue_choice = SET_WHOLE;
     end
   end
 
   assign choice_k = issue_count[issue_choice][4:0];
+  assign issue_next = block_busy && issue_any;
 
-  // The whole block's first frame is issued as the block is taken, so its next exponent is one step coarser.
-  for (genvar axis = 0; axis < 3; axis++) begin : gen_issue_exponent
-    assign first_exponent[8*axis +: 8] = step_exponent(box_data[32*axis + 23 +: 8], box_data[96 + 32*axis + 23 +: 8], precision, 1'b0);
-    assign base_exponent[SET_WHOLE][8*axis +: 8] = step_exponent(box_data[32*axis + 23 +: 8], box_data[96 + 32*axis + 23 +: 8], precision, 1'b1);
-    assign base_exponent[SET_A][8*axis +: 8] = step_exponent(box_data[192 + 32*axis + 23 +: 8], box_data[288 + 32*axis + 23 +: 8], precision, 1'b0);
-    assign base_exponent[SET_B][8*axis +: 8] = step_exponent(box_data[384 + 32*axis + 23 +: 8], box_data[480 + 32*axis + 23 +: 8], precision, 1'b0);
-  end
-
-  logic           issue_next;
-
-  assign issue_next = block_busy && !finishing && !stall && issue_any;
-
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
   // DECISION CONTROL
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
+
+  logic           busy_next;
+  logic           parity_next;
+  logic [1:0]     mode_next;
+  logic [2:0]     resolved_next;
+  logic [4:0]     expect_next [3];
+
+  assign busy_next = accept || (block_busy && !finishing);
+  assign parity_next = accept ? !block_parity : block_parity;
+
+  always_comb begin
+    if (accept) begin
+      mode_next = MODE_PROBE;
+      resolved_next = 3'b000;
+    end else begin
+      mode_next = block_mode;
+      if (probe_fail) begin
+        mode_next = can_split ? MODE_SPLIT : MODE_WHOLE;
+      end
+      resolved_next = resolved;
+      if (capture) begin
+        resolved_next[e3_set] = 1'b1;
+      end
+    end
+    for (int set_index = 0; set_index < 3; set_index++) begin
+      if (accept) begin
+        expect_next[set_index] = 5'd0;
+      end else if (result_fail && e3_set == 2'(set_index)) begin
+        expect_next[set_index] = expect_count[set_index] + 5'd1;
+      end else begin
+        expect_next[set_index] = expect_count[set_index];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_busy <= 1'b0;
-      block_gen <= 1'b0;
+      block_parity <= 1'b0;
       block_mode <= MODE_PROBE;
       resolved <= 3'b000;
       alternate <= 1'b0;
-      alloc_ptr <= 2'd0;
       for (int set_index = 0; set_index < 3; set_index++) begin
         issue_count[set_index] <= 6'd0;
         expect_count[set_index] <= 5'd0;
       end
     end else begin
-      if (finishing) begin
-        alloc_ptr <= alloc_ptr + (block_split ? 2'd2 : 2'd1);
+      block_busy <= busy_next;
+      block_parity <= parity_next;
+      block_mode <= mode_next;
+      resolved <= resolved_next;
+      for (int set_index = 0; set_index < 3; set_index++) begin
+        expect_count[set_index] <= expect_next[set_index];
       end
-
       if (accept) begin
-        block_busy <= 1'b1;
-        block_gen <= !block_gen;
-        block_mode <= MODE_PROBE;
-        resolved <= 3'b000;
         alternate <= 1'b0;
         issue_count[SET_WHOLE] <= 6'd1;
         issue_count[SET_A] <= 6'd0;
         issue_count[SET_B] <= 6'd0;
-        for (int set_index = 0; set_index < 3; set_index++) begin
-          expect_count[set_index] <= 5'd0;
-        end
       end else begin
-        if (finishing) begin
-          block_busy <= 1'b0;
-        end
-
-        if (capture) begin
-          resolved[e3_set] <= 1'b1;
-        end
-
-        if (result_fail) begin
-          expect_count[e3_set] <= expect_count[e3_set] + 5'd1;
-        end
-
-        if (probe_fail) begin
-          block_mode <= can_split ? MODE_SPLIT : MODE_WHOLE;
-        end
-
-        if (issue_next) begin
-          issue_count[issue_choice] <= issue_count[issue_choice] + 6'd1;
-          if (issue_choice != SET_WHOLE) begin
-            alternate <= !alternate;
+        for (int set_index = 0; set_index < 3; set_index++) begin
+          if (replay && e3_set == 2'(set_index)) begin
+            issue_count[set_index] <= {1'b0, e3_k};
+          end else if (issue_next && issue_choice == 2'(set_index)) begin
+            issue_count[set_index] <= issue_count[set_index] + 6'd1;
           end
+        end
+        if (issue_next && issue_choice != SET_WHOLE) begin
+          alternate <= !alternate;
         end
       end
     end
@@ -411,39 +513,53 @@ module rfu_encode_ctl
 
   // Next step exponent per set
   always_ff @(posedge clk) begin
-    if (accept) begin
-      for (int set_index = 0; set_index < 3; set_index++) begin
-        next_exponent[set_index] <= base_exponent[set_index];
-      end
-    end else if (issue_next) begin
-      for (int axis = 0; axis < 3; axis++) begin
-        next_exponent[issue_choice][8*axis +: 8] <= saturate_increment(next_exponent[issue_choice][8*axis +: 8]);
+    for (int set_index = 0; set_index < 3; set_index++) begin
+      if (accept) begin
+        next_exponent[set_index] <= intake_base[set_index];
+      end else if (replay && e3_set == 2'(set_index)) begin
+        next_exponent[set_index] <= e3_exponent;
+      end else if (issue_next && issue_choice == 2'(set_index)) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          next_exponent[set_index][8*axis +: 8] <= saturate_increment(next_exponent[set_index][8*axis +: 8]);
+        end
       end
     end
   end
 
-  // Block registers
+  // Link of a split block
   always_ff @(posedge clk) begin
-    if (accept) begin
-      block_box <= box_data;
-      block_slot <= box_slot;
-      block_vcount <= rec_data[R_VCOUNT +: 5];
-      block_tcount <= rec_data[R_TCOUNT +: 5];
-      block_single <= (rec_data[R_TCOUNT +: 5] < 5'd2);
-      block_parent <= rec_data[R_PARENT +: 16];
-      block_child <= rec_data[R_CHILD +: 3];
-      block_children <= rec_data[R_CHILDREN +: 4];
-      block_link <= rec_data[R_LINK +: 16];
-      block_linked <= rec_data[R_LINKED];
+    if (!rst_n) begin
       block_split <= 1'b0;
-      block_mask_a <= rec_data[R_MASK_A +: 16];
-      block_mask_b <= rec_data[R_MASK_B +: 16];
+    end else if (accept) begin
+      block_split <= 1'b0;
     end else if (probe_fail && can_split) begin
       block_split <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      block_link <= rec_data[R_LINK +: 16];
+      block_linked <= rec_data[R_LINKED];
+    end else if (probe_fail && can_split) begin
       block_linked <= 1'b1;
       if (!block_linked) begin
         block_link <= overflow_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_fail) begin
+      overflow_addr <= block_linked ? record_link_addr : next_link_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      own_addr <= block_base;
+    end else if (finishing) begin
+      own_addr <= own_addr_next;
     end
   end
 
@@ -461,50 +577,56 @@ module rfu_encode_ctl
   end
 
   // Set sizes: a slot of n vertices fits when n * (code_x + code_y + code_z)
-  // stays within the slot's bits left over after n offsets of 30 bits.
+  // stays within the slot's bits left over after n offsets of 30 bits. The
+  // product is summed from multiples of n per axis. The halves' limits
+  // follow their counts a cycle later, still ahead of their first results.
   always_ff @(posedge clk) begin
-    count_whole <= block_vcount;
     count_a <= ones(block_mask_a);
     count_b <= ones(block_mask_b);
     limit_whole <= 12'd800 - 12'd38 * {7'd0, block_vcount} - 12'd12 * {7'd0, block_tcount};
-    limit_a <= 12'd800 - 12'd8 * {7'd0, block_vcount} - 12'd12 * {7'd0, block_tcount} - 12'd30 * {7'd0, ones(block_mask_a)};
-    limit_b <= 12'd832 - 12'd30 * {7'd0, ones(block_mask_b)};
+    limit_a <= 12'd800 - 12'd8 * {7'd0, block_vcount} - 12'd12 * {7'd0, block_tcount} - 12'd30 * {7'd0, count_a};
+    limit_b <= 12'd832 - 12'd30 * {7'd0, count_b};
+    multiple_whole[0] <= 8'd3 * {3'd0, block_vcount};
+    multiple_whole[1] <= 8'd5 * {3'd0, block_vcount};
+    multiple_whole[2] <= 8'd6 * {3'd0, block_vcount};
+    multiple_a[0] <= 8'd3 * {3'd0, count_a};
+    multiple_a[1] <= 8'd5 * {3'd0, count_a};
+    multiple_a[2] <= 8'd6 * {3'd0, count_a};
+    multiple_b[0] <= 8'd3 * {3'd0, count_b};
+    multiple_b[1] <= 8'd5 * {3'd0, count_b};
+    multiple_b[2] <= 8'd6 * {3'd0, count_b};
   end
 
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
   // EVALUATION STAGES
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       e1_valid <= 1'b0;
       e2_valid <= 1'b0;
-      e3_valid <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       issue_valid <= accept || issue_next;
       e1_valid <= issue_valid;
       e2_valid <= e1_valid;
-      e3_valid <= e2_valid;
     end
   end
 
   // Issue
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (accept) begin
-        issue_gen <= !block_gen;
-        issue_set <= SET_WHOLE;
-        issue_k <= 5'd0;
-        issue_exponent <= first_exponent;
-        issue_values <= box_data[191:0];
-      end else begin
-        issue_gen <= block_gen;
-        issue_set <= issue_choice;
-        issue_k <= choice_k;
-        issue_exponent <= next_exponent[issue_choice];
-        issue_values <= block_box[192*issue_choice +: 192];
-      end
+    if (accept) begin
+      issue_parity <= !block_parity;
+      issue_set <= SET_WHOLE;
+      issue_k <= 5'd0;
+      issue_exponent <= intake_first;
+      issue_values <= next_box[191:0];
+    end else begin
+      issue_parity <= block_parity;
+      issue_set <= issue_choice;
+      issue_k <= choice_k;
+      issue_exponent <= next_exponent[issue_choice];
+      issue_values <= block_box[192*issue_choice +: 192];
     end
   end
 
@@ -530,54 +652,44 @@ module rfu_encode_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      e1_gen <= issue_gen;
-      e1_set <= issue_set;
-      e1_k <= issue_k;
-      e1_exponent <= issue_exponent;
-      e1_round <= align_round;
-      e1_sticky <= align_sticky;
-      for (int value_index = 0; value_index < 6; value_index++) begin
-        e1_value[value_index] <= issue_values[32*value_index +: 32];
-        e1_magnitude[value_index] <= align_magnitude[value_index];
-        e1_distance[value_index] <= align_distance[value_index];
-      end
+    e1_parity <= issue_parity;
+    e1_set <= issue_set;
+    e1_k <= issue_k;
+    e1_exponent <= issue_exponent;
+    e1_round <= align_round;
+    e1_sticky <= align_sticky;
+    for (int value_index = 0; value_index < 6; value_index++) begin
+      e1_value[value_index] <= issue_values[32*value_index +: 32];
+      e1_magnitude[value_index] <= align_magnitude[value_index];
+      e1_distance[value_index] <= align_distance[value_index];
     end
   end
 
-  // Stage 2: round, and the largest offset per axis
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [25:0]    round_index [3];
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Stage 2: the largest offset per axis, the origin for the lanes, and the
+  // kept bits of each grid value
+  logic [5:0]     increment;
   logic [25:0]    span [3];
-  logic [31:0]    grid_value [6];
 
-  for (genvar value_index = 0; value_index < 3; value_index++) begin : gen_round
-    rfu_grid_round u_round (
-      .sign       (e1_value[value_index][31]),
-      .magnitude  (e1_magnitude[value_index]),
-      .round_bit  (e1_round[value_index]),
-      .sticky_bit (e1_sticky[value_index]),
-      .mode       (2'd0),
-      .index      (round_index[value_index])
-    );
-  end
+  for (genvar value_index = 0; value_index < 6; value_index++) begin : gen_kept
+    // Half up: a negative value rounds its magnitude up only above half.
+    assign increment[value_index] = e1_value[value_index][31] ? (e1_round[value_index] & e1_sticky[value_index]) : e1_round[value_index];
 
-  for (genvar value_index = 0; value_index < 6; value_index++) begin : gen_value
-    rfu_grid_value u_value (
-      .value      (e1_value[value_index]),
-      .exponent   (e1_exponent[8*(value_index % 3) +: 8]),
-      .distance   (e1_distance[value_index]),
-      .round_bit  (e1_round[value_index]),
-      .sticky_bit (e1_sticky[value_index]),
-      .grid_value (grid_value[value_index])
-    );
+    always_ff @(posedge clk) begin
+      for (int bit_index = 0; bit_index < 31; bit_index++) begin
+        e2_kept[value_index][bit_index] <= e1_value[value_index][bit_index] && (5'(bit_index) >= e1_distance[value_index]);
+      end
+      e2_distance[value_index] <= e1_distance[value_index];
+      e2_increment[value_index] <= increment[value_index];
+      e2_sign[value_index] <= e1_value[value_index][31];
+      e2_zero[value_index] <= (e1_value[value_index][30:23] == 8'd0);
+    end
   end
 
   // The span q(hi) - q(lo) is formed from the aligned magnitudes in one
   // addition instead of after both roundings, to keep the stage short. With
   // a signed magnitude M and rounding carry c, q = (M ^ s) + (c ^ s), so the
-  // span is (Mh ^ sh) + ~(Ml ^ sl) + 1 + (ch ^ sh) - (cl ^ sl).
+  // span is (Mh ^ sh) + ~(Ml ^ sl) + 1 + (ch ^ sh) - (cl ^ sl), and minus the
+  // origin index is (Ml ^ ~sl) + (cl ^ ~sl).
   for (genvar axis = 0; axis < 3; axis++) begin : gen_span
     logic        low_sign;
     logic        high_sign;
@@ -591,424 +703,165 @@ module rfu_encode_ctl
 
     assign low_sign = e1_value[axis][31];
     assign high_sign = e1_value[axis + 3][31];
-    assign low_carry = (low_sign ? (e1_round[axis] & e1_sticky[axis]) : e1_round[axis]) ^ low_sign;
-    assign high_carry = (high_sign ? (e1_round[axis + 3] & e1_sticky[axis + 3]) : e1_round[axis + 3]) ^ high_sign;
+    assign low_carry = increment[axis] ^ low_sign;
+    assign high_carry = increment[axis + 3] ^ high_sign;
     assign carry_in = 2'd1 + {1'b0, high_carry} - {1'b0, low_carry};
     assign high_term = {2'b00, e1_magnitude[axis + 3]} ^ {26{high_sign}};
     assign low_term = ~({2'b00, e1_magnitude[axis]} ^ {26{low_sign}});
     assign partial_sum = high_term ^ low_term ^ {24'd0, carry_in};
     assign partial_carry = {(high_term[24:0] & low_term[24:0]) | (high_term[24:0] & {23'd0, carry_in}) | (low_term[24:0] & {23'd0, carry_in}), 1'b0};
     assign span[axis] = partial_sum + partial_carry;
-  end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      e2_gen <= e1_gen;
-      e2_set <= e1_set;
-      e2_k <= e1_k;
-      e2_exponent <= e1_exponent;
-      for (int value_index = 0; value_index < 6; value_index++) begin
-        e2_grid[value_index] <= grid_value[value_index];
-      end
-      for (int axis = 0; axis < 3; axis++) begin
-        e2_origin[16*axis +: 16] <= round_index[axis][15:0];
-        e2_over[axis] <= |span[axis][25:16];
-        e2_high[axis] <= span[axis][15:10];
-      end
+    always_ff @(posedge clk) begin
+      e2_origin[16*axis +: 16] <= low_term[15:0] + {15'd0, !low_carry};
+      e2_over[axis] <= |span[axis][25:16];
+      e2_high[axis] <= span[axis][15:10];
     end
   end
 
-  // Stage 3: widths and the fit test
-  logic [8:0]     size_code;
-  logic [4:0]     code_sum;
-  logic [4:0]     set_count;
-  logic [11:0]    set_limit;
-  logic [9:0]     size_extra;
-  logic           size_fits;
-
-  for (genvar axis = 0; axis < 3; axis++) begin : gen_code
-    assign size_code[3*axis +: 3] = width_code(e2_high[axis]);
-  end
-
-  always_comb begin
-    case (e2_set)
+  always_ff @(posedge clk) begin
+    e2_parity <= e1_parity;
+    e2_set <= e1_set;
+    e2_k <= e1_k;
+    e2_exponent <= e1_exponent;
+    case (e1_set)
       SET_A: begin
-        set_count = count_a;
-        set_limit = limit_a;
+        e2_count <= count_a;
+        e2_multiple <= multiple_a;
+        e2_limit <= limit_a;
       end
       SET_B: begin
-        set_count = count_b;
-        set_limit = limit_b;
+        e2_count <= count_b;
+        e2_multiple <= multiple_b;
+        e2_limit <= limit_b;
       end
       default: begin
-        set_count = count_whole;
-        set_limit = limit_whole;
+        e2_count <= block_vcount;
+        e2_multiple <= multiple_whole;
+        e2_limit <= limit_whole;
       end
     endcase
   end
 
-  assign code_sum = {2'd0, size_code[2:0]} + {2'd0, size_code[5:3]} + {2'd0, size_code[8:6]};
-  assign size_extra = {5'd0, set_count} * {5'd0, code_sum};
-  assign size_fits = !(|e2_over) && ($signed({2'b00, size_extra}) <= $signed(set_limit));
+  // Stage 3: widths, the fit test and the grid values
+  logic [8:0]     size_code;
+  logic [7:0]     size_term [3];
+  logic [12:0]    size_margin;      // size - limit - 1
+  logic           size_fits;
+  logic [31:0]    grid_value [6];
+  logic           e3_live_next;
+
+  for (genvar axis = 0; axis < 3; axis++) begin : gen_code
+    assign size_code[3*axis +: 3] = width_code(e2_high[axis]);
+
+    always_comb begin
+      case (size_code[3*axis +: 3])
+        3'd1: size_term[axis] = {3'd0, e2_count};
+        3'd2: size_term[axis] = {2'd0, e2_count, 1'b0};
+        3'd3: size_term[axis] = e2_multiple[0];
+        3'd4: size_term[axis] = {1'd0, e2_count, 2'b00};
+        3'd5: size_term[axis] = e2_multiple[1];
+        3'd6: size_term[axis] = e2_multiple[2];
+        default: size_term[axis] = 8'd0;
+      endcase
+    end
+  end
+
+  assign size_margin = {5'd0, size_term[0]} + {5'd0, size_term[1]} + {5'd0, size_term[2]} + {~e2_limit[11], ~e2_limit};
+  assign size_fits = !(|e2_over) && size_margin[12];
+
+  for (genvar value_index = 0; value_index < 6; value_index++) begin : gen_value
+    rfu_grid_value u_value (
+      .sign       (e2_sign[value_index]),
+      .zero       (e2_zero[value_index]),
+      .kept       (e2_kept[value_index]),
+      .exponent   (e2_exponent[8*(value_index % 3) +: 8]),
+      .distance   (e2_distance[value_index]),
+      .increment  (e2_increment[value_index]),
+      .grid_value (grid_value[value_index])
+    );
+  end
+
+  always_comb begin
+    case (mode_next)
+      MODE_SPLIT: e3_live_next = (e2_set == SET_A) || (e2_set == SET_B);
+      default: e3_live_next = (e2_set == SET_WHOLE);
+    endcase
+    e3_live_next = e3_live_next && e2_valid && busy_next && (e2_parity == parity_next) && !resolved_next[e2_set] && (e2_k == expect_next[e2_set]);
+  end
 
   // The last step exponent that is tried is taken as it is, to bound the
   // search for inputs outside the specified range.
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      e3_gen <= e2_gen;
+    if (!rst_n) begin
+      e3_live <= 1'b0;
+    end else if (!hold) begin
+      e3_live <= e3_live_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
       e3_set <= e2_set;
       e3_k <= e2_k;
       e3_exponent <= e2_exponent;
+      for (int axis = 0; axis < 3; axis++) begin
+        e3_shift[9*axis +: 9] <= {1'b0, e2_exponent[8*axis +: 8]} + 9'd23;
+      end
       e3_code <= size_code;
       e3_fit <= size_fits || (e2_k == 5'd31);
       e3_origin <= e2_origin;
       for (int value_index = 0; value_index < 6; value_index++) begin
-        e3_grid[value_index] <= e2_grid[value_index];
+        e3_grid[value_index] <= grid_value[value_index];
       end
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // CAPTURE INTO THE RINGS
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
+  // CAPTURE
+  // ===========================================================================
 
-  logic [15:0]    whole_mask;
-  logic [31:0]    capture_addr;
+  logic [FRAME_BITS-1:0] e3_frame;
+  logic [15:0]           whole_mask;
+  logic [45:0]           whole_topology;
 
-  assign capture_addr = (e3_set == SET_B) ? (overflow_base + {15'd0, block_link, 1'b0}) : (block_base + {7'd0, block_index, 1'b0});
+  assign e3_frame = {e3_origin, e3_shift, e3_k != 5'd0, e3_code, e3_exponent, e3_grid[2], e3_grid[1], e3_grid[0]};
   assign whole_mask = (block_vcount >= 5'd16) ? 16'hFFFF : ((16'd1 << block_vcount) - 16'd1);
+  assign whole_topology = {1'b0, block_linked, block_link, block_record[R_TCOUNT +: 5 + 16 + 3 + 4]};
 
-  // Header part
-  logic           slot_take;
-  logic           leaf_step;
-  logic [1:0]     sent_now;
-  logic [1:0]     stepped_now;
+  // Frames of a split block, parked with its record
+  logic [PARK_BITS-1:0]  park_image;
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (capture && target_ptr[0] == entry[0]) begin
-        hdr_own[entry] <= (e3_set != SET_B);
-        hdr_first[entry] <= (e3_set != SET_A);
-        hdr_low[entry] <= {e3_grid[2], e3_grid[1], e3_grid[0]};
-        hdr_high[entry] <= {e3_grid[5], e3_grid[4], e3_grid[3]};
-        hdr_exponent[entry] <= e3_exponent;
-        hdr_code[entry] <= e3_code;
-        hdr_coarse[entry] <= (e3_k != 5'd0);
-        hdr_vcount[entry] <= (e3_set == SET_B) ? count_b : block_vcount;
-        hdr_tcount[entry] <= block_tcount;
-        hdr_parent[entry] <= block_parent;
-        hdr_child[entry] <= block_child;
-        hdr_children[entry] <= block_children;
-        hdr_link[entry] <= block_link;
-        hdr_addr[entry] <= capture_addr;
-        hdr_linked[entry] <= block_linked;
-        hdr_split[entry] <= block_split;
-        case (e3_set)
-          SET_A: hdr_mask[entry] <= block_mask_a;
-          SET_B: hdr_mask[entry] <= block_mask_b;
-          default: hdr_mask[entry] <= whole_mask;
-        endcase
-      end
+    if (capture && e3_set == SET_B) begin
+      park_image[P_FRAME_B +: FRAME_BITS] <= e3_frame;
+    end
+    if (capture && e3_set == SET_A) begin
+      park_image[P_FRAME_A +: FRAME_BITS] <= e3_frame;
+    end
+    if (finishing) begin
+      park_image[P_OWN_ADDR +: 32] <= own_addr;
+      park_image[P_OVERFLOW_ADDR +: 32] <= overflow_addr;
+      park_image[P_LINK +: 16] <= block_link;
+      park_image[P_COUNT_B +: 5] <= count_b;
+      park_image[P_SLOT +: 5] <= block_slot;
     end
   end
+
+  // Leaf box: a whole block or the first half of a split block loads it, and
+  // the second half is held a cycle and then widens it.
+  logic [191:0]   leaf_other;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hdr_valid <= 2'b00;
-      hdr_sent <= 2'b00;
-      hdr_stepped <= 2'b00;
-    end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (capture && target_ptr[0] == entry[0]) begin
-          hdr_valid[entry] <= 1'b1;
-          hdr_sent[entry] <= 1'b0;
-          hdr_stepped[entry] <= 1'b0;
-        end else begin
-          if (sent_now[entry]) begin
-            hdr_sent[entry] <= 1'b1;
-          end
-          if (stepped_now[entry]) begin
-            hdr_stepped[entry] <= 1'b1;
-          end
-          if ((hdr_sent[entry] || sent_now[entry]) && (hdr_stepped[entry] || stepped_now[entry])) begin
-            hdr_valid[entry] <= 1'b0;
-          end
-        end
-      end
-    end
-  end
-
-  // Lane part
-  logic           row_capture;
-  logic           row_loss;
-  logic           issue_row_now;
-  logic           tag1_valid;
-  logic [1:0]     tag1_ptr;
-  logic [1:0]     tag1_row;
-  logic           tag2_valid;
-  logic [1:0]     tag2_ptr;
-  logic [1:0]     tag2_row;
-  logic           tag3_valid;
-  logic [1:0]     tag3_ptr;
-  logic [1:0]     tag3_row;
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (capture && target_ptr == entry[1:0]) begin
-        lane_own[entry] <= (e3_set != SET_B);
-        lane_exponent[entry] <= e3_exponent;
-        lane_origin[entry] <= e3_origin;
-        lane_slot[entry] <= block_slot;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_valid <= 4'b0000;
-      lane_issued <= 4'b0000;
-    end else begin
-      for (int entry = 0; entry < 4; entry++) begin
-        if (capture && target_ptr == entry[1:0]) begin
-          lane_valid[entry] <= 1'b1;
-          lane_issued[entry] <= 1'b0;
-        end else begin
-          if (issue_row_now && issue_ptr == entry[1:0] && issue_row == 2'd3) begin
-            lane_issued[entry] <= 1'b1;
-          end
-          if (row_loss && tag3_ptr == entry[1:0]) begin
-            lane_issued[entry] <= 1'b0;
-          end
-          if (row_capture && tag3_ptr == entry[1:0] && tag3_row == 2'd3) begin
-            lane_valid[entry] <= 1'b0;
-          end
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // VERTEX BUFFER READS
-  // ---------------------------------------------------------------------------
-  // Rows are read ahead without credit. A row that arrives while the first
-  // lane stage is full is dropped, and reading restarts from it, so the vertex
-  // buffer serves as the skid buffer. Its slot is held until the last row is in.
-
-  logic           s0_valid;
-  logic           s0_free;
-  logic           s0_move;
-  logic           s0_last_beat;
-  logic           s1_valid;
-  logic           s1_free;
-  logic           s1_move;
-  logic           out_free;
-
-  assign row_capture = tag3_valid && s0_free;
-  assign row_loss = tag3_valid && !s0_free;
-  assign issue_row_now = lane_valid[issue_ptr] && !lane_issued[issue_ptr] && !issue_pause && !row_loss;
-
-  assign vbuf_rd_en = issue_row_now;
-  assign vbuf_rd_row = {lane_slot[issue_ptr], issue_row};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_ptr <= 2'd0;
-      issue_row <= 2'd0;
-      issue_pause <= 1'b0;
-      tag1_valid <= 1'b0;
-      tag2_valid <= 1'b0;
-      tag3_valid <= 1'b0;
-      vbuf_release <= 1'b0;
-    end else begin
-      issue_pause <= (BEATS > 1) && issue_row_now;
-      vbuf_release <= row_capture && (tag3_row == 2'd3) && lane_own[tag3_ptr];
-      if (row_loss) begin
-        issue_ptr <= tag3_ptr;
-        issue_row <= tag3_row;
-        tag1_valid <= 1'b0;
-        tag2_valid <= 1'b0;
-        tag3_valid <= 1'b0;
-      end else begin
-        tag1_valid <= issue_row_now;
-        tag2_valid <= tag1_valid;
-        tag3_valid <= tag2_valid;
-        if (issue_row_now) begin
-          issue_row <= issue_row + 2'd1;
-          if (issue_row == 2'd3) begin
-            issue_ptr <= issue_ptr + 2'd1;
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag1_ptr <= issue_ptr;
-    tag1_row <= issue_row;
-    tag2_ptr <= tag1_ptr;
-    tag2_row <= tag1_row;
-    tag3_ptr <= tag2_ptr;
-    tag3_row <= tag2_row;
-  end
-
-  // ---------------------------------------------------------------------------
-  // LANES
-  // ---------------------------------------------------------------------------
-
-  logic [383:0]   s0_row;
-  logic [23:0]    s0_exponent;
-  logic [47:0]    s0_origin;
-  logic           s0_beat;
-  logic           s1_beat;
-  logic [47:0]    s1_origin;
-  logic [47:0]    lane_offset [LANES];
-
-  assign out_free = !row_valid || row_ready;
-  assign s1_free = !s1_valid || out_free;
-  assign s1_move = s1_valid && out_free;
-  assign s0_last_beat = (BEATS == 1) || s0_beat;
-  assign s0_move = s0_valid && s1_free;
-  assign s0_free = !s0_valid || (s0_move && s0_last_beat);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s0_valid <= 1'b0;
-      s0_beat <= 1'b0;
-      s1_valid <= 1'b0;
-      row_valid <= 1'b0;
-    end else begin
-      if (row_capture) begin
-        s0_valid <= 1'b1;
-        s0_beat <= 1'b0;
-      end else if (s0_move) begin
-        s0_valid <= !s0_last_beat;
-        s0_beat <= !s0_last_beat;
-      end
-
-      if (s0_move) begin
-        s1_valid <= 1'b1;
-      end else if (s1_move) begin
-        s1_valid <= 1'b0;
-      end
-
-      if (s1_move) begin
-        row_valid <= (BEATS == 1) || s1_beat;
-      end else if (row_ready) begin
-        row_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (row_capture) begin
-      s0_row <= vbuf_rd_data;
-      s0_exponent <= lane_exponent[tag3_ptr];
-      s0_origin <= lane_origin[tag3_ptr];
-    end
-    if (s0_move) begin
-      s1_beat <= s0_beat;
-      s1_origin <= s0_origin;
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    localparam int SECOND = (LANES + lane < 4) ? (LANES + lane) : 3;
-    logic [95:0] vertex;
-
-    assign vertex = s0_beat ? s0_row[96*SECOND +: 96] : s0_row[96*lane +: 96];
-
-    rfu_lane u_lane (
-      .clk      (clk),
-      .load     (s0_move),
-      .vertex   (vertex),
-      .exponent (s0_exponent),
-      .origin   (s1_origin),
-      .offset   (lane_offset[lane])
-    );
-  end
-
-  // Row assembly: vertex f of a row comes from lane f mod LANES in beat f / LANES.
-  for (genvar field = 0; field < 4; field++) begin : gen_field
-    always_ff @(posedge clk) begin
-      if (s1_move && (s1_beat == ((field / LANES) != 0))) begin
-        row_data[48*field +: 48] <= lane_offset[field % LANES];
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // SLOT HEADERS
-  // ---------------------------------------------------------------------------
-
-  logic           slot_index;
-
-  assign slot_index = slot_ptr[0];
-  assign slot_valid = hdr_valid[slot_index] && !hdr_sent[slot_index];
-  assign slot_own = hdr_own[slot_index];
-  assign slot_mask = hdr_mask[slot_index];
-  assign slot_width_x = 5'd10 + {2'd0, hdr_code[slot_index][2:0]};
-  assign slot_width_y = 5'd10 + {2'd0, hdr_code[slot_index][5:3]};
-  assign slot_width_z = 5'd10 + {2'd0, hdr_code[slot_index][8:6]};
-
-  assign slot_header[H_ORIGIN +: 96] = hdr_low[slot_index];
-  assign slot_header[H_EXP +: 24] = hdr_exponent[slot_index];
-  assign slot_header[H_WIDTH +: 12] = {1'b0, hdr_code[slot_index][8:6], 1'b0, hdr_code[slot_index][5:3], 1'b0, hdr_code[slot_index][2:0]};
-  assign slot_header[H_VCOUNT +: 5] = hdr_vcount[slot_index];
-  assign slot_header[H_TCOUNT +: 5] = slot_own ? hdr_tcount[slot_index] : 5'd0;
-  assign slot_header[H_PARENT +: 16] = slot_own ? hdr_parent[slot_index] : 16'd0;
-  assign slot_header[H_CHILD +: 3] = slot_own ? hdr_child[slot_index] : 3'd0;
-  assign slot_header[H_CHILDREN +: 4] = slot_own ? hdr_children[slot_index] : 4'd0;
-  assign slot_header[H_LINK +: 16] = slot_own ? hdr_link[slot_index] : 16'd0;
-  assign slot_header[H_LINKED] = slot_own && hdr_linked[slot_index];
-  assign slot_header[H_SPLIT] = slot_own && hdr_split[slot_index];
-  assign slot_header[H_COARSE] = hdr_coarse[slot_index];
-  assign slot_header[HEADER_BITS-1:H_COARSE+1] = '0;
-
-  assign slot_addr = hdr_addr[slot_index];
-
-  assign slot_take = slot_valid && slot_ready;
-  assign sent_now = slot_take ? (2'b01 << slot_index) : 2'b00;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_ptr <= 2'd0;
-      block_index <= 24'd0;
-      event_coarse <= 1'b0;
-    end else begin
-      event_coarse <= slot_take && hdr_coarse[slot_index];
-      if (slot_take) begin
-        slot_ptr <= slot_ptr + 2'd1;
-      end
-      if (job_start) begin
-        block_index <= 24'd0;
-      end else if (capture && e3_set != SET_B) begin
-        block_index <= block_index + 24'd1;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // LEAF BOX
-  // ---------------------------------------------------------------------------
-  // The first pass of a block loads the box and a second pass widens it.
-
-  logic           leaf_index;
-  logic [95:0]    leaf_low;
-  logic [95:0]    leaf_high;
-
-  assign leaf_index = leaf_ptr[0];
-  assign leaf_step = hdr_valid[leaf_index] && !hdr_stepped[leaf_index] && (!leaf_valid || leaf_ready);
-  assign stepped_now = leaf_step ? (2'b01 << leaf_index) : 2'b00;
-  assign leaf_box = {leaf_high, leaf_low};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      leaf_ptr <= 2'd0;
       leaf_valid <= 1'b0;
+      leaf_merge <= 1'b0;
     end else begin
-      if (leaf_step) begin
-        leaf_ptr <= leaf_ptr + 2'd1;
-        leaf_valid <= hdr_own[leaf_index];
+      leaf_merge <= capture && completes && (e3_set != SET_WHOLE);
+      if (capture) begin
+        leaf_valid <= (e3_set == SET_WHOLE);
+      end else if (leaf_merge) begin
+        leaf_valid <= 1'b1;
       end else if (leaf_ready) begin
         leaf_valid <= 1'b0;
       end
@@ -1016,19 +869,537 @@ module rfu_encode_ctl
   end
 
   always_ff @(posedge clk) begin
-    if (leaf_step) begin
+    if (capture && completes && e3_set != SET_WHOLE) begin
+      leaf_other <= {e3_grid[5], e3_grid[4], e3_grid[3], e3_grid[2], e3_grid[1], e3_grid[0]};
+    end
+    if (capture && !completes || capture && e3_set == SET_WHOLE) begin
+      leaf_box <= {e3_grid[5], e3_grid[4], e3_grid[3], e3_grid[2], e3_grid[1], e3_grid[0]};
+    end else if (leaf_merge) begin
       for (int axis = 0; axis < 3; axis++) begin
-        if (hdr_first[leaf_index] || float_less(hdr_low[leaf_index][32*axis +: 32], leaf_low[32*axis +: 32])) begin
-          leaf_low[32*axis +: 32] <= hdr_low[leaf_index][32*axis +: 32];
+        if (float_less(leaf_other[32*axis +: 32], leaf_box[32*axis +: 32])) begin
+          leaf_box[32*axis +: 32] <= leaf_other[32*axis +: 32];
         end
-        if (hdr_first[leaf_index] || float_less(leaf_high[32*axis +: 32], hdr_high[leaf_index][32*axis +: 32])) begin
-          leaf_high[32*axis +: 32] <= hdr_high[leaf_index][32*axis +: 32];
+        if (float_less(leaf_box[96 + 32*axis +: 32], leaf_other[96 + 32*axis +: 32])) begin
+          leaf_box[96 + 32*axis +: 32] <= leaf_other[96 + 32*axis +: 32];
         end
       end
-      leaf_parent <= hdr_parent[leaf_index];
-      leaf_child <= hdr_child[leaf_index];
-      leaf_children <= hdr_children[leaf_index];
     end
+    if (capture) begin
+      leaf_parent <= block_record[R_PARENT +: 16];
+      leaf_child <= block_record[R_CHILD +: 3];
+      leaf_children <= block_record[R_CHILDREN +: 4];
+    end
+  end
+
+  // ===========================================================================
+  // SPLIT QUEUE
+  // ===========================================================================
+
+  // Entry e of the queue is rows 8e to 8e + 7 of the four banks, 128 bits a
+  // row: the record in rows 0 to 3 and the frames, addresses, link and
+  // vertex-buffer slot in rows 4 to 7. Writes take the port first.
+  localparam int QUEUE_ENTRIES = 32;
+
+  logic           park_active;
+  logic           park_start;
+  logic [2:0]     park_step;
+  logic [2:0]     park_row;
+  logic           park_write;
+  logic [4:0]     park_tail;
+  logic [5:0]     queue_used;        // entries being parked, parked or being read
+  logic [5:0]     queue_ready;       // entries parked and not yet read
+  logic           queue_full;
+  logic [511:0]   record_image;
+  logic [511:0]   frame_image;
+  logic [127:0]   park_word;
+
+  logic           fetch_active;
+  logic           fetch_start;
+  logic [2:0]     fetch_step;
+  logic [2:0]     fetch_row;
+  logic           fetch_read;
+  logic           fetch_last;
+  logic [4:0]     park_head;
+
+  logic           stage_loading;
+  logic           stage_full;
+  logic           stage_topology;    // inserted, its record still offered as topology
+  logic [511:0]   stage_record;
+  logic [511:0]   stage_frames;
+  logic [2:0]     read_valid;        // read issued one, two, three cycles ago
+  logic [2:0]     read_step [3];
+
+  logic           mem_en;
+  logic [7:0]     mem_addr;
+  logic [127:0]   mem_rdata;
+
+  assign queue_full = (queue_used == 6'(QUEUE_ENTRIES));
+  assign record_image = {{(512-RECORD_BITS){1'b0}}, block_record};
+  assign frame_image = {{(512-PARK_BITS){1'b0}}, park_image};
+
+  // A split block's entry is opened as its split is known, once a queue
+  // entry is free. The record rows follow at once and the frame rows once
+  // both halves are decided.
+  assign park_start = !park_active && (block_split || (probe_fail && can_split)) && !record_parked && !queue_full;
+  assign park_row = park_active ? park_step : 3'd0;
+  assign park_write = (park_active || park_start) && (!park_row[2] || frames_held);
+  assign record_leaving = park_write && (park_row == 3'd3);
+  assign park_word = park_row[2] ? frame_image[128*park_row[1:0] +: 128] : record_image[128*park_row[1:0] +: 128];
+
+  assign fetch_start = !fetch_active && !stage_loading && !stage_full && !stage_topology && (queue_ready != 6'd0);
+  assign fetch_row = fetch_active ? fetch_step : 3'd0;
+  assign fetch_read = (fetch_active || fetch_start) && !park_write;
+  assign fetch_last = fetch_read && (fetch_row == 3'd7);
+
+  assign mem_en = park_write || fetch_read;
+  assign mem_addr = park_write ? {park_tail, park_row} : {park_head, fetch_row};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_active <= 1'b0;
+      park_step <= 3'd0;
+      park_tail <= 5'd0;
+      record_parked <= 1'b0;
+      frames_held <= 1'b0;
+      fetch_active <= 1'b0;
+      fetch_step <= 3'd0;
+      park_head <= 5'd0;
+      queue_used <= 6'd0;
+      queue_ready <= 6'd0;
+    end else begin
+      if (park_write) begin
+        park_step <= park_row + 3'd1;
+        park_active <= (park_row != 3'd7);
+        if (park_row == 3'd7) begin
+          park_tail <= park_tail + 5'd1;
+        end
+      end else if (park_start) begin
+        park_active <= 1'b1;
+        park_step <= 3'd0;
+      end
+
+      if (accept) begin
+        record_parked <= 1'b0;
+      end else if (park_write && park_row == 3'd3) begin
+        record_parked <= 1'b1;
+      end
+
+      if (finishing && block_split) begin
+        frames_held <= 1'b1;
+      end else if (park_write && park_row == 3'd7) begin
+        frames_held <= 1'b0;
+      end
+
+      if (fetch_read) begin
+        fetch_step <= fetch_row + 3'd1;
+        fetch_active <= !fetch_last;
+        if (fetch_last) begin
+          park_head <= park_head + 5'd1;
+        end
+      end else if (fetch_start) begin
+        fetch_active <= 1'b1;
+        fetch_step <= 3'd0;
+      end
+
+      queue_used <= queue_used + {5'd0, park_start} - {5'd0, fetch_last};
+      queue_ready <= queue_ready + {5'd0, park_write && park_row == 3'd7} - {5'd0, fetch_start};
+    end
+  end
+
+  rfu_sram_256x32 u_tri_bank0 (
+    .clk   (clk),
+    .en    (mem_en),
+    .we    (park_write),
+    .addr  (mem_addr),
+    .wdata (park_word[31:0]),
+    .rdata (mem_rdata[31:0])
+  );
+
+  rfu_sram_256x32 u_tri_bank1 (
+    .clk   (clk),
+    .en    (mem_en),
+    .we    (park_write),
+    .addr  (mem_addr),
+    .wdata (park_word[63:32]),
+    .rdata (mem_rdata[63:32])
+  );
+
+  rfu_sram_256x32 u_vid_bank0 (
+    .clk   (clk),
+    .en    (mem_en),
+    .we    (park_write),
+    .addr  (mem_addr),
+    .wdata (park_word[95:64]),
+    .rdata (mem_rdata[95:64])
+  );
+
+  rfu_sram_256x32 u_vid_bank1 (
+    .clk   (clk),
+    .en    (mem_en),
+    .we    (park_write),
+    .addr  (mem_addr),
+    .wdata (park_word[127:96]),
+    .rdata (mem_rdata[127:96])
+  );
+
+  // Stage buffer: the head block is read ahead, so both of its passes can
+  // take the lanes as soon as they are free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 3'd0;
+      stage_loading <= 1'b0;
+      stage_full <= 1'b0;
+      stage_topology <= 1'b0;
+    end else begin
+      read_valid <= {read_valid[1:0], fetch_read};
+      if (fetch_start) begin
+        stage_loading <= 1'b1;
+      end else if (read_valid[2] && read_step[2] == 3'd7) begin
+        stage_loading <= 1'b0;
+      end
+      if (read_valid[2] && read_step[2] == 3'd7) begin
+        stage_full <= 1'b1;
+      end else if (insert) begin
+        stage_full <= 1'b0;
+      end
+      if (insert) begin
+        stage_topology <= 1'b1;
+      end else if (topo_valid && topo_ready && topo_from_stage) begin
+        stage_topology <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_step[0] <= fetch_row;
+    read_step[1] <= read_step[0];
+    read_step[2] <= read_step[1];
+    if (read_valid[2]) begin
+      if (read_step[2][2]) begin
+        stage_frames[128*read_step[2][1:0] +: 128] <= mem_rdata;
+      end else begin
+        stage_record[128*read_step[2][1:0] +: 128] <= mem_rdata;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // PASS RING
+  // ===========================================================================
+
+  // Every pass takes the next position, and entry position[1:0]. Its header
+  // part is held until the writer has it, and its lane part until its last
+  // row is in the output register. A split block's two passes take two
+  // positions together, overflow first.
+  logic [2:0]            alloc_pos;
+  logic [2:0]            slot_pos;       // next header to send
+  logic [2:0]            issue_pos;      // next pass to read from the vertex buffer
+  logic [1:0]            issue_row;
+  logic [2:0]            done_pos;       // oldest pass with rows still to come
+  logic [2:0]            lanes_used;
+  logic [2:0]            headers_used;
+  logic                  ring_free_two;
+  logic                  ring_pending;   // a pass has rows left to read
+
+  logic [HEADER_BITS-1:0] hdr_header [4];
+  logic [15:0]            hdr_mask [4];
+  logic [31:0]            hdr_addr [4];
+  logic [3:0]             hdr_own;
+
+  logic [3:0]             lane_own;
+  logic [26:0]            lane_shift [4];    // step exponents plus 23
+  logic [47:0]            lane_origin [4];   // minus the origin index
+  logic [4:0]             lane_slot [4];
+
+  assign lanes_used = alloc_pos - done_pos;
+  assign headers_used = alloc_pos - slot_pos;
+  assign ring_free_one = (lanes_used < 3'd4) && (headers_used < 3'd4);
+  assign ring_free_two = (lanes_used < 3'd3) && (headers_used < 3'd3);
+  assign ring_pending = (issue_pos != alloc_pos);
+
+  // The split engine takes the lanes once every pass before it has been
+  // read, or at once while the queue is full, unless a whole block's frame
+  // is ready for them in the same cycle.
+  assign insert = stage_full && ring_free_two && topo_free && (!ring_pending || queue_full) && !(result_fit && e3_set == SET_WHOLE);
+
+  // Stage buffer fields
+  logic [FRAME_BITS-1:0] stage_frame_b;
+  logic [FRAME_BITS-1:0] stage_frame_a;
+  logic [45:0]           stage_own_topology;
+
+  assign stage_frame_b = stage_frames[P_FRAME_B +: FRAME_BITS];
+  assign stage_frame_a = stage_frames[P_FRAME_A +: FRAME_BITS];
+  assign stage_own_topology = {1'b1, 1'b1, stage_frames[P_LINK +: 16], stage_record[R_TCOUNT +: 5 + 16 + 3 + 4]};
+
+  logic [1:0]            first_entry;
+  logic [1:0]            second_entry;
+
+  assign first_entry = alloc_pos[1:0];
+  assign second_entry = alloc_pos[1:0] + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pos <= 3'd0;
+    end else if (insert) begin
+      alloc_pos <= alloc_pos + 3'd2;
+    end else if (capture && e3_set == SET_WHOLE) begin
+      alloc_pos <= alloc_pos + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      hdr_header[first_entry] <= header_of(stage_frame_b, stage_frames[P_COUNT_B +: 5], 46'd0);
+      hdr_mask[first_entry] <= stage_record[R_MASK_B +: 16];
+      hdr_addr[first_entry] <= stage_frames[P_OVERFLOW_ADDR +: 32];
+      hdr_own[first_entry] <= 1'b0;
+      hdr_header[second_entry] <= header_of(stage_frame_a, stage_record[R_VCOUNT +: 5], stage_own_topology);
+      hdr_mask[second_entry] <= stage_record[R_MASK_A +: 16];
+      hdr_addr[second_entry] <= stage_frames[P_OWN_ADDR +: 32];
+      hdr_own[second_entry] <= 1'b1;
+      lane_own[first_entry] <= 1'b0;
+      lane_shift[first_entry] <= stage_frame_b[F_SHIFT +: 27];
+      lane_origin[first_entry] <= stage_frame_b[F_ORIGIN +: 48];
+      lane_slot[first_entry] <= stage_frames[P_SLOT +: 5];
+      lane_own[second_entry] <= 1'b1;
+      lane_shift[second_entry] <= stage_frame_a[F_SHIFT +: 27];
+      lane_origin[second_entry] <= stage_frame_a[F_ORIGIN +: 48];
+      lane_slot[second_entry] <= stage_frames[P_SLOT +: 5];
+    end else if (capture && e3_set == SET_WHOLE) begin
+      hdr_header[first_entry] <= header_of(e3_frame, block_vcount, whole_topology);
+      hdr_mask[first_entry] <= whole_mask;
+      hdr_addr[first_entry] <= own_addr;
+      hdr_own[first_entry] <= 1'b1;
+      lane_own[first_entry] <= 1'b1;
+      lane_shift[first_entry] <= e3_shift;
+      lane_origin[first_entry] <= e3_origin;
+      lane_slot[first_entry] <= block_slot;
+    end
+  end
+
+  // ===========================================================================
+  // TOPOLOGY
+  // ===========================================================================
+
+  // One record is offered at a time, for the latest own pass, and that
+  // pass's header waits until the record has gone.
+  logic [RECORD_BITS-1:0] topo_record;
+  logic [1:0]             topo_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      topo_valid <= 1'b0;
+    end else if (insert || (capture && e3_set == SET_WHOLE)) begin
+      topo_valid <= 1'b1;
+    end else if (topo_ready) begin
+      topo_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      topo_from_stage <= 1'b1;
+      topo_entry <= second_entry;
+    end else if (capture && e3_set == SET_WHOLE) begin
+      topo_from_stage <= 1'b0;
+      topo_entry <= first_entry;
+      topo_record <= block_record;
+    end
+  end
+
+  assign topo_data = topo_from_stage ? stage_record[RECORD_BITS-1:0] : topo_record;
+
+  // ===========================================================================
+  // SLOT HEADERS
+  // ===========================================================================
+
+  logic [1:0]     slot_index;
+  logic           slot_take;
+
+  assign slot_index = slot_pos[1:0];
+  assign slot_valid = (headers_used != 3'd0) && !(topo_valid && topo_entry == slot_index);
+  assign slot_own = hdr_own[slot_index];
+  assign slot_header = hdr_header[slot_index];
+  assign slot_mask = hdr_mask[slot_index];
+  assign slot_addr = hdr_addr[slot_index];
+  assign slot_width_x = 5'd10 + {1'b0, slot_header[H_WIDTH +: 4]};
+  assign slot_width_y = 5'd10 + {1'b0, slot_header[H_WIDTH + 4 +: 4]};
+  assign slot_width_z = 5'd10 + {1'b0, slot_header[H_WIDTH + 8 +: 4]};
+  assign slot_take = slot_valid && slot_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_pos <= 3'd0;
+      event_coarse <= 1'b0;
+    end else begin
+      event_coarse <= slot_take && slot_header[H_COARSE];
+      if (slot_take) begin
+        slot_pos <= slot_pos + 3'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // VERTEX BUFFER READS
+  // ===========================================================================
+
+  // Rows are read without credit and the lane stages never stall. A row
+  // whose first beat finds the output register still offered is dropped
+  // with every row behind it, and reading restarts from it, so the vertex
+  // buffer serves as the skid buffer. A pass keeps its lane entry, and its
+  // vertex-buffer slot, until its last row is in the output register.
+  logic           issue_pause;
+  logic           issue_row_now;
+  logic           loss;
+  logic [2:0]     tag_valid;       // read issued one, two, three cycles ago
+  logic [2:0]     tag_pos [3];
+  logic [1:0]     tag_row [3];
+
+  assign issue_row_now = ring_pending && !issue_pause;
+  assign vbuf_rd_en = issue_row_now;
+  assign vbuf_rd_row = {lane_slot[issue_pos[1:0]], issue_row};
+
+  // LANE STAGES
+  // s0 holds the row read, s1 and s2 follow the two stages inside the lanes.
+  logic [2:0]     stage_valid;
+  logic [2:0]     stage_beat;
+  logic [2:0]     stage_pos [3];
+  logic [1:0]     stage_row [3];
+  logic [47:0]    stage_origin [3];
+  logic [383:0]   s0_data;
+  logic [26:0]    s0_shift;
+  logic           out_first;
+  logic           out_last;
+  logic           out_load;
+  logic           row_done;
+  logic [47:0]    lane_offset [LANES];
+
+  assign out_first = (BEATS == 1) || !stage_beat[2];
+  assign out_last = (BEATS == 1) || stage_beat[2];
+  assign loss = stage_valid[2] && out_first && row_valid && !row_ready;
+  assign out_load = stage_valid[2] && !loss;
+  assign row_done = out_load && out_last && (stage_row[2] == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_pos <= 3'd0;
+      issue_row <= 2'd0;
+      issue_pause <= 1'b0;
+      tag_valid <= 3'd0;
+    end else if (loss) begin
+      issue_pos <= stage_pos[2];
+      issue_row <= stage_row[2];
+      issue_pause <= 1'b0;
+      tag_valid <= 3'd0;
+    end else begin
+      issue_pause <= (BEATS > 1) && issue_row_now;
+      tag_valid <= {tag_valid[1:0], issue_row_now};
+      if (issue_row_now) begin
+        issue_row <= issue_row + 2'd1;
+        if (issue_row == 2'd3) begin
+          issue_pos <= issue_pos + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_pos[0] <= issue_pos;
+    tag_row[0] <= issue_row;
+    for (int stage = 1; stage < 3; stage++) begin
+      tag_pos[stage] <= tag_pos[stage - 1];
+      tag_row[stage] <= tag_row[stage - 1];
+    end
+  end
+
+  // A row stays in s0 for BEATS cycles, since reads are spaced that far.
+  always_ff @(posedge clk) begin
+    if (!rst_n || loss) begin
+      stage_valid <= 3'd0;
+      stage_beat[0] <= 1'b0;
+    end else begin
+      if (tag_valid[2]) begin
+        stage_valid[0] <= 1'b1;
+        stage_beat[0] <= 1'b0;
+      end else begin
+        stage_valid[0] <= stage_valid[0] && (BEATS > 1) && !stage_beat[0];
+        stage_beat[0] <= stage_valid[0] && !stage_beat[0];
+      end
+      stage_valid[2:1] <= stage_valid[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[2]) begin
+      s0_data <= vbuf_rd_data;
+      s0_shift <= lane_shift[tag_pos[2][1:0]];
+      stage_pos[0] <= tag_pos[2];
+      stage_row[0] <= tag_row[2];
+      stage_origin[0] <= lane_origin[tag_pos[2][1:0]];
+    end
+    for (int stage = 1; stage < 3; stage++) begin
+      if (stage_valid[stage - 1]) begin
+        stage_beat[stage] <= stage_beat[stage - 1];
+        stage_pos[stage] <= stage_pos[stage - 1];
+        stage_row[stage] <= stage_row[stage - 1];
+        stage_origin[stage] <= stage_origin[stage - 1];
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    localparam int SECOND = (LANES + lane < 4) ? (LANES + lane) : 3;
+    logic [95:0] vertex;
+
+    assign vertex = stage_beat[0] ? s0_data[96*SECOND +: 96] : s0_data[96*lane +: 96];
+
+    rfu_lane u_lane (
+      .clk            (clk),
+      .load           (stage_valid[0]),
+      .vertex         (vertex),
+      .shift_base     (s0_shift),
+      .origin_negated (stage_origin[2]),
+      .offset         (lane_offset[lane])
+    );
+  end
+
+  // ===========================================================================
+  // OFFSET ROWS
+  // ===========================================================================
+
+  // Vertex f of a row comes from lane f mod LANES in beat f / LANES.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+    end else if (out_load) begin
+      row_valid <= out_last;
+    end else if (row_ready) begin
+      row_valid <= 1'b0;
+    end
+  end
+
+  for (genvar field = 0; field < 4; field++) begin : gen_field
+    always_ff @(posedge clk) begin
+      if (out_load && (stage_beat[2] == ((field / LANES) != 0))) begin
+        row_data[48*field +: 48] <= lane_offset[field % LANES];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_pos <= 3'd0;
+      vbuf_release <= 1'b0;
+    end else begin
+      vbuf_release <= row_done && lane_own[stage_pos[2][1:0]];
+      if (row_done) begin
+        done_pos <= done_pos + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vbuf_release_slot <= lane_slot[stage_pos[2][1:0]];
   end
 
 endmodule

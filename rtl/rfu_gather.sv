@@ -23,6 +23,7 @@ module rfu_gather
   output logic [575:0]         box_data,
 
   input  logic                 vbuf_release,
+  input  logic [4:0]           vbuf_release_slot,
   input  logic                 vbuf_rd_en,
   input  logic [6:0]           vbuf_rd_row,
   output logic [ROW_BITS-1:0]  vbuf_rd_data
@@ -46,7 +47,6 @@ module rfu_gather
   logic                row3_cycle;
   logic                row_valid;
   logic [1:0]          row_index;
-  logic [3:0]          row_is;
   logic [2:0]          line_next;      // one-hot, the line that comes next
   logic [2:0]          line_after;
   logic [ROW_BITS-1:0] row_data;
@@ -54,48 +54,71 @@ module rfu_gather
   logic [3:0]          row3_whole;
   logic [3:0]          row3_a;
   logic [3:0]          row3_b;
-  logic [4:0]          write_slot;
+  logic                block_start;
+  logic [4:0]          write_slot;     // slot of the block in progress
+  logic [4:0]          alloc_slot;     // slot that the next block takes
 
   assign pos_fire = pos_valid & pos_ready;
+  assign block_start = pos_fire & line_next[0];
   assign row_valid = pos_fire | row3_cycle;
   assign line_after = pos_fire ? {line_next[1:0], line_next[2]} : line_next;
-  assign row_index = {row_is[3] | row_is[2], row_is[3] | row_is[1]};
+  assign row_index = {row3_cycle | line_next[2], row3_cycle | line_next[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row3_cycle <= 1'b0;
       line_next <= 3'b001;
-      write_slot <= 5'd0;
     end else begin
       row3_cycle <= pos_fire & line_next[2];
       line_next <= line_after;
-      if (job_start) begin
-        write_slot <= 5'd0;
-      end else if (row3_cycle) begin
-        write_slot <= write_slot + 5'd1;
+    end
+  end
+
+  // Row select
+  // Every 32-bit word of the row and of the carry register has its own copy
+  // of the line state, so that no select drives more than about a hundred
+  // loads. Each copy follows its own previous value, which keeps synthesis
+  // from merging the copies.
+  logic [3:0] word_pick [ROW_BITS/32];   // one-hot: line 0, 1, 2, row 3
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < ROW_BITS/32; w++) begin
+      if (!rst_n || word_pick[w][3]) begin
+        word_pick[w] <= 4'b0001;
+      end else if (pos_fire) begin
+        word_pick[w] <= {word_pick[w][2:0], 1'b0};
       end
     end
   end
 
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      row_data[32*w +: 32] = ({32{word_pick[w][0]}} & pos_data[32*w +: 32]) | ({32{~word_pick[w][0]}} & carry[32*w +: 32]);
+    end
+    for (int w = 4; w < 8; w++) begin
+      row_data[32*w +: 32] = ({32{word_pick[w][0]}} & pos_data[32*w +: 32]) | ({32{word_pick[w][1]}} & pos_data[32*w - 128 +: 32]) | ({32{word_pick[w][2] | word_pick[w][3]}} & carry[32*w +: 32]);
+    end
+    for (int w = 8; w < 12; w++) begin
+      row_data[32*w +: 32] = ({32{word_pick[w][0]}} & pos_data[32*w +: 32]) | ({32{word_pick[w][1]}} & pos_data[32*w - 128 +: 32]) | ({32{word_pick[w][2]}} & pos_data[32*w - 256 +: 32]) | ({32{word_pick[w][3]}} & carry[32*w +: 32]);
+    end
+  end
+
+  // A line is never taken in the row 3 cycle, so the carry select needs only
+  // the line bits of each copy.
   always_ff @(posedge clk) begin
     if (pos_fire) begin
+      for (int w = 0; w < 4; w++) begin
+        carry[32*w +: 32] <= ({32{word_pick[w][0]}} & pos_data[32*w + 384 +: 32]) | ({32{word_pick[w][1]}} & pos_data[32*w + 256 +: 32]) | ({32{word_pick[w][2]}} & pos_data[32*w + 128 +: 32]);
+      end
+      for (int w = 4; w < 8; w++) begin
+        carry[32*w +: 32] <= word_pick[w][2] ? pos_data[32*w + 128 +: 32] : pos_data[32*w + 256 +: 32];
+      end
       carry[383:256] <= pos_data[511:384];
-      carry[255:128] <= line_next[2] ? pos_data[383:256] : pos_data[511:384];
-      carry[127:0] <= ({128{line_next[0]}} & pos_data[511:384]) | ({128{line_next[1]}} & pos_data[383:256]) | ({128{line_next[2]}} & pos_data[255:128]);
       row3_whole <= {pos_vcount > 5'd15, pos_vcount > 5'd14, pos_vcount > 5'd13, pos_vcount > 5'd12};
       row3_a <= pos_mask_a[15:12];
       row3_b <= pos_mask_b[15:12];
     end
   end
-
-  // Row select
-  // The line number is tracked here rather than decoded from pos_line, so the
-  // select of the 384-bit row comes straight from flip-flops.
-  assign row_is = {row3_cycle, line_next & {3{~row3_cycle}}};
-
-  assign row_data[127:0] = ({128{row_is[0]}} & pos_data[127:0]) | ({128{~row_is[0]}} & carry[127:0]);
-  assign row_data[255:128] = ({128{row_is[0]}} & pos_data[255:128]) | ({128{row_is[1]}} & pos_data[127:0]) | ({128{row_is[2] | row_is[3]}} & carry[255:128]);
-  assign row_data[383:256] = ({128{row_is[0]}} & pos_data[383:256]) | ({128{row_is[1]}} & pos_data[255:128]) | ({128{row_is[2]}} & pos_data[127:0]) | ({128{row_is[3]}} & carry[383:256]);
 
   // Set membership of the row's four vertices
   logic [3:0] row_member [SETS];
@@ -148,7 +171,7 @@ module rfu_gather
   always_ff @(posedge clk) begin
     if (row_valid) begin
       held_index <= row_index;
-      held_slot <= write_slot;
+      held_slot <= block_start ? alloc_slot : write_slot;
       held_row <= row_data;
       for (int s = 0; s < SETS; s++) begin
         member[s] <= row_member[s];
@@ -221,67 +244,105 @@ module rfu_gather
   );
 
   // ===========================================================================
-  // ROW REDUCTION
+  // PAIRWISE ORDER
   // ===========================================================================
 
   // Values are ordered by sign and magnitude as stored. Every value with
   // exponent field 0 then lies between the negative and the positive normal
   // values, so the box is right for zeros without normalising them first.
-  logic [31:0] value [4][AXES];
-  logic [5:0]  below [AXES];      // magnitude i below j, pairs 01 02 03 12 13 23
-  logic [5:0]  ahead [AXES];      // vertex i orders before vertex j
-  logic [31:0] row_min [SETS][AXES];
-  logic [31:0] row_max [SETS][AXES];
+  // Equal values may order either way, which keeps one magnitude compare for
+  // each pair: i is before j when i is negative and j is not, or both are
+  // positive and i is smaller, or both are negative and i is not smaller.
+  logic [31:0] held_value [4][AXES];
+  logic [5:0]  held_ahead [AXES];    // pairs 01 02 03 12 13 23
 
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       for (int a = 0; a < AXES; a++) begin
-        value[v][a] = held_row[96*v + 32*a +: 32];
+        held_value[v][a] = held_row[96*v + 32*a +: 32];
       end
     end
   end
 
-  // Pairwise order
-  // Equal values may order either way, which keeps one magnitude compare for
-  // each pair: i is before j when i is negative and j is not, or both are
-  // positive and i is smaller, or both are negative and i is not smaller.
   always_comb begin
     for (int a = 0; a < AXES; a++) begin
-      below[a][0] = value[0][a][30:0] < value[1][a][30:0];
-      below[a][1] = value[0][a][30:0] < value[2][a][30:0];
-      below[a][2] = value[0][a][30:0] < value[3][a][30:0];
-      below[a][3] = value[1][a][30:0] < value[2][a][30:0];
-      below[a][4] = value[1][a][30:0] < value[3][a][30:0];
-      below[a][5] = value[2][a][30:0] < value[3][a][30:0];
-      ahead[a][0] = order_before(value[0][a][31], value[1][a][31], below[a][0]);
-      ahead[a][1] = order_before(value[0][a][31], value[2][a][31], below[a][1]);
-      ahead[a][2] = order_before(value[0][a][31], value[3][a][31], below[a][2]);
-      ahead[a][3] = order_before(value[1][a][31], value[2][a][31], below[a][3]);
-      ahead[a][4] = order_before(value[1][a][31], value[3][a][31], below[a][4]);
-      ahead[a][5] = order_before(value[2][a][31], value[3][a][31], below[a][5]);
+      held_ahead[a][0] = order_before(held_value[0][a][31], held_value[1][a][31], held_value[0][a][30:0] < held_value[1][a][30:0]);
+      held_ahead[a][1] = order_before(held_value[0][a][31], held_value[2][a][31], held_value[0][a][30:0] < held_value[2][a][30:0]);
+      held_ahead[a][2] = order_before(held_value[0][a][31], held_value[3][a][31], held_value[0][a][30:0] < held_value[3][a][30:0]);
+      held_ahead[a][3] = order_before(held_value[1][a][31], held_value[2][a][31], held_value[1][a][30:0] < held_value[2][a][30:0]);
+      held_ahead[a][4] = order_before(held_value[1][a][31], held_value[3][a][31], held_value[1][a][30:0] < held_value[3][a][30:0]);
+      held_ahead[a][5] = order_before(held_value[2][a][31], held_value[3][a][31], held_value[2][a][30:0] < held_value[3][a][30:0]);
     end
   end
 
   // Winner selection
   // The minimum is the member before every other member and the maximum the
   // member after every other one, so exactly one vertex is selected for each.
-  logic [3:0] min_select [SETS][AXES];
-  logic [3:0] max_select [SETS][AXES];
+  logic [3:0] held_min_select [SETS][AXES];
+  logic [3:0] held_max_select [SETS][AXES];
 
   always_comb begin
     for (int s = 0; s < SETS; s++) begin
       for (int a = 0; a < AXES; a++) begin
-        min_select[s][a][0] = member[s][0] & (~member[s][1] | ahead[a][0]) & (~member[s][2] | ahead[a][1]) & (~member[s][3] | ahead[a][2]);
-        min_select[s][a][1] = member[s][1] & (~member[s][0] | ~ahead[a][0]) & (~member[s][2] | ahead[a][3]) & (~member[s][3] | ahead[a][4]);
-        min_select[s][a][2] = member[s][2] & (~member[s][0] | ~ahead[a][1]) & (~member[s][1] | ~ahead[a][3]) & (~member[s][3] | ahead[a][5]);
-        min_select[s][a][3] = member[s][3] & (~member[s][0] | ~ahead[a][2]) & (~member[s][1] | ~ahead[a][4]) & (~member[s][2] | ~ahead[a][5]);
-        max_select[s][a][0] = member[s][0] & (~member[s][1] | ~ahead[a][0]) & (~member[s][2] | ~ahead[a][1]) & (~member[s][3] | ~ahead[a][2]);
-        max_select[s][a][1] = member[s][1] & (~member[s][0] | ahead[a][0]) & (~member[s][2] | ~ahead[a][3]) & (~member[s][3] | ~ahead[a][4]);
-        max_select[s][a][2] = member[s][2] & (~member[s][0] | ahead[a][1]) & (~member[s][1] | ahead[a][3]) & (~member[s][3] | ~ahead[a][5]);
-        max_select[s][a][3] = member[s][3] & (~member[s][0] | ahead[a][2]) & (~member[s][1] | ahead[a][4]) & (~member[s][2] | ahead[a][5]);
+        held_min_select[s][a][0] = member[s][0] & (~member[s][1] | held_ahead[a][0]) & (~member[s][2] | held_ahead[a][1]) & (~member[s][3] | held_ahead[a][2]);
+        held_min_select[s][a][1] = member[s][1] & (~member[s][0] | ~held_ahead[a][0]) & (~member[s][2] | held_ahead[a][3]) & (~member[s][3] | held_ahead[a][4]);
+        held_min_select[s][a][2] = member[s][2] & (~member[s][0] | ~held_ahead[a][1]) & (~member[s][1] | ~held_ahead[a][3]) & (~member[s][3] | held_ahead[a][5]);
+        held_min_select[s][a][3] = member[s][3] & (~member[s][0] | ~held_ahead[a][2]) & (~member[s][1] | ~held_ahead[a][4]) & (~member[s][2] | ~held_ahead[a][5]);
+        held_max_select[s][a][0] = member[s][0] & (~member[s][1] | ~held_ahead[a][0]) & (~member[s][2] | ~held_ahead[a][1]) & (~member[s][3] | ~held_ahead[a][2]);
+        held_max_select[s][a][1] = member[s][1] & (~member[s][0] | held_ahead[a][0]) & (~member[s][2] | ~held_ahead[a][3]) & (~member[s][3] | ~held_ahead[a][4]);
+        held_max_select[s][a][2] = member[s][2] & (~member[s][0] | held_ahead[a][1]) & (~member[s][1] | held_ahead[a][3]) & (~member[s][3] | ~held_ahead[a][5]);
+        held_max_select[s][a][3] = member[s][3] & (~member[s][0] | held_ahead[a][2]) & (~member[s][1] | held_ahead[a][4]) & (~member[s][2] | held_ahead[a][5]);
       end
     end
   end
+
+  // ===========================================================================
+  // SELECT REGISTER
+  // ===========================================================================
+
+  // The selects are registered with a copy of the row, so that only their
+  // 32-bit fanout and the multiplexers fall in the next cycle.
+  logic              order_valid;
+  logic [1:0]        order_index;
+  logic [4:0]        order_slot;
+  logic [SETS-1:0]   order_member;
+  logic [31:0]       value [4][AXES];
+  logic [3:0]        min_select [SETS][AXES];
+  logic [3:0]        max_select [SETS][AXES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_valid <= 1'b0;
+    end else begin
+      order_valid <= held_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_valid) begin
+      order_index <= held_index;
+      order_slot <= held_slot;
+      for (int s = 0; s < SETS; s++) begin
+        order_member[s] <= |member[s];
+        for (int a = 0; a < AXES; a++) begin
+          min_select[s][a] <= held_min_select[s][a];
+          max_select[s][a] <= held_max_select[s][a];
+        end
+      end
+      for (int a = 0; a < AXES; a++) begin
+        for (int v = 0; v < 4; v++) begin
+          value[v][a] <= held_value[v][a];
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // ROW REDUCTION
+  // ===========================================================================
+
+  logic [31:0] row_min [SETS][AXES];
+  logic [31:0] row_max [SETS][AXES];
 
   always_comb begin
     for (int s = 0; s < SETS; s++) begin
@@ -312,17 +373,17 @@ module rfu_gather
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= held_valid;
+      candidate_valid <= order_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_valid) begin
-      candidate_first <= held_index == 2'd0;
-      candidate_last <= held_index == 2'd3;
-      candidate_slot <= held_slot;
+    if (order_valid) begin
+      candidate_first <= order_index == 2'd0;
+      candidate_last <= order_index == 2'd3;
+      candidate_slot <= order_slot;
       for (int s = 0; s < SETS; s++) begin
-        candidate_member[s] <= |member[s];
+        candidate_member[s] <= order_member[s];
         for (int a = 0; a < AXES; a++) begin
           candidate_min[s][a] <= row_min[s][a];
           candidate_max[s][a] <= row_max[s][a];
@@ -392,23 +453,6 @@ module rfu_gather
   // BOX OUTPUT
   // ===========================================================================
 
-  logic [1:0] boxes_pending;    // blocks started whose box is not yet taken
-  logic [5:0] slots_used;
-  logic       block_start;
-  logic       box_fire;
-  logic [1:0] boxes_pending_next;
-  logic [5:0] slots_used_next;
-
-  assign box_fire = box_valid & box_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      box_valid <= 1'b0;
-    end else begin
-      box_valid <= box_load | (box_valid & ~box_ready);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (box_load) begin
       box_slot <= run_slot;
@@ -422,25 +466,94 @@ module rfu_gather
   end
 
   // ===========================================================================
+  // FREE SLOTS
+  // ===========================================================================
+
+  // The next slot is chosen from registers alone, the first free one at or
+  // after the slot taken last, so slots that come back in order are used in
+  // order. The choice lags the list by a cycle, which the three lines of a
+  // block cover.
+  logic [VBUF_SLOTS-1:0] slot_free;
+  logic [VBUF_SLOTS-1:0] take_mask;
+  logic [VBUF_SLOTS-1:0] return_mask;
+  logic [VBUF_SLOTS-1:0] free_ahead;     // free slots at or after the cursor
+  logic [4:0]            cursor;
+  logic [4:0]            first_ahead;
+  logic [4:0]            first_any;
+  logic                  slot_available;
+
+  always_comb begin
+    for (int n = 0; n < VBUF_SLOTS; n++) begin
+      take_mask[n] = block_start & (alloc_slot == 5'(n));
+      return_mask[n] = vbuf_release & (vbuf_release_slot == 5'(n));
+      free_ahead[n] = slot_free[n] & (5'(n) >= cursor);
+    end
+  end
+
+  always_comb begin
+    first_ahead = 5'd0;
+    first_any = 5'd0;
+    for (int n = VBUF_SLOTS - 1; n >= 0; n--) begin
+      if (free_ahead[n]) begin
+        first_ahead = 5'(n);
+      end
+      if (slot_free[n]) begin
+        first_any = 5'(n);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
+      slot_free <= '1;
+      cursor <= 5'd0;
+      alloc_slot <= 5'd0;
+      slot_available <= 1'b1;
+    end else begin
+      slot_free <= (slot_free & ~take_mask) | return_mask;
+      if (block_start) begin
+        cursor <= alloc_slot + 5'd1;
+      end
+      alloc_slot <= (|free_ahead) ? first_ahead : first_any;
+      slot_available <= |slot_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      write_slot <= alloc_slot;
+    end
+  end
+
+  // ===========================================================================
   // FLOW CONTROL
   // ===========================================================================
 
   // A block is started only while a vertex buffer slot is free and at most one
   // other block waits for its box to be taken, so the running registers are
   // always free when the first row of a block reaches them.
-  assign block_start = pos_fire & line_next[0];
+  logic [1:0] boxes_pending;    // blocks started whose box is not yet taken
+  logic       box_fire;
+  logic [1:0] boxes_pending_next;
+
+  assign box_fire = box_valid & box_ready;
   assign boxes_pending_next = boxes_pending + {1'b0, block_start} - {1'b0, box_fire};
-  assign slots_used_next = slots_used + {5'd0, block_start} - {5'd0, vbuf_release};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      box_valid <= 1'b0;
+    end else begin
+      box_valid <= box_load | (box_valid & ~box_ready);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       boxes_pending <= 2'd0;
-      slots_used <= 6'd0;
       pos_ready <= 1'b0;
     end else begin
       boxes_pending <= boxes_pending_next;
-      slots_used <= slots_used_next;
-      pos_ready <= ~(pos_fire & line_next[2]) & (~line_after[0] | (~boxes_pending_next[1] & ~slots_used_next[5]));
+      pos_ready <= ~(pos_fire & line_next[2]) & (~line_after[0] | (~boxes_pending_next[1] & slot_available));
     end
   end
 

@@ -11,7 +11,8 @@ module rfu_grid_align (
 
   logic [23:0] significand;
   logic [9:0]  shift_raw;
-  logic [4:0]  shift;
+  logic        shift_negative;
+  logic        shift_large;
   logic [24:0] shifted;
   logic [23:0] below;
 
@@ -20,31 +21,39 @@ module rfu_grid_align (
   assign significand = (value[30:23] == 8'd0) ? 24'd0 : {1'b1, value[22:0]};
 
   // SHIFT r = min(e + 23 - b, 25)
+  // The shifter takes the low five bits of the raw distance, and the clamp is
+  // applied to its result, so the clamp compare stays off the shifter's select.
   // A negative distance only comes from inputs outside the specified range and is taken as 0.
   assign shift_raw = {2'b00, exponent} + 10'd23 - {2'b00, value[30:23]};
-  always_comb begin
-    if (shift_raw[9]) begin
-      shift = 5'd0;
-    end else if (shift_raw > 10'd25) begin
-      shift = 5'd25;
-    end else begin
-      shift = shift_raw[4:0];
-    end
-  end
+  assign shift_negative = shift_raw[9];
+  assign shift_large = !shift_negative && (shift_raw[8:0] >= 9'd25);
+  assign distance = shift_negative ? 5'd0 : (shift_large ? 5'd25 : shift_raw[4:0]);
 
   // ALIGN
-  assign distance = shift;
-  assign shifted = {significand, 1'b0} >> shift;
-  assign magnitude = shifted[24:1];
-  assign round_bit = shifted[0];
+  assign shifted = {significand, 1'b0} >> shift_raw[4:0];
 
   // STICKY
   // Taken from the significand against the shift distance, so it runs beside the shifter.
   always_comb begin
     for (int bit_index = 0; bit_index < 24; bit_index++) begin
-      below[bit_index] = significand[bit_index] && (5'(bit_index + 1) < shift);
+      below[bit_index] = significand[bit_index] && (5'(bit_index + 1) < shift_raw[4:0]);
     end
   end
-  assign sticky_bit = |below;
+
+  always_comb begin
+    if (shift_negative) begin
+      magnitude = significand;
+      round_bit = 1'b0;
+      sticky_bit = 1'b0;
+    end else if (shift_large) begin
+      magnitude = 24'd0;
+      round_bit = 1'b0;
+      sticky_bit = |significand;
+    end else begin
+      magnitude = shifted[24:1];
+      round_bit = shifted[0];
+      sticky_bit = |below;
+    end
+  end
 
 endmodule

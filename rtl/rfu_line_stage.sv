@@ -45,8 +45,9 @@ module rfu_line_stage
   logic [5:0]           park_read;
   logic                 read_busy;       // a line is being read back
   logic [1:0]           read_row;        // next row to read, 0 when none
-  logic [2:0]           land_valid;
-  logic [1:0]           land_row [3];
+  logic [1:0]           land_valid;
+  logic [1:0]           land_row [2];
+  logic [2:0]           land_part;       // row landing now: data low, data high, address
 
   logic port_free;
   logic port_hold;
@@ -59,7 +60,6 @@ module rfu_line_stage
   logic [1:0] issue_row;
   logic spill;
   logic spill_done;
-  logic landing;
 
   assign line_ready = ~skid_valid;
   assign port_free = ~wr_valid | wr_ready;
@@ -108,7 +108,7 @@ module rfu_line_stage
       parked <= parked + {6'd0, spill_done} - {6'd0, read_start};
       if (read_start) begin
         read_busy <= 1'b1;
-      end else if (landing & (land_row[2] == 2'd2)) begin
+      end else if (land_part[2]) begin
         read_busy <= 1'b0;
       end
       if (read_issue) begin
@@ -143,19 +143,20 @@ module rfu_line_stage
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      land_valid <= 3'd0;
+      land_valid <= 2'd0;
+      land_part <= 3'd0;
     end else begin
-      land_valid <= {land_valid[1:0], read_issue};
+      land_valid <= {land_valid[0], read_issue};
+      for (int k = 0; k < 3; k++) begin
+        land_part[k] <= land_valid[1] & (land_row[1] == 2'(k));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     land_row[0] <= issue_row;
     land_row[1] <= land_row[0];
-    land_row[2] <= land_row[1];
   end
-
-  assign landing = land_valid[2];
 
   // ===========================================================================
   // OUTPUT REGISTER
@@ -166,7 +167,7 @@ module rfu_line_stage
       wr_valid <= 1'b0;
       event_block_done <= 1'b0;
     end else begin
-      if (line_direct | skid_direct | (landing & (land_row[2] == 2'd2))) begin
+      if (line_direct | skid_direct | (land_part[2])) begin
         wr_valid <= 1'b1;
       end else if (port_free) begin
         wr_valid <= 1'b0;
@@ -175,24 +176,23 @@ module rfu_line_stage
     end
   end
 
+  // The data selects come from flip-flops alone, and wr_ready reaches only
+  // the load enables. A direct line takes the skid entry first, and a landing
+  // row is never direct, because the port is staged while a line is read back.
+  logic load_direct;
+
+  assign load_direct = line_direct | skid_direct;
+
   always_ff @(posedge clk) begin
-    if (line_direct) begin
-      wr_data <= line_data;
-      wr_addr <= line_addr;
-      out_block_end <= line_block_end;
-    end else if (skid_direct) begin
-      wr_data <= skid_data;
-      wr_addr <= skid_addr;
-      out_block_end <= skid_block_end;
-    end else if (landing) begin
-      case (land_row[2])
-        2'd0: wr_data[255:0] <= stage_rdata;
-        2'd1: wr_data[511:256] <= stage_rdata;
-        default: begin
-          wr_addr <= stage_rdata[ADDR_BITS-1:0];
-          out_block_end <= stage_rdata[ADDR_BITS];
-        end
-      endcase
+    if (load_direct | land_part[0]) begin
+      wr_data[255:0] <= land_part[0] ? stage_rdata : (skid_valid ? skid_data[255:0] : line_data[255:0]);
+    end
+    if (load_direct | land_part[1]) begin
+      wr_data[511:256] <= land_part[1] ? stage_rdata : (skid_valid ? skid_data[511:256] : line_data[511:256]);
+    end
+    if (load_direct | land_part[2]) begin
+      wr_addr <= land_part[2] ? stage_rdata[ADDR_BITS-1:0] : (skid_valid ? skid_addr : line_addr);
+      out_block_end <= land_part[2] ? stage_rdata[ADDR_BITS] : (skid_valid ? skid_block_end : line_block_end);
     end
   end
 

@@ -13,14 +13,18 @@ module rfu_node_frame (
   // exactly, including where the shift of the rule saturates at 25.
 
   // BASE GRID
-  logic [7:0]  exponent_max;
+  // g = max(bmax, 24) - 23, with the compares and both differences formed
+  // side by side and selected at the end.
+  logic [7:0]  low_step;
+  logic [7:0]  high_step;
   logic [7:0]  base_step;
   logic [31:0] low_1;
   logic [31:0] high_1;
   logic [7:0]  step_1;
 
-  assign exponent_max = (low[30:23] > high[30:23]) ? low[30:23] : high[30:23];
-  assign base_step = (exponent_max > 8'd24) ? exponent_max - 8'd23 : 8'd1;
+  assign low_step = (low[30:23] > 8'd24) ? low[30:23] - 8'd23 : 8'd1;
+  assign high_step = (high[30:23] > 8'd24) ? high[30:23] - 8'd23 : 8'd1;
+  assign base_step = (low[30:23] > high[30:23]) ? low_step : high_step;
 
   always_ff @(posedge clk) begin
     low_1 <= low;
@@ -85,10 +89,14 @@ module rfu_node_frame (
   end
 
   // ROUND ON THE BASE GRID
+  // The negated ceiling is the floor of the negated value, so it comes from
+  // a second rounding of the same alignment and needs no negation.
   logic [25:0]        floor_index;
   logic [25:0]        ceil_index;
+  logic [25:0]        ceil_negated_index;
   logic signed [25:0] floor_3;
   logic signed [25:0] ceil_3;
+  logic signed [25:0] ceil_negated_3;
   logic [7:0]         step_3;
 
   rfu_grid_round u_floor (
@@ -109,9 +117,19 @@ module rfu_node_frame (
     .index      (ceil_index)
   );
 
+  rfu_grid_round u_ceil_negated (
+    .sign       (!high_sign_2),
+    .magnitude  (high_magnitude_2),
+    .round_bit  (high_round_2),
+    .sticky_bit (high_sticky_2),
+    .mode       (2'd1),
+    .index      (ceil_negated_index)
+  );
+
   always_ff @(posedge clk) begin
     floor_3 <= floor_index;
     ceil_3 <= ceil_index;
+    ceil_negated_3 <= ceil_negated_index;
     step_3 <= step_2;
   end
 
@@ -124,7 +142,7 @@ module rfu_node_frame (
   always_ff @(posedge clk) begin
     spread_4 <= ceil_3 - floor_3;
     floor_4 <= floor_3;
-    ceil_negated_4 <= -ceil_3;
+    ceil_negated_4 <= ceil_negated_3;
     step_4 <= step_3;
   end
 
@@ -165,34 +183,44 @@ module rfu_node_frame (
     step_6 <= step_5;
   end
 
-  // EXPONENT AND ORIGIN
-  // floor_6 + ceil_negated_6 is minus the spread on the first candidate.
+  // SPREAD ON THE FIRST CANDIDATE
+  // floor_6 + ceil_negated_6 is minus the spread on the first candidate. The
+  // magnitudes of both origin candidates are formed beside it, so the
+  // conversion later gets a non-negative index and the sign is put back.
   logic signed [26:0] spread_negated;
-  logic               too_wide;
-  logic signed [25:0] origin_7;
-  logic [7:0]         exponent_7;
+  logic signed [25:0] floor_half;
+  logic               too_wide_7;
+  logic               origin_sign_7;
+  logic [24:0]        magnitude_7;
+  logic [24:0]        magnitude_half_7;
+  logic [7:0]         byte_7;
+  logic [7:0]         byte_half_7;
+  logic [7:0]         step_7;
 
   assign spread_negated = 27'(floor_6) + 27'(ceil_negated_6);
-  assign too_wide = spread_negated < -27'sd255;
+  assign floor_half = floor_6 >>> 1;
 
   always_ff @(posedge clk) begin
-    origin_7 <= too_wide ? (floor_6 >>> 1) : floor_6;
-    exponent_7 <= too_wide ? step_6 + 8'd1 : step_6;
+    too_wide_7 <= spread_negated < -27'sd255;
+    origin_sign_7 <= floor_6[25];
+    magnitude_7 <= floor_6[25] ? 25'(-floor_6) : floor_6[24:0];
+    magnitude_half_7 <= floor_6[25] ? 25'(-floor_half) : floor_half[24:0];
+    byte_7 <= floor_6[7:0];
+    byte_half_7 <= floor_half[7:0];
+    step_7 <= step_6;
   end
 
-  // ORIGIN MAGNITUDE
-  // The conversion gets a non-negative index and the sign is put back after
-  // it, which keeps the negation out of the conversion cycle.
+  // EXPONENT AND ORIGIN
   logic        origin_sign_8;
   logic [24:0] origin_magnitude_8;
   logic [7:0]  origin_byte_8;
   logic [7:0]  exponent_8;
 
   always_ff @(posedge clk) begin
-    origin_sign_8 <= origin_7[25];
-    origin_magnitude_8 <= origin_7[25] ? 25'(-origin_7) : origin_7[24:0];
-    origin_byte_8 <= origin_7[7:0];
-    exponent_8 <= exponent_7;
+    origin_sign_8 <= origin_sign_7;
+    origin_magnitude_8 <= too_wide_7 ? magnitude_half_7 : magnitude_7;
+    origin_byte_8 <= too_wide_7 ? byte_half_7 : byte_7;
+    exponent_8 <= too_wide_7 ? step_7 + 8'd1 : step_7;
   end
 
   // ORIGIN VALUE

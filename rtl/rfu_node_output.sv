@@ -7,13 +7,13 @@ module rfu_node_output
 
   input  logic [ADDR_BITS-1:0] node_base,
 
-  input  logic                 alloc,
-  input  logic [23:0]          alloc_exponent,
-  input  logic [23:0]          alloc_origin_byte,
-  input  logic [95:0]          alloc_origin_value,
-  input  logic [3:0]           alloc_count,
-  input  logic [15:0]          alloc_parent,
-  output logic                 space,
+  input  logic                 start,               // rounding pass of the next node begins
+  input  logic [23:0]          start_exponent,
+  input  logic [23:0]          start_origin_byte,
+  input  logic [95:0]          start_origin_value,
+  input  logic [3:0]           start_count,
+  input  logic [15:0]          start_parent,
+  output logic                 start_ok,
   output logic                 empty,
 
   input  logic                 child_valid,
@@ -31,46 +31,60 @@ module rfu_node_output
 
   localparam logic [47:0] EMPTY_CHILD = 48'h00_0000_FF_FFFF;   // lo 255, hi 0 on every axis
 
-  // Two line entries sit in front of the output register. An entry is taken
-  // when its node is started, so rounding never waits on the port.
-  logic [95:0]  entry_origin_value [2];
-  logic [23:0]  entry_exponent [2];
-  logic [23:0]  entry_origin_byte [2];
-  logic [3:0]   entry_count [2];
-  logic [15:0]  entry_parent [2];
-  logic [383:0] entry_children [2];
-  logic [1:0]   entry_complete;
-  logic [1:0]   entries_used;
-  logic         alloc_ptr;
-  logic         quantize_ptr;
-  logic         fill_ptr;
-  logic         out_ptr;
-  logic         take;
+  // ===========================================================================
+  // NODE SLOTS
+  // ===========================================================================
 
-  assign space = entries_used != 2'd2;
-  assign empty = (entries_used == 2'd0) && !node_valid;
-  assign take = entry_complete[out_ptr] && (!node_valid || node_ready);
+  // A node holds a slot from the start of its rounding pass until its line
+  // moves to the output register. A pass may start while the previous node
+  // still assembles only if the output register is free, so that node moves
+  // on as soon as it completes and the assembly register is free again when
+  // the first child of the new node arrives. Two slots therefore suffice.
+  logic [23:0] slot_exponent [2];
+  logic [23:0] slot_origin_byte [2];
+  logic [95:0] slot_origin_value [2];
+  logic [3:0]  slot_count [2];
+  logic [15:0] slot_parent [2];
+  logic        start_slot;
+  logic        out_slot;
+  logic [1:0]  owed;             // nodes started and not yet in the output register
+  logic        take;
 
-  // CHILD INPUT
-  logic         child_valid_q;
-  logic         child_last_q;
-  logic [2:0]   child_index_q;
-  logic [191:0] child_box_q;
-  logic [23:0]  child_exponent_q;
+  assign start_ok = (owed == 2'd0) || ((owed == 2'd1) && (!node_valid || node_ready));
+  assign empty = (owed == 2'd0) && !node_valid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      child_valid_q <= 1'b0;
-    end else begin
-      child_valid_q <= child_valid;
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    always_ff @(posedge clk) begin
+      if (start && (start_slot == s[0])) begin
+        slot_exponent[s] <= start_exponent;
+        slot_origin_byte[s] <= start_origin_byte;
+        slot_origin_value[s] <= start_origin_value;
+        slot_count[s] <= start_count;
+        slot_parent[s] <= start_parent;
+      end
     end
   end
 
+  // ===========================================================================
+  // ROUNDING PIPELINE
+  // ===========================================================================
+
+  // CHILD EXPONENT
+  // The exponent register follows the slot of the next cycle, so the first
+  // child of a node finds its exponent without a select in front of the
+  // alignment. The low and the high values take separate copies, the second
+  // one held inverted so that it stays a register of its own, which halves
+  // the load at the start of the alignment.
+  logic        child_slot;
+  logic        child_slot_next;
+  logic [23:0] low_exponent;
+  logic [23:0] high_exponent_n;
+
+  assign child_slot_next = child_slot ^ (child_valid && child_last);
+
   always_ff @(posedge clk) begin
-    child_last_q <= child_last;
-    child_index_q <= child_index;
-    child_box_q <= child_box;
-    child_exponent_q <= entry_exponent[quantize_ptr];
+    low_exponent <= slot_exponent[child_slot_next];
+    high_exponent_n <= ~slot_exponent[child_slot_next];
   end
 
   // ALIGN
@@ -79,6 +93,7 @@ module rfu_node_output
   logic        align_valid;
   logic        align_last;
   logic [2:0]  align_index;
+  logic        align_slot;
   logic [5:0]  align_sign;
   logic [47:0] align_magnitude;
   logic [5:0]  align_round;
@@ -92,10 +107,17 @@ module rfu_node_output
     /* verilator lint_on UNUSEDSIGNAL */
     logic        round_bit;
     logic        sticky_bit;
+    logic [7:0]  exponent;
+
+    if (v < 3) begin : gen_low
+      assign exponent = low_exponent[8*v +: 8];
+    end else begin : gen_high
+      assign exponent = ~high_exponent_n[8*(v-3) +: 8];
+    end
 
     rfu_grid_align u_align (
-      .value      (child_box_q[32*v +: 32]),
-      .exponent   (child_exponent_q[8*(v%3) +: 8]),
+      .value      (child_box[32*v +: 32]),
+      .exponent   (exponent),
       .sign       (sign),
       .magnitude  (magnitude),
       .round_bit  (round_bit),
@@ -114,21 +136,25 @@ module rfu_node_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_valid <= 1'b0;
+      child_slot <= 1'b0;
     end else begin
-      align_valid <= child_valid_q;
+      align_valid <= child_valid;
+      child_slot <= child_slot_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    align_last <= child_last_q;
-    align_index <= child_index_q;
+    align_last <= child_last;
+    align_index <= child_index;
+    align_slot <= child_slot;
   end
 
-  // ROUND AND OFFSET
-  logic [23:0] fill_origin;
-  logic [47:0] rounded_box;
-
-  assign fill_origin = entry_origin_byte[fill_ptr];
+  // ROUND
+  logic        round_valid;
+  logic        round_last;
+  logic [2:0]  round_index;
+  logic [47:0] round_bytes;
+  logic [23:0] round_origin;
 
   for (genvar v = 0; v < 6; v++) begin : gen_round
     /* verilator lint_off UNUSEDSIGNAL */
@@ -144,80 +170,100 @@ module rfu_node_output
       .index      (index)
     );
 
-    assign rounded_box[8*v +: 8] = index[7:0] - fill_origin[8*(v%3) +: 8];
+    always_ff @(posedge clk) begin
+      round_bytes[8*v +: 8] <= index[7:0];
+    end
   end
 
-  // LINE ENTRIES
-  for (genvar n = 0; n < 2; n++) begin : gen_entry
-    logic start;
-    logic fill;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= align_valid;
+    end
+  end
 
-    assign start = alloc && (alloc_ptr == n[0]);
-    assign fill = align_valid && (fill_ptr == n[0]);
+  always_ff @(posedge clk) begin
+    round_last <= align_last;
+    round_index <= align_index;
+    round_origin <= slot_origin_byte[align_slot];
+  end
+
+  // ===========================================================================
+  // LINE ASSEMBLY
+  // ===========================================================================
+
+  // Slots that received no child are filled with the empty box when the line
+  // moves to the output register, so a child register is only ever loaded
+  // with an offset.
+  logic [383:0] children;
+  logic [7:0]   filled;
+  logic         complete;
+
+  for (genvar c = 0; c < 8; c++) begin : gen_child
+    logic place;
+
+    assign place = round_valid && (round_index == 3'(c));
 
     always_ff @(posedge clk) begin
-      if (start) begin
-        entry_origin_value[n] <= alloc_origin_value;
-        entry_exponent[n] <= alloc_exponent;
-        entry_origin_byte[n] <= alloc_origin_byte;
-        entry_count[n] <= alloc_count;
-        entry_parent[n] <= alloc_parent;
-      end
-    end
-
-    for (genvar c = 0; c < 8; c++) begin : gen_slot
-      logic place;
-
-      assign place = fill && (align_index == 3'(c));
-
-      always_ff @(posedge clk) begin
-        if (start) begin
-          entry_children[n][48*c +: 48] <= EMPTY_CHILD;
-        end else if (place) begin
-          entry_children[n][48*c +: 48] <= rounded_box;
+      if (place) begin
+        for (int v = 0; v < 6; v++) begin
+          children[48*c + 8*v +: 8] <= round_bytes[8*v +: 8] - round_origin[8*(v%3) +: 8];
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_complete[n] <= 1'b0;
-      end else if (fill && align_last) begin
-        entry_complete[n] <= 1'b1;
-      end else if (take && (out_ptr == n[0])) begin
-        entry_complete[n] <= 1'b0;
+        filled[c] <= 1'b0;
+      end else if (place) begin
+        filled[c] <= 1'b1;
+      end else if (take) begin
+        filled[c] <= 1'b0;
       end
     end
   end
 
-  // POINTERS
+  assign take = complete && (!node_valid || node_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entries_used <= 2'd0;
-      alloc_ptr <= 1'b0;
-      quantize_ptr <= 1'b0;
-      fill_ptr <= 1'b0;
-      out_ptr <= 1'b0;
+      complete <= 1'b0;
+    end else if (round_valid && round_last) begin
+      complete <= 1'b1;
+    end else if (take) begin
+      complete <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= 2'd0;
+      start_slot <= 1'b0;
+      out_slot <= 1'b0;
     end else begin
-      entries_used <= entries_used + {1'b0, alloc} - {1'b0, take};
-      if (alloc) begin
-        alloc_ptr <= !alloc_ptr;
-      end
-      if (child_valid && child_last) begin
-        quantize_ptr <= !quantize_ptr;
-      end
-      if (align_valid && align_last) begin
-        fill_ptr <= !fill_ptr;
+      owed <= owed + {1'b0, start} - {1'b0, take};
+      if (start) begin
+        start_slot <= !start_slot;
       end
       if (take) begin
-        out_ptr <= !out_ptr;
+        out_slot <= !out_slot;
       end
     end
   end
 
+  // ===========================================================================
   // NODE PORT
+  // ===========================================================================
+
   // node_ready loads the output register in the same cycle, so the port can
   // move a line every cycle.
+  logic [383:0] line_children;
+
+  for (genvar c = 0; c < 8; c++) begin : gen_line_child
+    assign line_children[48*c +: 48] = filled[c] ? children[48*c +: 48] : EMPTY_CHILD;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_valid <= 1'b0;
@@ -234,8 +280,8 @@ module rfu_node_output
 
   always_ff @(posedge clk) begin
     if (take) begin
-      node_addr <= node_base + {16'd0, entry_parent[out_ptr]};
-      node_data <= {4'd0, entry_count[out_ptr], entry_children[out_ptr], entry_exponent[out_ptr], entry_origin_value[out_ptr]};
+      node_addr <= node_base + {16'd0, slot_parent[out_slot]};
+      node_data <= {4'd0, slot_count[out_slot], line_children, slot_exponent[out_slot], slot_origin_value[out_slot]};
     end
   end
 

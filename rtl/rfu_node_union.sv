@@ -6,25 +6,24 @@ module rfu_node_union (
   input  logic         child_valid,
   input  logic         child_first,
   input  logic         child_last,
-  input  logic [191:0] child_box,
+  input  logic [191:0] child_box,      // values with exponent field 0 given as +0.0
 
   output logic         union_done,     // union_box holds a complete node this cycle
   output logic [191:0] union_box
 );
 
-  // A value whose exponent field is 0 reads as zero, so it is taken as +0.0
-  // before comparing.
-  function automatic logic [31:0] as_zero(input logic [31:0] value);
-    return (value[30:23] == 8'd0) ? 32'd0 : value;
-  endfunction
-
-  // Ordered as unsigned integers, the keys follow the real values.
-  function automatic logic [31:0] order_key(input logic [31:0] value);
-    return value[31] ? ~value : {1'b1, value[30:0]};
-  endfunction
-
+  // Values are ordered by sign and then by magnitude, with -0 below +0. The
+  // signs only select between two magnitude compares at the end, so they do
+  // not fan out at the start of the loop.
   function automatic logic less(input logic [31:0] left, input logic [31:0] right);
-    return order_key(left) < order_key(right);
+    logic magnitude_less;
+    logic magnitude_greater;
+    magnitude_less = left[30:0] < right[30:0];
+    magnitude_greater = left[30:0] > right[30:0];
+    if (left[31] != right[31]) begin
+      return left[31];
+    end
+    return left[31] ? magnitude_greater : magnitude_less;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -39,7 +38,7 @@ module rfu_node_union (
     logic [31:0] value;
     logic        take;
 
-    assign value = as_zero(child_box[32*v +: 32]);
+    assign value = child_box[32*v +: 32];
 
     if (v < 3) begin : gen_low
       assign take = less(value, union_box[32*v +: 32]);

@@ -75,7 +75,7 @@ module rfu_refit
 
   job_state_t  job_state;
   leaf_state_t leaf_state;
-  logic [23:0] leaves_taken;
+  logic [23:0] leaves_left;
   logic        leaves_all;       // every leaf of the job has been taken
   logic [3:0]  flush_index;
   logic        flush_step;
@@ -83,14 +83,12 @@ module rfu_refit
   logic        table_empty;
   logic        leaf_take;
 
-  assign leaf_ready = (job_state == JOB_RUN) && (leaf_state == LEAF_IDLE) && !leaves_all;
-  assign leaf_take = leaf_valid && leaf_ready;
   assign flush_step = job_state == JOB_FLUSH;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_state <= JOB_IDLE;
-      leaves_taken <= 24'd0;
+      leaves_left <= 24'd0;
       leaves_all <= 1'b0;
       flush_index <= 4'd0;
       refit_done <= 1'b0;
@@ -100,14 +98,14 @@ module rfu_refit
         JOB_IDLE: begin
           if (job_start) begin
             job_state <= JOB_RUN;
-            leaves_taken <= 24'd0;
+            leaves_left <= block_count;
             leaves_all <= block_count == 24'd0;
           end
         end
         JOB_RUN: begin
           if (leaf_take) begin
-            leaves_taken <= leaves_taken + 24'd1;
-            leaves_all <= (leaves_taken + 24'd1) == block_count;
+            leaves_left <= leaves_left - 24'd1;
+            leaves_all <= leaves_left == 24'd1;
           end
           if (leaves_all && (leaf_state == LEAF_IDLE)) begin
             job_state <= JOB_FLUSH;
@@ -139,80 +137,106 @@ module rfu_refit
   logic [7:0]         entry_mask [ENTRIES];
   logic [3:0]         entry_received [ENTRIES];
   logic [3:0]         entry_children [ENTRIES];
-  logic [ENTRIES-1:0] older [ENTRIES];   // older[i][j]: i was opened before j
+  logic [3:0]         open_order [ENTRIES];   // open entries, oldest first
+  logic [4:0]         open_count;
 
-  logic [15:0]  leaf_parent_q;
-  logic [2:0]   leaf_child_q;
-  logic [3:0]   leaf_children_q;
-  logic [191:0] leaf_box_q;
-
-  always_ff @(posedge clk) begin
-    if (leaf_take) begin
-      leaf_parent_q <= leaf_parent;
-      leaf_child_q <= leaf_child;
-      leaf_children_q <= leaf_children;
-      leaf_box_q <= leaf_box;
-    end
-  end
-
+  // The leaf stays on the stream until its write, so only its node fields
+  // are copied for the lookup and the box goes from the stream to the banks.
+  logic               leaf_capture;
+  logic [15:0]        leaf_parent_q;
+  logic [2:0]         leaf_child_q;
+  logic [3:0]         leaf_children_q;
   logic [ENTRIES-1:0] hit_vector;
   logic [ENTRIES-1:0] free_vector;
   logic [ENTRIES-1:0] open_vector;
-  logic [ENTRIES-1:0] oldest_vector;
   logic [ENTRIES-1:0] busy_vector;
+
+  assign leaf_capture = (job_state == JOB_RUN) && (leaf_state == LEAF_IDLE) && leaf_valid && !leaves_all;
+
+  always_ff @(posedge clk) begin
+    if (leaf_capture) begin
+      leaf_parent_q <= leaf_parent;
+      leaf_child_q <= leaf_child;
+      leaf_children_q <= leaf_children;
+    end
+  end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_match
     assign open_vector[i] = entry_state[i] == ENTRY_OPEN;
     assign free_vector[i] = entry_state[i] == ENTRY_FREE;
     assign busy_vector[i] = entry_state[i] != ENTRY_FREE;
     assign hit_vector[i] = open_vector[i] && (entry_parent[i] == leaf_parent_q);
-    assign oldest_vector[i] = &(older[i] | (ENTRIES'(1) << i));
   end
 
   assign table_empty = !(|busy_vector);
 
   logic       hit_q;
   logic [3:0] hit_index_q;
+  logic [3:0] hit_received_q;
   logic       free_q;
   logic [3:0] free_index_q;
-  logic       full_q;           // 16 open nodes, so a new one drops the oldest
-  logic [3:0] oldest_index_q;
+  logic       node_close;       // the leaf closes its node
+
+  // Open nodes have distinct parents, so at most one entry matches and its
+  // fields are gathered by OR rather than by a priority select. Whether the
+  // leaf closes its node is found for every entry beside the parent compare.
+  logic [3:0]         hit_index;
+  logic [3:0]         hit_received;
+  logic [ENTRIES-1:0] close_vector;
+  logic               close_new;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : gen_close
+    assign close_vector[i] = {1'b0, entry_received[i]} + 5'd1 >= {1'b0, leaf_children_q};
+  end
+
+  assign close_new = leaf_children_q <= 4'd1;
+
+  always_comb begin
+    hit_index = 4'd0;
+    hit_received = 4'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      hit_index = hit_index | (hit_vector[i] ? 4'(i) : 4'd0);
+      hit_received = hit_received | (hit_vector[i] ? entry_received[i] : 4'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (leaf_state == LEAF_LOOKUP) begin
       hit_q <= |hit_vector;
-      hit_index_q <= lowest_entry(hit_vector);
+      hit_index_q <= hit_index;
+      hit_received_q <= hit_received;
+      node_close <= (|hit_vector) ? (|(hit_vector & close_vector)) : close_new;
       free_q <= |free_vector;
       free_index_q <= lowest_entry(free_vector);
-      full_q <= &open_vector;
-      oldest_index_q <= lowest_entry(oldest_vector);
     end
   end
 
   // DECISION
   // With no match, no free entry and fewer than 16 open nodes, some entry is
-  // still waiting for its closing reads, so the lookup is repeated.
+  // still waiting for its closing reads, so the lookup is repeated. The leaf
+  // is taken in the cycle of its write.
   logic       leaf_write;
   logic       allocate;
   logic       drop;
   logic [3:0] target;
   logic [4:0] received_next;
-  logic       node_close;
 
-  assign leaf_write = (leaf_state == LEAF_DECIDE) && (hit_q || free_q || full_q);
+  assign leaf_ready = leaf_write;
+  assign leaf_take = leaf_write;
   assign allocate = leaf_write && !hit_q;
   assign drop = leaf_write && !hit_q && !free_q;
-  assign target = hit_q ? hit_index_q : (free_q ? free_index_q : oldest_index_q);
-  assign received_next = hit_q ? {1'b0, entry_received[target]} + 5'd1 : 5'd1;
-  assign node_close = received_next >= {1'b0, leaf_children_q};
+  assign target = hit_q ? hit_index_q : (free_q ? free_index_q : open_order[0]);
+  assign received_next = hit_q ? {1'b0, hit_received_q} + 5'd1 : 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       leaf_state <= LEAF_IDLE;
+      leaf_write <= 1'b0;
     end else begin
+      leaf_write <= (leaf_state == LEAF_LOOKUP) && ((|hit_vector) || (|free_vector) || (&open_vector));
       case (leaf_state)
         LEAF_IDLE: begin
-          if (leaf_take) begin
+          if (leaf_capture) begin
             leaf_state <= LEAF_LOOKUP;
           end
         end
@@ -220,7 +244,7 @@ module rfu_refit
           leaf_state <= LEAF_DECIDE;
         end
         default: begin
-          leaf_state <= leaf_write ? LEAF_IDLE : LEAF_LOOKUP;
+          leaf_state <= leaf_state_t'(leaf_write ? LEAF_IDLE : LEAF_LOOKUP);
         end
       endcase
     end
@@ -258,16 +282,40 @@ module rfu_refit
         entry_children[i] <= leaf_children_q;
       end
     end
+  end
 
-    // Allocation order for dropping the oldest open node
+  // OPENING ORDER
+  // A node leaves the list when it closes or is dropped, and the entries above
+  // it move down one place. A new node that does not close at once is added
+  // at the end. The list is emptied by the flush at the end of a job.
+  logic               order_remove;
+  logic               order_append;
+  logic [ENTRIES-1:0] order_match;
+  logic [ENTRIES-1:0] order_shift;
+  logic [ENTRIES-1:0] order_end;     // place of the new node
+
+  assign order_remove = leaf_write && (hit_q ? node_close : !free_q);
+  assign order_append = allocate && !node_close;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : gen_order
+    assign order_match[k] = hit_q ? (open_order[k] == hit_index_q) : (k == 0);
+    assign order_shift[k] = order_remove && (|order_match[k:0]);
+    assign order_end[k] = order_remove ? (open_count == 5'(k + 1)) : (open_count == 5'(k));
+
     always_ff @(posedge clk) begin
-      if (allocate) begin
-        if (target == 4'(i)) begin
-          older[i] <= '0;
-        end else begin
-          older[i][target] <= 1'b1;
-        end
+      if (order_append && order_end[k]) begin
+        open_order[k] <= target;
+      end else if (order_shift[k] && (k < ENTRIES - 1)) begin
+        open_order[k] <= open_order[(k + 1) % ENTRIES];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_step) begin
+      open_count <= 5'd0;
+    end else begin
+      open_count <= open_count + {4'd0, order_append} - {4'd0, order_remove};
     end
   end
 
@@ -327,10 +375,7 @@ module rfu_refit
   logic       frame_ready;      // a node frame waits in the frame queue
   logic       output_space;
   logic [3:0] union_load_entry;
-  logic [3:0] round_load_entry;
-
-  assign union_load_entry = close_queue[union_ptr[3:0]];
-  assign round_load_entry = close_queue[close_head[3:0]];
+  logic [3:0] head_entry;
 
   // The rest cycle after each union pass keeps node unions three cycles
   // apart, which the shared frame pipeline needs for its three axes.
@@ -379,6 +424,27 @@ module rfu_refit
     end
   end
 
+  // The entry of the next union pass is kept in a register. A node that
+  // closes while the queue is empty goes into it directly.
+  logic [4:0] union_ptr_next;
+
+  assign union_ptr_next = union_ptr + {4'd0, union_end};
+
+  always_ff @(posedge clk) begin
+    if (leaf_write && node_close && (close_tail == union_ptr_next)) begin
+      union_load_entry <= target;
+    end else begin
+      union_load_entry <= close_queue[union_ptr_next[3:0]];
+    end
+  end
+
+  // The entry at the head of the close queue is kept in a register, which
+  // moves on with the release of the head. A node whose frame is ready
+  // closed many cycles before, so its queue entry is always written by then.
+  always_ff @(posedge clk) begin
+    head_entry <= close_queue[release_entry ? close_head[3:0] + 4'd1 : close_head[3:0]];
+  end
+
   always_ff @(posedge clk) begin
     if (union_load) begin
       union_entry <= union_load_entry;
@@ -392,8 +458,8 @@ module rfu_refit
 
   always_ff @(posedge clk) begin
     if (round_load) begin
-      round_entry <= round_load_entry;
-      round_children <= entry_mask[round_load_entry];
+      round_entry <= head_entry;
+      round_children <= entry_mask[head_entry];
     end else if (round_issue) begin
       round_children <= round_children_next;
     end
@@ -414,7 +480,7 @@ module rfu_refit
   assign read_child = round_issue ? round_child : union_child;
   assign read_addr = {round_issue ? round_entry : union_entry, read_child[2:1]};
   assign write_addr = {target, leaf_child_q[2:1]};
-  assign bank_wdata = {64'd0, leaf_box_q};
+  assign bank_wdata = {64'd0, leaf_box};
 
   rfu_sram_64x256 u_pnode_bank0 (
     .clk   (clk),
@@ -435,32 +501,58 @@ module rfu_refit
   );
 
   // READ TAGS
-  // Read data is at the wrapper outputs three cycles after the read.
-  logic [2:0] tag_valid;
-  logic [2:0] tag_round;
-  logic [2:0] tag_first;
-  logic [2:0] tag_last;
-  logic [2:0] tag_child [3];
+  // Read data is at the wrapper outputs three cycles after the read, and the
+  // child box is registered once more before the union and the rounding.
+  logic [3:0]   tag_valid;
+  logic [3:0]   tag_round;
+  logic [3:0]   tag_first;
+  logic [3:0]   tag_last;
+  logic [2:0]   tag_child [4];
+  logic         bank_select_low;     // low half of the box from bank 1
+  logic         bank_select_high_n;  // high half of the box from bank 0
   logic [191:0] read_box;
+  logic [191:0] round_box;
+  logic [191:0] bank_box;
+  logic [47:0]  round_exponent_n;    // exponent fields for the rounding, inverted
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_valid <= 3'd0;
+      tag_valid <= 4'd0;
     end else begin
-      tag_valid <= {tag_valid[1:0], read_issue};
+      tag_valid <= {tag_valid[2:0], read_issue};
     end
   end
 
+  // The bank select drives 192 multiplexers, so it is held twice, in
+  // opposite senses, to split that load between two flip-flops. Values with
+  // exponent field 0 pass unchanged, because the union orders them among the
+  // zeros and every later step reads them as zero.
   always_ff @(posedge clk) begin
-    tag_round <= {tag_round[1:0], round_issue};
-    tag_first <= {tag_first[1:0], union_first};
-    tag_last <= {tag_last[1:0], round_issue ? (round_children_next == 8'd0) : (union_children_next == 8'd0)};
+    tag_round <= {tag_round[2:0], round_issue};
+    tag_first <= {tag_first[2:0], union_first};
+    tag_last <= {tag_last[2:0], round_issue ? (round_children_next == 8'd0) : (union_children_next == 8'd0)};
     tag_child[0] <= read_child;
     tag_child[1] <= tag_child[0];
     tag_child[2] <= tag_child[1];
+    tag_child[3] <= tag_child[2];
+    bank_select_low <= tag_child[1][0];
+    bank_select_high_n <= !tag_child[1][0];
+    read_box <= bank_box;
   end
 
-  assign read_box = tag_child[2][0] ? bank_rdata[1][191:0] : bank_rdata[0][191:0];
+  assign bank_box[95:0] = bank_select_low ? bank_rdata[1][95:0] : bank_rdata[0][95:0];
+  assign bank_box[191:96] = bank_select_high_n ? bank_rdata[0][191:96] : bank_rdata[1][191:96];
+
+  // The rounding takes its exponent fields from a copy of their own, held
+  // inverted so that it stays apart from read_box. The union loop and the
+  // alignment then do not share the load of these bits.
+  for (genvar v = 0; v < 6; v++) begin : gen_round_value
+    always_ff @(posedge clk) begin
+      round_exponent_n[8*v +: 8] <= ~bank_box[32*v + 23 +: 8];
+    end
+
+    assign round_box[32*v +: 32] = {read_box[32*v + 31], ~round_exponent_n[8*v +: 8], read_box[32*v +: 23]};
+  end
 
   // ===========================================================================
   // NODE FRAME
@@ -472,9 +564,9 @@ module rfu_refit
   rfu_node_union u_union (
     .clk         (clk),
     .rst_n       (rst_n),
-    .child_valid (tag_valid[2] && !tag_round[2]),
-    .child_first (tag_first[2]),
-    .child_last  (tag_last[2]),
+    .child_valid (tag_valid[3] && !tag_round[3]),
+    .child_first (tag_first[3]),
+    .child_last  (tag_last[3]),
     .child_box   (read_box),
     .union_done  (union_done),
     .union_box   (union_box)
@@ -530,21 +622,26 @@ module rfu_refit
   logic [95:0] queue_origin_value [CREDITS];
   logic [2:0]  frame_tail;
   logic [2:0]  frame_head;
+  logic [2:0]  frame_count;
+  logic        frame_commit;
 
-  assign frame_ready = frame_tail != frame_head;
+  assign frame_ready = frame_count != 3'd0;
+  assign frame_commit = frame_valid[10];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_valid <= 11'd0;
       frame_tail <= 3'd0;
       frame_head <= 3'd0;
+      frame_count <= 3'd0;
     end else begin
       frame_valid <= {frame_valid[9:0], union_done};
-      if (frame_valid[10]) begin
-        frame_tail <= frame_tail + 3'd1;
+      frame_count <= frame_count + {2'd0, frame_commit} - {2'd0, round_load};
+      if (frame_commit) begin
+        frame_tail <= (frame_tail == 3'(CREDITS - 1)) ? 3'd0 : frame_tail + 3'd1;
       end
       if (round_load) begin
-        frame_head <= frame_head + 3'd1;
+        frame_head <= (frame_head == 3'(CREDITS - 1)) ? 3'd0 : frame_head + 3'd1;
       end
     end
   end
@@ -552,9 +649,9 @@ module rfu_refit
   for (genvar a = 0; a < 3; a++) begin : gen_axis
     always_ff @(posedge clk) begin
       if (frame_valid[8 + a]) begin
-        queue_exponent[frame_tail[1:0]][8*a +: 8] <= frame_exponent;
-        queue_origin_byte[frame_tail[1:0]][8*a +: 8] <= frame_origin_byte;
-        queue_origin_value[frame_tail[1:0]][32*a +: 32] <= frame_origin_value;
+        queue_exponent[frame_tail][8*a +: 8] <= frame_exponent;
+        queue_origin_byte[frame_tail][8*a +: 8] <= frame_origin_byte;
+        queue_origin_value[frame_tail][32*a +: 32] <= frame_origin_value;
       end
     end
   end
@@ -567,18 +664,18 @@ module rfu_refit
     .clk                (clk),
     .rst_n              (rst_n),
     .node_base          (node_base),
-    .alloc              (round_load),
-    .alloc_exponent     (queue_exponent[frame_head[1:0]]),
-    .alloc_origin_byte  (queue_origin_byte[frame_head[1:0]]),
-    .alloc_origin_value (queue_origin_value[frame_head[1:0]]),
-    .alloc_count        (entry_children[round_load_entry]),
-    .alloc_parent       (entry_parent[round_load_entry]),
-    .space              (output_space),
+    .start              (round_load),
+    .start_exponent     (queue_exponent[frame_head]),
+    .start_origin_byte  (queue_origin_byte[frame_head]),
+    .start_origin_value (queue_origin_value[frame_head]),
+    .start_count        (entry_children[head_entry]),
+    .start_parent       (entry_parent[head_entry]),
+    .start_ok           (output_space),
     .empty              (output_empty),
-    .child_valid        (tag_valid[2] && tag_round[2]),
-    .child_last         (tag_last[2]),
-    .child_index        (tag_child[2]),
-    .child_box          (read_box),
+    .child_valid        (tag_valid[3] && tag_round[3]),
+    .child_last         (tag_last[3]),
+    .child_index        (tag_child[3]),
+    .child_box          (round_box),
     .node_valid         (node_valid),
     .node_addr          (node_addr),
     .node_data          (node_data),

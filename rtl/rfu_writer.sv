@@ -41,80 +41,18 @@ module rfu_writer
   // ===========================================================================
 
   logic         head_valid;
-  logic [31:0]  head_base;
-  logic [127:0] head_delta;
-  logic [191:0] head_triangles;
+  logic [351:0] head_topology;
   logic         head_pop;
-  logic         topo_mem_en;
-  logic         topo_mem_we;
-  logic [7:0]   topo_mem_addr;
-  logic [31:0]  tri_wdata0;
-  logic [31:0]  tri_wdata1;
-  logic [31:0]  vid_wdata0;
-  logic [31:0]  vid_wdata1;
-  logic [31:0]  tri_rdata0;
-  logic [31:0]  tri_rdata1;
-  logic [31:0]  vid_rdata0;
-  logic [31:0]  vid_rdata1;
 
   rfu_topo_queue u_topo (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .topo_valid     (topo_valid),
-    .topo_ready     (topo_ready),
-    .topo_data      (topo_data),
-    .head_valid     (head_valid),
-    .head_base      (head_base),
-    .head_delta     (head_delta),
-    .head_triangles (head_triangles),
-    .head_pop       (head_pop),
-    .mem_en         (topo_mem_en),
-    .mem_we         (topo_mem_we),
-    .mem_addr       (topo_mem_addr),
-    .tri_wdata0     (tri_wdata0),
-    .tri_wdata1     (tri_wdata1),
-    .vid_wdata0     (vid_wdata0),
-    .vid_wdata1     (vid_wdata1),
-    .tri_rdata0     (tri_rdata0),
-    .tri_rdata1     (tri_rdata1),
-    .vid_rdata0     (vid_rdata0),
-    .vid_rdata1     (vid_rdata1)
-  );
-
-  rfu_sram_256x32 u_tri_bank0 (
-    .clk   (clk),
-    .en    (topo_mem_en),
-    .we    (topo_mem_we),
-    .addr  (topo_mem_addr),
-    .wdata (tri_wdata0),
-    .rdata (tri_rdata0)
-  );
-
-  rfu_sram_256x32 u_tri_bank1 (
-    .clk   (clk),
-    .en    (topo_mem_en),
-    .we    (topo_mem_we),
-    .addr  (topo_mem_addr),
-    .wdata (tri_wdata1),
-    .rdata (tri_rdata1)
-  );
-
-  rfu_sram_256x32 u_vid_bank0 (
-    .clk   (clk),
-    .en    (topo_mem_en),
-    .we    (topo_mem_we),
-    .addr  (topo_mem_addr),
-    .wdata (vid_wdata0),
-    .rdata (vid_rdata0)
-  );
-
-  rfu_sram_256x32 u_vid_bank1 (
-    .clk   (clk),
-    .en    (topo_mem_en),
-    .we    (topo_mem_we),
-    .addr  (topo_mem_addr),
-    .wdata (vid_wdata1),
-    .rdata (vid_rdata1)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .topo_valid    (topo_valid),
+    .topo_ready    (topo_ready),
+    .topo_data     (topo_data),
+    .head_valid    (head_valid),
+    .head_topology (head_topology),
+    .head_pop      (head_pop)
   );
 
   // ===========================================================================
@@ -143,9 +81,7 @@ module rfu_writer
     .row_ready      (row_ready),
     .row_data       (row_data),
     .head_valid     (head_valid),
-    .head_base      (head_base),
-    .head_delta     (head_delta),
-    .head_triangles (head_triangles),
+    .head_topology  (head_topology),
     .head_pop       (head_pop),
     .line_valid     (line_valid),
     .line_ready     (line_ready),

@@ -81,3 +81,19 @@ scheme = "reset"
 from = ["rst_n", "sens_rst_n"]
 modes = ["func"]
 reason = "each reset enters its own domain through a two-flop synchroniser and is then used synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "sens_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the resets are held inactive by the tester and the synchronisers shift as ordinary chain flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_if.core_req", "u_sensor_if.sens_ack"]
+reason = "four-phase measurement request and acknowledge between clk and sens_clk, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_if.code_held"]
+reason = "the sensor code is held stable while the acknowledge is high and is sampled in clk only after the synchronised acknowledge"
