@@ -72,3 +72,17 @@ include flow/pnr.mk
 endif
 
 all: place
+
+# OWN CHECKS
+.PHONY: ci four-state slvt model-check
+ci:
+	THREADS=$(THREADS) bash flow/ci.sh
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+four-state:
+	$(PYTHON) checks/four_state.py
+
+slvt:
+	$(PYTHON) checks/slvt_share.py build/rfu/4_place.def

@@ -1,0 +1,64 @@
+.PHONY: floorplan pdn place ci-flow picture check-floorplan
+
+# STAGES
+PNR_ENV = FLOW_HOME=$(FLOW_HOME) RFU_BUILD=$(DESIGN_WORK) RFU_NETLIST=$(SYNTH_NETLIST) THREADS=$(THREADS)
+OPENROAD = $(PNR_ENV) openroad -no_init -exit -threads $(THREADS)
+PNR_VIEWS := flow/pnr_setup.tcl constraints/func.sdc views/td_sensor.lef views/td_sensor_ss.lib
+PNR_SETTINGS := flow=$(FLOW_HOME) $(shell openroad -version 2>/dev/null)
+
+FLOORPLAN_DB := $(DESIGN_WORK)/2_floorplan.odb
+PDN_DB := $(DESIGN_WORK)/3_pdn.odb
+GLOBAL_PLACE_DB := $(DESIGN_WORK)/3_3_place_gp.odb
+PLACE_DB := $(DESIGN_WORK)/4_place.odb
+LAYOUT_PICTURE := $(DESIGN_WORK)/layout.png
+
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+place: $(PLACE_DB)
+picture: $(LAYOUT_PICTURE)
+
+# Each stamp hashes the stage's scripts and the stamp of the stage before, so
+# a stage reruns only when something it reads has changed.
+$(DESIGN_WORK)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ --setting '$(PNR_SETTINGS)' $(SYNTH_NETLIST) flow/floorplan.tcl $(PNR_VIEWS)
+
+$(FLOORPLAN_DB): $(DESIGN_WORK)/floorplan.sha
+	rm -f $@
+	mkdir -p $(DESIGN_WORK)/logs
+	$(OPENROAD) -log $(DESIGN_WORK)/logs/2_floorplan.log flow/floorplan.tcl
+
+$(DESIGN_WORK)/pdn.sha: $(FLOORPLAN_DB) FORCE
+	@$(STAMP) $@ $(DESIGN_WORK)/floorplan.sha flow/pdn.tcl $(PNR_VIEWS)
+
+$(PDN_DB): $(DESIGN_WORK)/pdn.sha
+	rm -f $@
+	$(OPENROAD) -log $(DESIGN_WORK)/logs/3_pdn.log flow/pdn.tcl
+
+$(DESIGN_WORK)/place.sha: $(PDN_DB) FORCE
+	@$(STAMP) $@ $(DESIGN_WORK)/pdn.sha flow/place.tcl flow/scan.tcl $(PNR_VIEWS)
+
+$(PLACE_DB): $(DESIGN_WORK)/place.sha
+	rm -f $@ $(GLOBAL_PLACE_DB)
+	$(OPENROAD) -log $(DESIGN_WORK)/logs/4_place.log flow/place.tcl
+
+# CONTINUOUS INTEGRATION
+# Through global placement and scan stitching only. place.tcl stops with an
+# error on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply.
+ci-flow: $(PDN_DB)
+	rm -f $(GLOBAL_PLACE_DB)
+	RFU_STOP_AFTER=global_place $(OPENROAD) -log $(DESIGN_WORK)/logs/3_3_place_gp.log flow/place.tcl
+
+check-floorplan: $(PLACE_DB)
+	$(PYTHON) flow/check_floorplan.py $(PLACE_DB)
+
+# LAYOUT PICTURE
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256, \
+    $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+  views/td_sensor.lef
+
+$(LAYOUT_PICTURE): $(PLACE_DB) flow/picture.py
+	$${PYTHON_EXE:-python3} flow/picture.py $(DESIGN_WORK)/4_place.def $@ $(PICTURE_LEFS)
