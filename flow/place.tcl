@@ -45,7 +45,7 @@ lassign [macro_box {^u_fetch.u_ibuf_bank1.u_macro$}] - ibuf_ly ibuf_ux
 lassign [macro_box {^u_refit.u_pnode_bank0.u_macro$}] - - - pnode_uy
 puts "rows cut in the west slit: [clear_slit [um [$core xMin]] $pnode_uy [expr {$ibuf_ux + $macro_halo}] $ibuf_ly]"
 lassign [macro_box {^u_writer.u_stage_bank0.u_macro$}] stage_lx - - stage_uy
-lassign [macro_box {^u_writer.u_tri_bank0.u_macro$}] tri_lx tri_ly
+lassign [macro_box {^u_encode.u_tri_bank0.u_macro$}] tri_lx tri_ly
 puts "rows cut in the east slit: [clear_slit [expr {min($stage_lx, $tri_lx) - $macro_halo}] $stage_uy [um [$core xMax]] $tri_ly]"
 
 # SCAN FLOP SWAP

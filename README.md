@@ -8,21 +8,35 @@ their 8-wide parent nodes. It is one flat level, `rfu`, in ASAP7 at 1.2 GHz,
 with 16 SRAMs, a thermal and droop sensor macro and the two pipeline stations
 of the cluster's 552-bit L1-to-texture bus.
 
-![placed layout](doc/layout.png)
-
 ## Status
 
-Not signed off. The figures below come from commit `(filled at landing)`.
+Not signed off. The RTL of every unit is written and passes all eleven runs of
+the testbench, and the flow reaches global placement. Routing, the clock tree
+and the full sign-off have not been run. Figures come from commit `9810ab2`
+and the runs named in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| steady-state cycles per block | at most 5.00 | | |
-| setup WNS at placement, SS, `func` | within 5% of 833 ps | | |
-| utilisation at floorplan | 52% | | |
-| outline | 1.6:1 | | |
-| SLVT share | at most 28% | | |
+| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, commit 9810ab2 |
+| bench runs | all pass | 11 of 11 | `signoff run --only design,bench`, commit 9810ab2 |
+| synthesised cells | 1.5 x 100,000 | 94,396 | synthesis at commit 5f3a1c1 |
+| utilisation at floorplan | 52% | 52.25% | CI floorplan at commit 9810ab2 |
+| outline | 1.6:1 | 1.600 (287.7 x 181.4 um die) | CI floorplan at commit 9810ab2 |
+| setup WNS at placement, SS, `func` | within 5% of 833 ps | not measured on the current RTL | |
+| SLVT share | at most 28% | 0% at synthesis | synthesis at commit 5f3a1c1 |
 | static IR drop per rail | at most 2% | not run | |
 | static IR drop at the sensor | at most 1% | not run | |
+
+Open items:
+
+- Mutants cannot run yet. Yosys's reading of encode control fails the bench
+  while the RTL passes, so the synthesised encode control is suspect (see
+  `runs/2026-12-22-first-integration.rst` and `signoff/pending`).
+- Timing at synthesis was 274 ps short of 833 ps before the gather, writer and
+  refit were re-pipelined. Placed timing on the current RTL is still to be
+  measured.
+- Coverage, gate-level simulation, the clock tree, routing, GDS and the full
+  sign-off have not been run.
 
 ## Documents
 
