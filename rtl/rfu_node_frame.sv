@@ -21,6 +21,7 @@ module rfu_node_frame (
   logic [31:0] low_1;
   logic [31:0] high_1;
   logic [7:0]  step_1;
+  logic [7:0]  step_high_n_1;   // inverted, so that it stays a register of its own
 
   assign low_step = (low[30:23] > 8'd24) ? low[30:23] - 8'd23 : 8'd1;
   assign high_step = (high[30:23] > 8'd24) ? high[30:23] - 8'd23 : 8'd1;
@@ -30,10 +31,13 @@ module rfu_node_frame (
     low_1 <= low;
     high_1 <= high;
     step_1 <= base_step;
+    step_high_n_1 <= ~base_step;
   end
 
   // ALIGN ON THE BASE GRID
-  // Alignment and rounding of the grid index take a cycle each.
+  // Alignment and rounding of the grid index take a cycle each. The high
+  // value's aligner takes its own copy of the step, so each copy drives one
+  // aligner only.
   logic        low_sign;
   logic [23:0] low_magnitude;
   logic        low_round;
@@ -68,7 +72,7 @@ module rfu_node_frame (
 
   rfu_grid_align u_high_align (
     .value      (high_1),
-    .exponent   (step_1),
+    .exponent   (~step_high_n_1),
     .sign       (high_sign),
     .magnitude  (high_magnitude),
     .round_bit  (high_round),

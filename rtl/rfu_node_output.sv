@@ -14,6 +14,7 @@ module rfu_node_output
   input  logic [3:0]           start_count,
   input  logic [15:0]          start_parent,
   output logic                 start_ok,
+  output logic                 read_ok,             // the new node may send its first child
   output logic                 empty,
 
   input  logic                 child_valid,
@@ -36,10 +37,13 @@ module rfu_node_output
   // ===========================================================================
 
   // A node holds a slot from the start of its rounding pass until its line
-  // moves to the output register. A pass may start while the previous node
-  // still assembles only if the output register is free, so that node moves
-  // on as soon as it completes and the assembly register is free again when
-  // the first child of the new node arrives. Two slots therefore suffice.
+  // moves to the output register, so two slots let one node assemble while
+  // the next one starts. The first read of the next node waits while the
+  // previous node is still owed and the output register is full. Once that
+  // register is empty, the previous node moves on as soon as it completes,
+  // and the assembly register is free again when the first child of the new
+  // node arrives. Neither test looks at node_ready, which keeps the port
+  // input off the read scheduling.
   logic [23:0] slot_exponent [2];
   logic [23:0] slot_origin_byte [2];
   logic [95:0] slot_origin_value [2];
@@ -50,7 +54,8 @@ module rfu_node_output
   logic [1:0]  owed;             // nodes started and not yet in the output register
   logic        take;
 
-  assign start_ok = (owed == 2'd0) || ((owed == 2'd1) && (!node_valid || node_ready));
+  assign start_ok = owed != 2'd2;
+  assign read_ok = (owed != 2'd2) || !node_valid;
   assign empty = (owed == 2'd0) && !node_valid;
 
   for (genvar s = 0; s < 2; s++) begin : gen_slot

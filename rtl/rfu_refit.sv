@@ -374,6 +374,8 @@ module rfu_refit
 
   logic       frame_ready;      // a node frame waits in the frame queue
   logic       output_space;
+  logic       output_read_ok;
+  logic       round_first;      // the first read of the rounding pass is still to come
   logic [3:0] union_load_entry;
   logic [3:0] head_entry;
 
@@ -382,7 +384,7 @@ module rfu_refit
   assign union_load = !union_active && !union_rest && (union_ptr != close_tail) && (frames_owed < 3'(CREDITS));
   assign round_load = !round_active && frame_ready && output_space;
 
-  assign round_issue = round_active && !leaf_write;
+  assign round_issue = round_active && !leaf_write && (!round_first || output_read_ok);
   assign union_issue = union_active && !leaf_write && !round_active;
 
   assign union_child = lowest_child(union_children);
@@ -425,24 +427,30 @@ module rfu_refit
   end
 
   // The entry of the next union pass is kept in a register. A node that
-  // closes while the queue is empty goes into it directly.
-  logic [4:0] union_ptr_next;
+  // closes while the queue is empty goes into it directly. The entries at
+  // the pointer and one beyond are both looked up, and the end of the pass
+  // only selects between them.
+  logic [4:0] union_ptr_step;
+  logic [3:0] union_entry_stay;
+  logic [3:0] union_entry_step;
 
-  assign union_ptr_next = union_ptr + {4'd0, union_end};
+  assign union_ptr_step = union_ptr + 5'd1;
+  assign union_entry_stay = (leaf_write && node_close && (close_tail == union_ptr)) ? target : close_queue[union_ptr[3:0]];
+  assign union_entry_step = (leaf_write && node_close && (close_tail == union_ptr_step)) ? target : close_queue[union_ptr_step[3:0]];
 
   always_ff @(posedge clk) begin
-    if (leaf_write && node_close && (close_tail == union_ptr_next)) begin
-      union_load_entry <= target;
-    end else begin
-      union_load_entry <= close_queue[union_ptr_next[3:0]];
-    end
+    union_load_entry <= union_end ? union_entry_step : union_entry_stay;
   end
 
   // The entry at the head of the close queue is kept in a register, which
   // moves on with the release of the head. A node whose frame is ready
   // closed many cycles before, so its queue entry is always written by then.
+  logic [3:0] head_step;
+
+  assign head_step = close_head[3:0] + 4'd1;
+
   always_ff @(posedge clk) begin
-    head_entry <= close_queue[release_entry ? close_head[3:0] + 4'd1 : close_head[3:0]];
+    head_entry <= release_entry ? close_queue[head_step] : close_queue[close_head[3:0]];
   end
 
   always_ff @(posedge clk) begin
@@ -460,8 +468,10 @@ module rfu_refit
     if (round_load) begin
       round_entry <= head_entry;
       round_children <= entry_mask[head_entry];
+      round_first <= 1'b1;
     end else if (round_issue) begin
       round_children <= round_children_next;
+      round_first <= 1'b0;
     end
   end
 
@@ -671,6 +681,7 @@ module rfu_refit
     .start_count        (entry_children[head_entry]),
     .start_parent       (entry_parent[head_entry]),
     .start_ok           (output_space),
+    .read_ok            (output_read_ok),
     .empty              (output_empty),
     .child_valid        (tag_valid[3] && tag_round[3]),
     .child_last         (tag_last[3]),
