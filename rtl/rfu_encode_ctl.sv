@@ -289,9 +289,9 @@ module rfu_encode_ctl
   logic [11:0]    limit_whole;
   logic [11:0]    limit_a;
   logic [11:0]    limit_b;
-  logic [7:0]     multiple_whole [3];  // 3, 5 and 6 times the vertex count
-  logic [7:0]     multiple_a [3];
-  logic [7:0]     multiple_b [3];
+  logic [2:0][7:0] multiple_whole;  // 3, 5 and 6 times the vertex count
+  logic [2:0][7:0] multiple_a;
+  logic [2:0][7:0] multiple_b;
 
   // ===========================================================================
   // EVALUATION PIPELINE
@@ -328,7 +328,7 @@ module rfu_encode_ctl
   logic [47:0]    e2_origin;        // low 16 bits of minus the origin index per axis
   logic [2:0]     e2_over;
   logic [4:0]     e2_count;
-  logic [7:0]     e2_multiple [3];
+  logic [2:0][7:0] e2_multiple;
   logic [11:0]    e2_limit;
   logic [5:0]     e2_high [3];
 
