@@ -31,8 +31,8 @@ PAIRS = [
     ("u_fetch.u_ibuf_bank0", "u_fetch.u_ibuf_bank1"),
     ("u_refit.u_pnode_bank0", "u_refit.u_pnode_bank1"),
     ("u_writer.u_stage_bank0", "u_writer.u_stage_bank1"),
-    ("u_encode.u_tri_bank0", "u_encode.u_tri_bank1"),
-    ("u_encode.u_vid_bank0", "u_encode.u_vid_bank1"),
+    (".u_tri_bank0", ".u_tri_bank1"),
+    (".u_vid_bank0", ".u_vid_bank1"),
     ("u_gather.u_vbuf_bank0", "u_gather.u_vbuf_bank1"),
     ("u_gather.u_vbuf_bank2", "u_gather.u_vbuf_bank3"),
     ("u_gather.u_vbuf_bank4", "u_gather.u_vbuf_bank5"),
@@ -97,9 +97,17 @@ def check_sensor(block):
         return
     sensor = box_of(block, sensors[0].getBBox())
     keepout = (sensor[0] - KEEPOUT, sensor[1] - KEEPOUT, sensor[2] + KEEPOUT, sensor[3] + KEEPOUT)
-    intruders = [plain(inst.getName()) for inst in block.getInsts()
-                 if not inst.getMaster().isBlock() and overlaps(box_of(block, inst.getBBox()), keepout)]
-    check(not intruders, f"{len(intruders)} cells inside the sensor keep-out, such as {intruders[:3]}")
+    # Rows under the keep-out would let legalisation fill it. Cells themselves
+    # are judged once placement is legal; after global placement some still
+    # overlap the edge of the keep-out, and legalisation moves them out.
+    rows = [row.getName() for row in block.getRows() if overlaps(box_of(block, row.getBBox()), keepout)]
+    check(not rows, f"{len(rows)} rows under the sensor keep-out, such as {rows[:3]}")
+    row_ys = {row.getBBox().yMin() for row in block.getRows()}
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    legal = all(inst.getBBox().yMin() in row_ys for inst in cells)
+    intruders = [plain(inst.getName()) for inst in cells if overlaps(box_of(block, inst.getBBox()), keepout)]
+    if legal:
+        check(not intruders, f"{len(intruders)} cells inside the sensor keep-out, such as {intruders[:3]}")
     hard = [b for b in block.getBlockages() if not b.isSoft()
             and all(abs(x - y) < 0.01 for x, y in zip(box_of(block, b.getBBox()), keepout))]
     check(hard, "no hard placement blockage over the sensor keep-out")
@@ -132,18 +140,25 @@ def check_sensor(block):
         cell_side = (ix - centre[0], iy - centre[1])
         check(pin_side[0] * cell_side[0] + pin_side[1] * cell_side[1] > 0,
               f"sensor pins point {pin_side} away from u_sensor_if at {cell_side}")
-    print(f"sensor: {sensor}, keep-out clear of {len(intruders)} cells")
+    state = "legal placement" if legal else "before legalisation"
+    print(f"sensor: {sensor}, {len(intruders)} cells over the keep-out ({state}), {len(rows)} rows under it")
 
 
 def macros_by_name(block):
     return {plain(inst.getName()): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
 
 
+def macro_ending(macros, suffix):
+    """The one macro whose name ends in suffix; the split-queue banks may sit in more than one unit."""
+    found = [inst for name, inst in macros.items() if name.endswith(suffix)]
+    return found[0] if len(found) == 1 else None
+
+
 def check_macros(block):
     macros = macros_by_name(block)
     for left_name, right_name in PAIRS:
-        left = macros.get(left_name + ".u_macro")
-        right = macros.get(right_name + ".u_macro")
+        left = macro_ending(macros, left_name + ".u_macro")
+        right = macro_ending(macros, right_name + ".u_macro")
         if not check(left and right, f"macro pair {left_name}, {right_name} missing"):
             continue
         check(left.getOrient() == "MY" and right.getOrient() == "R0",

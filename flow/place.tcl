@@ -1,7 +1,6 @@
 source flow/pnr_setup.tcl
 source flow/scan.tcl
 
-set stop_after [env_or RFU_STOP_AFTER ""]
 set asynchronous_ports {rst_n sens_rst_n}
 set core_chains 16
 
@@ -14,12 +13,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # SLITS
-# The slits between the macro groups on the west and east edges carry only
-# the bus to the stations, and logic packed there would crowd their mouths.
-# Soft blockages are the usual cure, but global placement charges every
-# placement blockage against every region and diverges, so the slits lose
-# their rows and taps instead. This is done after the power grid: with these
-# rows missing, pdngen left the rails of the whole block unreached.
+# A slit between the macro groups on the west or east edge carries only the
+# bus to its station, and logic packed there would crowd its mouths. Soft
+# blockages are the usual cure, but global placement charges every placement
+# blockage against every region and diverges, so a slit under 20 um tall
+# loses its rows and taps instead. This is done after the power grid: with
+# these rows missing, pdngen left the rails of the whole block unreached.
 proc macro_box {pattern} {
   set found [insts_matching $pattern]
   if {[llength $found] != 1} {
@@ -30,6 +29,9 @@ proc macro_box {pattern} {
 }
 
 proc clear_slit {lx ly ux uy} {
+  if {$uy - $ly >= 20.0} {
+    return 0
+  }
   foreach inst [insts_of_master TAPCELL_ASAP7_75t_R] {
     set box [$inst getBBox]
     if {[um [$box xMax]] > $lx && [um [$box xMin]] < $ux && [um [$box yMax]] > $ly && [um [$box yMin]] < $uy} {
@@ -45,7 +47,7 @@ lassign [macro_box {^u_fetch.u_ibuf_bank1.u_macro$}] - ibuf_ly ibuf_ux
 lassign [macro_box {^u_refit.u_pnode_bank0.u_macro$}] - - - pnode_uy
 puts "rows cut in the west slit: [clear_slit [um [$core xMin]] $pnode_uy [expr {$ibuf_ux + $macro_halo}] $ibuf_ly]"
 lassign [macro_box {^u_writer.u_stage_bank0.u_macro$}] stage_lx - - stage_uy
-lassign [macro_box {^u_encode.u_tri_bank0.u_macro$}] tri_lx tri_ly
+lassign [macro_box {\.u_tri_bank0\.u_macro$}] tri_lx tri_ly
 puts "rows cut in the east slit: [clear_slit [expr {min($stage_lx, $tri_lx) - $macro_halo}] $stage_uy [um [$core xMax]] $tri_ly]"
 
 # SCAN FLOP SWAP
@@ -58,7 +60,13 @@ repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.6
+# The continuous-integration run places without timing, which cuts it from
+# about an hour to minutes; its gates do not depend on timing.
+if {[env_or RFU_CI_PLACE 0]} {
+  global_placement -density 0.6
+} else {
+  global_placement -timing_driven -density 0.6
+}
 global_connect
 
 # The sensor keep-out is also a hard placement blockage from here on, for the
@@ -143,63 +151,6 @@ foreach failure $failures {
   puts "FAIL $failure"
 }
 puts "placement gates: [llength $failures] failures"
-if {[llength $failures] > 0 && $stop_after eq "global_place"} {
+if {[llength $failures] > 0 && [env_or RFU_STRICT 0]} {
   error "[llength $failures] placement gate failures"
 }
-if {$stop_after eq "global_place"} {
-  report_wns
-  report_tns
-  exit
-}
-
-# REPAIR
-buffer_ports
-repair_design
-global_connect
-
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# REPORTS
-estimate_parasitics -placement
-file mkdir $build_dir/reports
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $build_dir/reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/place_hold.rpt
-report_wns
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_design_area
-
-set counts {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock]} {
-    set kind macro
-  } elseif {[string match TAPCELL* $name]} {
-    set kind tap
-  } elseif {[string match SDFH* $name]} {
-    set kind scan_flop
-  } elseif {[string match ICG* $name]} {
-    set kind clock_gate
-  } elseif {[string match BUF* $name] || [string match HB* $name]} {
-    set kind buffer
-  } elseif {[string match INV* $name]} {
-    set kind inverter
-  } elseif {[$master isSequential]} {
-    set kind other_sequential
-  } else {
-    set kind logic
-  }
-  dict incr counts $kind
-}
-dict for {kind count} $counts {
-  puts [format "cells %-16s %7d" $kind $count]
-}
-
-write_db $build_dir/4_place.odb
-write_def $build_dir/4_place.def

@@ -1,4 +1,4 @@
-.PHONY: floorplan pdn place ci-flow picture check-floorplan
+.PHONY: floorplan pdn place ci-flow ci-detail picture check-floorplan
 
 # STAGES
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) RFU_BUILD=$(DESIGN_WORK) RFU_NETLIST=$(SYNTH_NETLIST) THREADS=$(THREADS)
@@ -34,20 +34,27 @@ $(PDN_DB): $(DESIGN_WORK)/pdn.sha
 	rm -f $@
 	$(OPENROAD) -log $(DESIGN_WORK)/logs/3_pdn.log flow/pdn.tcl
 
-$(DESIGN_WORK)/place.sha: $(PDN_DB) FORCE
+$(DESIGN_WORK)/global_place.sha: $(PDN_DB) FORCE
 	@$(STAMP) $@ $(DESIGN_WORK)/pdn.sha flow/place.tcl flow/scan.tcl $(PNR_VIEWS)
 
+$(GLOBAL_PLACE_DB): $(DESIGN_WORK)/global_place.sha
+	rm -f $@
+	$(OPENROAD) -log $(DESIGN_WORK)/logs/3_3_place_gp.log flow/place.tcl
+
+$(DESIGN_WORK)/place.sha: $(GLOBAL_PLACE_DB) FORCE
+	@$(STAMP) $@ $(DESIGN_WORK)/global_place.sha flow/detail_place.tcl $(PNR_VIEWS)
+
 $(PLACE_DB): $(DESIGN_WORK)/place.sha
-	rm -f $@ $(GLOBAL_PLACE_DB)
-	$(OPENROAD) -log $(DESIGN_WORK)/logs/4_place.log flow/place.tcl
+	rm -f $@
+	$(OPENROAD) -log $(DESIGN_WORK)/logs/4_place.log flow/detail_place.tcl
 
 # CONTINUOUS INTEGRATION
-# Through global placement and scan stitching only. place.tcl stops with an
-# error on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an unconnected supply.
+# Through global placement and scan stitching only. With RFU_STRICT set,
+# place.tcl stops on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
 ci-flow: $(PDN_DB)
 	rm -f $(GLOBAL_PLACE_DB)
-	RFU_STOP_AFTER=global_place $(OPENROAD) -log $(DESIGN_WORK)/logs/3_3_place_gp.log flow/place.tcl
+	RFU_STRICT=1 RFU_CI_PLACE=1 $(OPENROAD) -log $(DESIGN_WORK)/logs/3_3_place_gp.log flow/place.tcl
 
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) flow/check_floorplan.py $(PLACE_DB)
@@ -62,3 +69,8 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef 
 
 $(LAYOUT_PICTURE): $(PLACE_DB) flow/picture.py
 	$${PYTHON_EXE:-python3} flow/picture.py $(DESIGN_WORK)/4_place.def $@ $(PICTURE_LEFS)
+
+# The floorplan check needs legal cells, so CI also legalises its quick
+# global placement.
+ci-detail:
+	$(OPENROAD) -log $(DESIGN_WORK)/logs/4_place_ci.log flow/detail_place.tcl

@@ -128,10 +128,3 @@ proc cut_rows_in {lx ly ux uy} {
   }
   return $cut
 }
-
-proc load_stage {name} {
-  global build_dir sdc_file
-  read_db $build_dir/$name.odb
-  read_sdc $sdc_file
-  set_parasitic_model
-}

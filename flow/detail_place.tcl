@@ -1,0 +1,63 @@
+source flow/pnr_setup.tcl
+
+read_db $build_dir/3_3_place_gp.odb
+set block [ord::get_db_block]
+read_sdc $sdc_file
+set_parasitic_model
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+estimate_parasitics -placement
+
+# REPAIR
+buffer_ports
+repair_design
+global_connect
+
+# DETAILED PLACEMENT
+# Port buffers start at their pins, and the bus pins lie against macros and
+# the cut slits, up to 55 um from the nearest row: hence the wide search.
+detailed_placement -max_displacement {80 40}
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $build_dir/reports
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $build_dir/reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/place_hold.rpt
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+set counts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match TAPCELL* $name]} {
+    set kind tap
+  } elseif {[string match SDFH* $name]} {
+    set kind scan_flop
+  } elseif {[string match ICG* $name]} {
+    set kind clock_gate
+  } elseif {[string match BUF* $name] || [string match HB* $name]} {
+    set kind buffer
+  } elseif {[string match INV* $name]} {
+    set kind inverter
+  } elseif {[$master isSequential]} {
+    set kind other_sequential
+  } else {
+    set kind logic
+  }
+  dict incr counts $kind
+}
+dict for {kind count} $counts {
+  puts [format "cells %-16s %7d" $kind $count]
+}
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def

@@ -8,12 +8,20 @@ their 8-wide parent nodes. It is one flat level, `rfu`, in ASAP7 at 1.2 GHz,
 with 16 SRAMs, a thermal and droop sensor macro and the two pipeline stations
 of the cluster's 552-bit L1-to-texture bus.
 
+![placed layout](doc/layout.png)
+
+The picture is drawn by `flow/picture.py` from the placement of the CI flow
+(commit 1ed6e28): the input buffer (north-west), partial nodes (south-west),
+vertex buffer (north), split queue (north-east) and output staging
+(south-east), the sensor with its keep-out (red), the lane regions (orange)
+and the bus-station columns (green).
+
 ## Status
 
 Not signed off. The RTL of every unit is written and passes all eleven runs of
 the testbench, and the flow reaches global placement. Routing, the clock tree
-and the full sign-off have not been run. Figures come from commit `9810ab2`
-and the runs named in `runs/`.
+and the full sign-off have not been run. Figures come from commits `9810ab2` to `1ed6e28`, as each row names, and the
+runs in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,7 +30,7 @@ and the runs named in `runs/`.
 | synthesised cells | 1.5 x 100,000 | 94,396 | synthesis at commit 5f3a1c1 |
 | utilisation at floorplan | 52% | 52.25% | CI floorplan at commit 9810ab2 |
 | outline | 1.6:1 | 1.600 (287.7 x 181.4 um die) | CI floorplan at commit 9810ab2 |
-| setup WNS at placement, SS, `func` | within 5% of 833 ps | not measured on the current RTL | |
+| setup WNS at placement, SS, `func` | within 5% of 833 ps | -717 ps (TNS -767.5 ns), placement without timing and without timing repair | CI placement at commit 1ed6e28 |
 | SLVT share | at most 28% | 0% at synthesis | synthesis at commit 5f3a1c1 |
 | static IR drop per rail | at most 2% | not run | |
 | static IR drop at the sensor | at most 1% | not run | |
@@ -32,9 +40,12 @@ Open items:
 - Mutants cannot run yet. Yosys's reading of encode control fails the bench
   while the RTL passes, so the synthesised encode control is suspect (see
   `runs/2026-12-22-first-integration.rst` and `signoff/pending`).
-- Timing at synthesis was 274 ps short of 833 ps before the gather, writer and
-  refit were re-pipelined. Placed timing on the current RTL is still to be
-  measured.
+- Timing: the CI placement, which places without timing and runs no timing
+  repair, reads -717 ps. Gather, writer and refit have been re-pipelined
+  (+80 to +199 ps in placed unit estimates); encode control and the lanes have
+  not, and a timing-driven placement with repair is still to be run.
+- The lane regions hold only the lane registers, because flat synthesis drops
+  the names of the lanes' logic cells.
 - Coverage, gate-level simulation, the clock tree, routing, GDS and the full
   sign-off have not been run.
 
