@@ -255,10 +255,12 @@ The outline is a rectangle of 1.6 to 1 with the long edges north and south, at
 52% utilisation of the synthesised cell and macro area. The macros take
 11,960 um2 (four ``fakeram_256x128`` at 1,404 um2, four ``fakeram7_256x32`` at
 351 um2, six ``fakeregfile_128x64`` at 281 um2, two ``fakeram7_64x256`` at
-1,556 um2 and the sensor at 140 um2). With about 5,500 um2 of standard cells
-the core is about 33,600 um2, or 232 by 145 um. The trial synthesis fixes the
-figure, and the floorplan script computes the outline from the netlist until
-RTL freeze.
+1,556 um2 and the sensor at 140 um2). The architecture estimated 5,500 um2 of
+standard cells, which would give a core of 232 by 145 um. The synthesised
+netlist holds about 14,300 um2 of standard cells instead (about 95,000 cells,
+a third of them flip-flops and their output inverters), so the floorplan
+script computes a core of 283.4 by 177.1 um and a die of 287.7 by 181.4 um
+from it. The outline is fixed from the netlist at RTL freeze.
 
 Data flows from north to south. Read returns enter at the north edge beside
 the input buffer and the vertex buffer. The lanes sit below the vertex buffer
@@ -301,5 +303,8 @@ Vt and size
 -----------
 
 Synthesis maps to RVT and LVT, and timing repair may use SLVT up to 28% of the
-cells. The planned size is about 50,000 placed cells. The locked limits allow
-up to 1.5 times their planned 100,000 cells in the synthesised netlist.
+cells. The architecture planned about 50,000 placed cells. Synthesis gives
+about 95,000, and the lane count changes that by only 3% (the trial synthesis
+record in ``runs/``), so the plan's size is corrected to the synthesised
+figure. The locked limits allow up to 1.5 times their planned 100,000 cells in
+the synthesised netlist.
