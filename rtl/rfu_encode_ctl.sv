@@ -110,6 +110,11 @@ module rfu_encode_ctl
     saturate_increment = (exponent == 8'd255) ? 8'd255 : (exponent + 8'd1);
   endfunction
 
+  // The same for a step exponent plus 23
+  function automatic logic [8:0] saturate_shift(input logic [8:0] shift);
+    saturate_shift = (shift == 9'd278) ? 9'd278 : (shift + 9'd1);
+  endfunction
+
   function automatic logic [4:0] ones(input logic [15:0] mask);
     ones = 5'd0;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
@@ -124,17 +129,6 @@ module rfu_encode_ctl
       if (high[bit_index]) begin
         width_code = 3'(bit_index + 1);
       end
-    end
-  endfunction
-
-  // Order of two binary32 values. Zero is always written as +0.0.
-  function automatic logic float_less(input logic [31:0] a, input logic [31:0] b);
-    if (a[31] != b[31]) begin
-      float_less = a[31];
-    end else if (a[31]) begin
-      float_less = a[30:0] > b[30:0];
-    end else begin
-      float_less = a[30:0] < b[30:0];
     end
   endfunction
 
@@ -172,6 +166,8 @@ module rfu_encode_ctl
   logic [7:0]             intake_field [3][3];  // max(bmax, 24) per set and axis
   logic [23:0]            intake_first;     // whole block at k = 0
   logic [23:0]            intake_base [3];  // next exponent to try, per set
+  logic [26:0]            intake_first_shift;   // the same plus 23
+  logic [26:0]            intake_base_shift [3];
   logic                   next_ready;
   logic                   accept_open;
   logic                   accept;
@@ -188,10 +184,14 @@ module rfu_encode_ctl
   logic [15:0]            block_mask_a;
   logic [15:0]            block_mask_b;
   logic [31:0]            own_addr;         // line 0 of the block's own slot
+  logic [16:0]            own_addr_low;     // own_addr + 2, low half and carry
   logic [31:0]            own_addr_next;
+  logic [16:0]            record_link_low;
   logic [31:0]            record_link_addr; // line 0 of overflow slot LINK
+  logic [16:0]            next_link_low;
   logic [31:0]            next_link_addr;   // line 0 of overflow slot OVERFLOW_NEXT
   logic [31:0]            overflow_addr;    // line 0 of the block's overflow slot
+  logic                   overflow_available;   // OVERFLOW_NEXT is below OVERFLOW_LIMIT
 
   assign block_vcount = block_record[R_VCOUNT +: 5];
   assign block_tcount = block_record[R_TCOUNT +: 5];
@@ -238,6 +238,10 @@ module rfu_encode_ctl
       intake_base[SET_WHOLE][8*axis +: 8] <= intake_field[SET_WHOLE][axis] + step_offset_coarser;
       intake_base[SET_A][8*axis +: 8] <= intake_field[SET_A][axis] + step_offset;
       intake_base[SET_B][8*axis +: 8] <= intake_field[SET_B][axis] + step_offset;
+      intake_first_shift[9*axis +: 9] <= {1'b0, intake_field[SET_WHOLE][axis]} + {5'd0, precision};
+      intake_base_shift[SET_WHOLE][9*axis +: 9] <= {1'b0, intake_field[SET_WHOLE][axis]} + {5'd0, precision} + 9'd1;
+      intake_base_shift[SET_A][9*axis +: 9] <= {1'b0, intake_field[SET_A][axis]} + {5'd0, precision};
+      intake_base_shift[SET_B][9*axis +: 9] <= {1'b0, intake_field[SET_B][axis]} + {5'd0, precision};
     end
   end
 
@@ -262,11 +266,16 @@ module rfu_encode_ctl
     end
   end
 
-  // Addresses are formed ahead of the results that use them.
+  // Addresses are formed ahead of the results that use them, each in two
+  // cycles, which is well within the four that a block takes.
   always_ff @(posedge clk) begin
-    own_addr_next <= own_addr + 32'd2;
-    record_link_addr <= overflow_base + {15'd0, block_record[R_LINK +: 16], 1'b0};
-    next_link_addr <= overflow_base + {15'd0, overflow_next, 1'b0};
+    own_addr_low <= {1'b0, own_addr[15:0]} + 17'd2;
+    own_addr_next <= {own_addr[31:16] + {15'd0, own_addr_low[16]}, own_addr_low[15:0]};
+    record_link_low <= {1'b0, overflow_base[15:0]} + {1'b0, block_record[R_LINK +: 15], 1'b0};
+    record_link_addr <= {overflow_base[31:16] + {15'd0, record_link_low[16]} + {15'd0, block_record[R_LINK + 15]}, record_link_low[15:0]};
+    next_link_low <= {1'b0, overflow_base[15:0]} + {1'b0, overflow_next[14:0], 1'b0};
+    next_link_addr <= {overflow_base[31:16] + {15'd0, next_link_low[16]} + {15'd0, overflow_next[15]}, next_link_low[15:0]};
+    overflow_available <= ({1'b0, overflow_next} < overflow_limit);
   end
 
   // ===========================================================================
@@ -278,20 +287,22 @@ module rfu_encode_ctl
   logic [1:0]     block_mode;
   logic [5:0]     issue_count [3];   // next k to issue, per set
   logic [23:0]    next_exponent [3]; // step exponents of that k, per set
+  logic [26:0]    next_shift [3];    // the same plus 23
   logic [4:0]     expect_count [3];  // smallest k not yet known to fail, per set
   logic [2:0]     resolved;
   logic           alternate;
   logic           record_parked;     // a split block's record is in the queue
 
-  // Sizes per set, a cycle behind the block registers (the halves' two)
+  // Sizes per set, one cycle behind the block registers and two for the halves
   logic [4:0]     count_a;
   logic [4:0]     count_b;
   logic [11:0]    limit_whole;
+  logic [11:0]    limit_a_base;
   logic [11:0]    limit_a;
   logic [11:0]    limit_b;
-  logic [2:0][7:0] multiple_whole;  // 3, 5 and 6 times the vertex count
-  logic [2:0][7:0] multiple_a;
-  logic [2:0][7:0] multiple_b;
+  logic [7:0]     multiple_whole [3];  // 3, 5 and 6 times the vertex count
+  logic [7:0]     multiple_a [3];
+  logic [7:0]     multiple_b [3];
 
   // ===========================================================================
   // EVALUATION PIPELINE
@@ -302,6 +313,7 @@ module rfu_encode_ctl
   logic [1:0]     issue_set;
   logic [4:0]     issue_k;
   logic [23:0]    issue_exponent;
+  logic [26:0]    issue_shift;      // step exponents plus 23
   logic [191:0]   issue_values;     // lo x, y, z, hi x, y, z of the set
 
   logic           e1_valid;
@@ -311,8 +323,7 @@ module rfu_encode_ctl
   logic [23:0]    e1_exponent;
   logic [31:0]    e1_value [6];
   logic [23:0]    e1_magnitude [6];
-  logic [5:0]     e1_round;
-  logic [5:0]     e1_sticky;
+  logic [5:0]     e1_increment;     // the grid index rounds the magnitude up
   logic [4:0]     e1_distance [6];
 
   logic           e2_valid;
@@ -321,16 +332,19 @@ module rfu_encode_ctl
   logic [4:0]     e2_k;
   logic [23:0]    e2_exponent;
   logic [30:0]    e2_kept [6];      // extremes with the bits below the grid cleared
-  logic [4:0]     e2_distance [6];
+  logic [30:0]    e2_filled [6];    // the same with those bits set
   logic [5:0]     e2_increment;
+  logic [5:0]     e2_beyond;        // r of 24 or more
+  logic [5:0]     e2_unit;          // r of 24 and the index rounds up to one step
+  logic [5:0]     e2_carry;         // the low 16 filled bits are all ones
   logic [5:0]     e2_sign;
   logic [5:0]     e2_zero;
   logic [47:0]    e2_origin;        // low 16 bits of minus the origin index per axis
   logic [2:0]     e2_over;
   logic [4:0]     e2_count;
-  logic [2:0][7:0] e2_multiple;
+  logic [7:0]     e2_multiple [3];
   logic [11:0]    e2_limit;
-  logic [5:0]     e2_high [3];
+  logic [2:0]     e2_code [3];      // width minus 10 per axis
 
   logic           e3_live;          // the result counts, see RESULTS
   logic [1:0]     e3_set;
@@ -390,7 +404,7 @@ module rfu_encode_ctl
   assign finishing = capture && completes;
 
   assign probe_fail = result_fail && (block_mode == MODE_PROBE);
-  assign can_split = !block_single && (block_linked || ({1'b0, overflow_next} < overflow_limit));
+  assign can_split = !block_single && (block_linked || overflow_available);
 
   // The next block is taken as the last frame of this one is decided, once
   // a split block's record has left block_record for the queue.
@@ -516,11 +530,14 @@ module rfu_encode_ctl
     for (int set_index = 0; set_index < 3; set_index++) begin
       if (accept) begin
         next_exponent[set_index] <= intake_base[set_index];
+        next_shift[set_index] <= intake_base_shift[set_index];
       end else if (replay && e3_set == 2'(set_index)) begin
         next_exponent[set_index] <= e3_exponent;
+        next_shift[set_index] <= e3_shift;
       end else if (issue_next && issue_choice == 2'(set_index)) begin
         for (int axis = 0; axis < 3; axis++) begin
           next_exponent[set_index][8*axis +: 8] <= saturate_increment(next_exponent[set_index][8*axis +: 8]);
+          next_shift[set_index][9*axis +: 9] <= saturate_shift(next_shift[set_index][9*axis +: 9]);
         end
       end
     end
@@ -584,7 +601,8 @@ module rfu_encode_ctl
     count_a <= ones(block_mask_a);
     count_b <= ones(block_mask_b);
     limit_whole <= 12'd800 - 12'd38 * {7'd0, block_vcount} - 12'd12 * {7'd0, block_tcount};
-    limit_a <= 12'd800 - 12'd8 * {7'd0, block_vcount} - 12'd12 * {7'd0, block_tcount} - 12'd30 * {7'd0, count_a};
+    limit_a_base <= 12'd800 - 12'd8 * {7'd0, block_vcount} - 12'd12 * {7'd0, block_tcount};
+    limit_a <= limit_a_base - 12'd30 * {7'd0, count_a};
     limit_b <= 12'd832 - 12'd30 * {7'd0, count_b};
     multiple_whole[0] <= 8'd3 * {3'd0, block_vcount};
     multiple_whole[1] <= 8'd5 * {3'd0, block_vcount};
@@ -620,35 +638,69 @@ module rfu_encode_ctl
       issue_set <= SET_WHOLE;
       issue_k <= 5'd0;
       issue_exponent <= intake_first;
+      issue_shift <= intake_first_shift;
       issue_values <= next_box[191:0];
     end else begin
       issue_parity <= block_parity;
       issue_set <= issue_choice;
       issue_k <= choice_k;
       issue_exponent <= next_exponent[issue_choice];
-      issue_values <= block_box[192*issue_choice +: 192];
+      issue_shift <= next_shift[issue_choice];
+      case (issue_choice)
+        SET_A: issue_values <= block_box[383:192];
+        SET_B: issue_values <= block_box[575:384];
+        default: issue_values <= block_box[191:0];
+      endcase
     end
   end
 
-  // Stage 1: align the six extremes of the set
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0]     align_sign;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Stage 1: align the six extremes of the set, as rfu_grid_align does but
+  // from the step exponent plus 23, which saves an addition.
   logic [23:0]    align_magnitude [6];
   logic [5:0]     align_round;
   logic [5:0]     align_sticky;
   logic [4:0]     align_distance [6];
 
   for (genvar value_index = 0; value_index < 6; value_index++) begin : gen_align
-    rfu_grid_align u_align (
-      .value      (issue_values[32*value_index +: 32]),
-      .exponent   (issue_exponent[8*(value_index % 3) +: 8]),
-      .sign       (align_sign[value_index]),
-      .magnitude  (align_magnitude[value_index]),
-      .round_bit  (align_round[value_index]),
-      .sticky_bit (align_sticky[value_index]),
-      .distance   (align_distance[value_index])
-    );
+    logic [7:0]  field;
+    logic [23:0] significand;
+    logic [9:0]  shift_raw;
+    logic        shift_negative;
+    logic        shift_large;
+    logic [24:0] shifted;
+    logic [23:0] below;
+
+    // SHIFT r = min(e + 23 - b, 25)
+    // A negative distance only comes from inputs outside the specified range and is taken as 0.
+    assign field = issue_values[32*value_index + 23 +: 8];
+    assign significand = (field == 8'd0) ? 24'd0 : {1'b1, issue_values[32*value_index +: 23]};
+    assign shift_raw = {1'b0, issue_shift[9*(value_index % 3) +: 9]} - {2'b00, field};
+    assign shift_negative = shift_raw[9];
+    assign shift_large = !shift_negative && (shift_raw[8:0] >= 9'd25);
+    assign align_distance[value_index] = shift_negative ? 5'd0 : (shift_large ? 5'd25 : shift_raw[4:0]);
+    assign shifted = {significand, 1'b0} >> shift_raw[4:0];
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 24; bit_index++) begin
+        below[bit_index] = significand[bit_index] && (5'(bit_index + 1) < shift_raw[4:0]);
+      end
+    end
+
+    always_comb begin
+      if (shift_negative) begin
+        align_magnitude[value_index] = significand;
+        align_round[value_index] = 1'b0;
+        align_sticky[value_index] = 1'b0;
+      end else if (shift_large) begin
+        align_magnitude[value_index] = 24'd0;
+        align_round[value_index] = 1'b0;
+        align_sticky[value_index] = |significand;
+      end else begin
+        align_magnitude[value_index] = shifted[24:1];
+        align_round[value_index] = shifted[0];
+        align_sticky[value_index] = |below;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -656,9 +708,9 @@ module rfu_encode_ctl
     e1_set <= issue_set;
     e1_k <= issue_k;
     e1_exponent <= issue_exponent;
-    e1_round <= align_round;
-    e1_sticky <= align_sticky;
     for (int value_index = 0; value_index < 6; value_index++) begin
+      // Half up: a negative value rounds its magnitude up only above half.
+      e1_increment[value_index] <= issue_values[32*value_index + 31] ? (align_round[value_index] & align_sticky[value_index]) : align_round[value_index];
       e1_value[value_index] <= issue_values[32*value_index +: 32];
       e1_magnitude[value_index] <= align_magnitude[value_index];
       e1_distance[value_index] <= align_distance[value_index];
@@ -667,19 +719,16 @@ module rfu_encode_ctl
 
   // Stage 2: the largest offset per axis, the origin for the lanes, and the
   // kept bits of each grid value
-  logic [5:0]     increment;
-  logic [25:0]    span [3];
-
   for (genvar value_index = 0; value_index < 6; value_index++) begin : gen_kept
-    // Half up: a negative value rounds its magnitude up only above half.
-    assign increment[value_index] = e1_value[value_index][31] ? (e1_round[value_index] & e1_sticky[value_index]) : e1_round[value_index];
-
     always_ff @(posedge clk) begin
       for (int bit_index = 0; bit_index < 31; bit_index++) begin
         e2_kept[value_index][bit_index] <= e1_value[value_index][bit_index] && (5'(bit_index) >= e1_distance[value_index]);
+        e2_filled[value_index][bit_index] <= e1_value[value_index][bit_index] || (5'(bit_index) < e1_distance[value_index]);
       end
-      e2_distance[value_index] <= e1_distance[value_index];
-      e2_increment[value_index] <= increment[value_index];
+      e2_increment[value_index] <= e1_increment[value_index];
+      e2_beyond[value_index] <= (e1_distance[value_index] >= 5'd24);
+      e2_unit[value_index] <= (e1_distance[value_index] == 5'd24) && e1_increment[value_index];
+      e2_carry[value_index] <= &(e1_value[value_index][15:0] | ~({16{1'b1}} << e1_distance[value_index]));
       e2_sign[value_index] <= e1_value[value_index][31];
       e2_zero[value_index] <= (e1_value[value_index][30:23] == 8'd0);
     end
@@ -700,22 +749,33 @@ module rfu_encode_ctl
     logic [25:0] low_term;
     logic [25:0] partial_sum;
     logic [25:0] partial_carry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] low_span;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        upper_zero;        // bits 25:16 of the span are zero with no carry into them
+    logic        upper_ones;        // they are all ones, so zero with a carry
 
     assign low_sign = e1_value[axis][31];
     assign high_sign = e1_value[axis + 3][31];
-    assign low_carry = increment[axis] ^ low_sign;
-    assign high_carry = increment[axis + 3] ^ high_sign;
+    assign low_carry = e1_increment[axis] ^ low_sign;
+    assign high_carry = e1_increment[axis + 3] ^ high_sign;
     assign carry_in = 2'd1 + {1'b0, high_carry} - {1'b0, low_carry};
     assign high_term = {2'b00, e1_magnitude[axis + 3]} ^ {26{high_sign}};
     assign low_term = ~({2'b00, e1_magnitude[axis]} ^ {26{low_sign}});
     assign partial_sum = high_term ^ low_term ^ {24'd0, carry_in};
     assign partial_carry = {(high_term[24:0] & low_term[24:0]) | (high_term[24:0] & {23'd0, carry_in}) | (low_term[24:0] & {23'd0, carry_in}), 1'b0};
-    assign span[axis] = partial_sum + partial_carry;
+
+    // Only the low 16 bits of the span are added. Whether bits 25:16 are all
+    // zero is tested for either carry out of bit 15 without adding them, by
+    // the carry-free test for a sum equal to a constant.
+    assign low_span = {1'b0, partial_sum[15:0]} + {1'b0, partial_carry[15:0]};
+    assign upper_zero = ((partial_sum[25:16] ^ partial_carry[25:16]) == {partial_sum[24:16] | partial_carry[24:16], 1'b0});
+    assign upper_ones = &(partial_sum[25:16] ^ partial_carry[25:16]);
 
     always_ff @(posedge clk) begin
       e2_origin[16*axis +: 16] <= low_term[15:0] + {15'd0, !low_carry};
-      e2_over[axis] <= |span[axis][25:16];
-      e2_high[axis] <= span[axis][15:10];
+      e2_over[axis] <= low_span[16] ? !upper_ones : !upper_zero;
+      e2_code[axis] <= width_code(low_span[15:10]);
     end
   end
 
@@ -727,32 +787,38 @@ module rfu_encode_ctl
     case (e1_set)
       SET_A: begin
         e2_count <= count_a;
-        e2_multiple <= multiple_a;
         e2_limit <= limit_a;
       end
       SET_B: begin
         e2_count <= count_b;
-        e2_multiple <= multiple_b;
         e2_limit <= limit_b;
       end
       default: begin
         e2_count <= block_vcount;
-        e2_multiple <= multiple_whole;
         e2_limit <= limit_whole;
       end
     endcase
+    for (int multiple = 0; multiple < 3; multiple++) begin
+      case (e1_set)
+        SET_A: e2_multiple[multiple] <= multiple_a[multiple];
+        SET_B: e2_multiple[multiple] <= multiple_b[multiple];
+        default: e2_multiple[multiple] <= multiple_whole[multiple];
+      endcase
+    end
   end
 
   // Stage 3: widths, the fit test and the grid values
   logic [8:0]     size_code;
   logic [7:0]     size_term [3];
-  logic [12:0]    size_margin;      // size - limit - 1
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0]    size_margin;      // size - limit - 1, only its sign is used
+  /* verilator lint_on UNUSEDSIGNAL */
   logic           size_fits;
   logic [31:0]    grid_value [6];
   logic           e3_live_next;
 
   for (genvar axis = 0; axis < 3; axis++) begin : gen_code
-    assign size_code[3*axis +: 3] = width_code(e2_high[axis]);
+    assign size_code[3*axis +: 3] = e2_code[axis];
 
     always_comb begin
       case (size_code[3*axis +: 3])
@@ -774,10 +840,13 @@ module rfu_encode_ctl
     rfu_grid_value u_value (
       .sign       (e2_sign[value_index]),
       .zero       (e2_zero[value_index]),
-      .kept       (e2_kept[value_index]),
-      .exponent   (e2_exponent[8*(value_index % 3) +: 8]),
-      .distance   (e2_distance[value_index]),
+      .beyond     (e2_beyond[value_index]),
+      .unit       (e2_unit[value_index]),
       .increment  (e2_increment[value_index]),
+      .kept       (e2_kept[value_index]),
+      .filled     (e2_filled[value_index]),
+      .carry      (e2_carry[value_index]),
+      .exponent   (e2_exponent[8*(value_index % 3) +: 8]),
       .grid_value (grid_value[value_index])
     );
   end
@@ -848,9 +917,11 @@ module rfu_encode_ctl
     end
   end
 
-  // Leaf box: a whole block or the first half of a split block loads it, and
-  // the second half is held a cycle and then widens it.
+  // Leaf box: a whole block or the first half of a split block loads it. The
+  // second half is compared with it as it is captured and widens it in the
+  // next cycle, which keeps the comparison off the load enables.
   logic [191:0]   leaf_other;
+  logic [5:0]     leaf_wider;       // the second half extends lo x, y, z, hi x, y, z
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -868,20 +939,52 @@ module rfu_encode_ctl
     end
   end
 
+  // The magnitudes are compared in two halves here and the halves joined in
+  // the merge cycle.
+  logic [5:0]     wider_sign;       // the second half's value is negative
+  logic [5:0]     wider_mixed;      // the two values differ in sign
+  logic [5:0]     high_less;        // magnitude bits 30:16 of the second half's value are below
+  logic [5:0]     high_more;
+  logic [5:0]     low_less;
+  logic [5:0]     low_more;
+
+  always_ff @(posedge clk) begin
+    for (int value_index = 0; value_index < 6; value_index++) begin
+      wider_sign[value_index] <= e3_grid[value_index][31];
+      wider_mixed[value_index] <= e3_grid[value_index][31] != leaf_box[32*value_index + 31];
+      high_less[value_index] <= e3_grid[value_index][30:16] < leaf_box[32*value_index + 16 +: 15];
+      high_more[value_index] <= e3_grid[value_index][30:16] > leaf_box[32*value_index + 16 +: 15];
+      low_less[value_index] <= e3_grid[value_index][15:0] < leaf_box[32*value_index +: 16];
+      low_more[value_index] <= e3_grid[value_index][15:0] > leaf_box[32*value_index +: 16];
+    end
+  end
+
+  // A low value widens the box when it orders before it, a high value when after.
+  always_comb begin
+    for (int value_index = 0; value_index < 6; value_index++) begin
+      logic below;
+      logic above;
+      below = high_less[value_index] || (!high_more[value_index] && low_less[value_index]);
+      above = high_more[value_index] || (!high_less[value_index] && low_more[value_index]);
+      if (wider_mixed[value_index]) begin
+        leaf_wider[value_index] = (value_index < 3) == wider_sign[value_index];
+      end else if (wider_sign[value_index]) begin
+        leaf_wider[value_index] = (value_index < 3) ? above : below;
+      end else begin
+        leaf_wider[value_index] = (value_index < 3) ? below : above;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (capture && completes && e3_set != SET_WHOLE) begin
       leaf_other <= {e3_grid[5], e3_grid[4], e3_grid[3], e3_grid[2], e3_grid[1], e3_grid[0]};
     end
-    if (capture && !completes || capture && e3_set == SET_WHOLE) begin
-      leaf_box <= {e3_grid[5], e3_grid[4], e3_grid[3], e3_grid[2], e3_grid[1], e3_grid[0]};
-    end else if (leaf_merge) begin
-      for (int axis = 0; axis < 3; axis++) begin
-        if (float_less(leaf_other[32*axis +: 32], leaf_box[32*axis +: 32])) begin
-          leaf_box[32*axis +: 32] <= leaf_other[32*axis +: 32];
-        end
-        if (float_less(leaf_box[96 + 32*axis +: 32], leaf_other[96 + 32*axis +: 32])) begin
-          leaf_box[96 + 32*axis +: 32] <= leaf_other[96 + 32*axis +: 32];
-        end
+    for (int value_index = 0; value_index < 6; value_index++) begin
+      if (capture && (!completes || e3_set == SET_WHOLE)) begin
+        leaf_box[32*value_index +: 32] <= e3_grid[value_index];
+      end else if (leaf_merge && leaf_wider[value_index]) begin
+        leaf_box[32*value_index +: 32] <= leaf_other[32*value_index +: 32];
       end
     end
     if (capture) begin
@@ -897,13 +1000,15 @@ module rfu_encode_ctl
 
   // Entry e of the queue is rows 8e to 8e + 7 of the four banks, 128 bits a
   // row: the record in rows 0 to 3 and the frames, addresses, link and
-  // vertex-buffer slot in rows 4 to 7. Writes take the port first.
+  // vertex-buffer slot in rows 4 to 7. The rows of an open entry take the
+  // port before reads.
   localparam int QUEUE_ENTRIES = 32;
 
   logic           park_active;
   logic           park_start;
   logic [2:0]     park_step;
   logic [2:0]     park_row;
+  logic           park_busy;         // an open entry has a row to write
   logic           park_write;
   logic [4:0]     park_tail;
   logic [5:0]     queue_used;        // entries being parked, parked or being read
@@ -917,6 +1022,7 @@ module rfu_encode_ctl
   logic           fetch_start;
   logic [2:0]     fetch_step;
   logic [2:0]     fetch_row;
+  logic           fetch_busy;
   logic           fetch_read;
   logic           fetch_last;
   logic [4:0]     park_head;
@@ -924,8 +1030,11 @@ module rfu_encode_ctl
   logic           stage_loading;
   logic           stage_full;
   logic           stage_topology;    // inserted, its record still offered as topology
+  // Rows are written whole, so the bits above the record and the frames are unused.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [511:0]   stage_record;
   logic [511:0]   stage_frames;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]     read_valid;        // read issued one, two, three cycles ago
   logic [2:0]     read_step [3];
 
@@ -942,13 +1051,26 @@ module rfu_encode_ctl
   // both halves are decided.
   assign park_start = !park_active && (block_split || (probe_fail && can_split)) && !record_parked && !queue_full;
   assign park_row = park_active ? park_step : 3'd0;
-  assign park_write = (park_active || park_start) && (!park_row[2] || frames_held);
+  assign park_busy = park_active && (!park_step[2] || frames_held);
+  assign park_write = park_busy || (park_start && !fetch_busy);
   assign record_leaving = park_write && (park_row == 3'd3);
-  assign park_word = park_row[2] ? frame_image[128*park_row[1:0] +: 128] : record_image[128*park_row[1:0] +: 128];
+  always_comb begin
+    case (park_row)
+      3'd0: park_word = record_image[127:0];
+      3'd1: park_word = record_image[255:128];
+      3'd2: park_word = record_image[383:256];
+      3'd3: park_word = record_image[511:384];
+      3'd4: park_word = frame_image[127:0];
+      3'd5: park_word = frame_image[255:128];
+      3'd6: park_word = frame_image[383:256];
+      default: park_word = frame_image[511:384];
+    endcase
+  end
 
   assign fetch_start = !fetch_active && !stage_loading && !stage_full && !stage_topology && (queue_ready != 6'd0);
   assign fetch_row = fetch_active ? fetch_step : 3'd0;
-  assign fetch_read = (fetch_active || fetch_start) && !park_write;
+  assign fetch_busy = fetch_active || fetch_start;
+  assign fetch_read = fetch_busy && !park_busy;
   assign fetch_last = fetch_read && (fetch_row == 3'd7);
 
   assign mem_en = park_write || fetch_read;
@@ -1074,11 +1196,12 @@ module rfu_encode_ctl
     read_step[0] <= fetch_row;
     read_step[1] <= read_step[0];
     read_step[2] <= read_step[1];
-    if (read_valid[2]) begin
-      if (read_step[2][2]) begin
-        stage_frames[128*read_step[2][1:0] +: 128] <= mem_rdata;
-      end else begin
-        stage_record[128*read_step[2][1:0] +: 128] <= mem_rdata;
+    for (int word = 0; word < 4; word++) begin
+      if (read_valid[2] && read_step[2] == 3'(4 + word)) begin
+        stage_frames[128*word +: 128] <= mem_rdata;
+      end
+      if (read_valid[2] && read_step[2] == 3'(word)) begin
+        stage_record[128*word +: 128] <= mem_rdata;
       end
     end
   end
@@ -1096,10 +1219,11 @@ module rfu_encode_ctl
   logic [2:0]            issue_pos;      // next pass to read from the vertex buffer
   logic [1:0]            issue_row;
   logic [2:0]            done_pos;       // oldest pass with rows still to come
-  logic [2:0]            lanes_used;
   logic [2:0]            headers_used;
   logic                  ring_free_two;
   logic                  ring_pending;   // a pass has rows left to read
+  logic                  slot_take;      // a header goes to the writer
+  logic                  row_done;       // the last row of a pass is in the output register
 
   logic [HEADER_BITS-1:0] hdr_header [4];
   logic [15:0]            hdr_mask [4];
@@ -1111,10 +1235,27 @@ module rfu_encode_ctl
   logic [47:0]            lane_origin [4];   // minus the origin index
   logic [4:0]             lane_slot [4];
 
-  assign lanes_used = alloc_pos - done_pos;
   assign headers_used = alloc_pos - slot_pos;
-  assign ring_free_one = (lanes_used < 3'd4) && (headers_used < 3'd4);
-  assign ring_free_two = (lanes_used < 3'd3) && (headers_used < 3'd3);
+
+  // Room for one or two passes, registered from the positions that this
+  // cycle leaves
+  logic [2:0]            alloc_pos_next;
+  logic [2:0]            lanes_used_next;
+  logic [2:0]            headers_used_next;
+
+  assign alloc_pos_next = alloc_pos + (insert ? 3'd2 : {2'd0, capture && e3_set == SET_WHOLE});
+  assign lanes_used_next = alloc_pos_next - done_pos - {2'd0, row_done};
+  assign headers_used_next = alloc_pos_next - slot_pos - {2'd0, slot_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_free_one <= 1'b1;
+      ring_free_two <= 1'b1;
+    end else begin
+      ring_free_one <= (lanes_used_next < 3'd4) && (headers_used_next < 3'd4);
+      ring_free_two <= (lanes_used_next < 3'd3) && (headers_used_next < 3'd3);
+    end
+  end
   assign ring_pending = (issue_pos != alloc_pos);
 
   // The split engine takes the lanes once every pass before it has been
@@ -1140,10 +1281,8 @@ module rfu_encode_ctl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_pos <= 3'd0;
-    end else if (insert) begin
-      alloc_pos <= alloc_pos + 3'd2;
-    end else if (capture && e3_set == SET_WHOLE) begin
-      alloc_pos <= alloc_pos + 3'd1;
+    end else begin
+      alloc_pos <= alloc_pos_next;
     end
   end
 
@@ -1214,7 +1353,6 @@ module rfu_encode_ctl
   // ===========================================================================
 
   logic [1:0]     slot_index;
-  logic           slot_take;
 
   assign slot_index = slot_pos[1:0];
   assign slot_valid = (headers_used != 3'd0) && !(topo_valid && topo_entry == slot_index);
@@ -1271,7 +1409,6 @@ module rfu_encode_ctl
   logic           out_first;
   logic           out_last;
   logic           out_load;
-  logic           row_done;
   logic [47:0]    lane_offset [LANES];
 
   assign out_first = (BEATS == 1) || !stage_beat[2];
@@ -1351,7 +1488,11 @@ module rfu_encode_ctl
     localparam int SECOND = (LANES + lane < 4) ? (LANES + lane) : 3;
     logic [95:0] vertex;
 
-    assign vertex = stage_beat[0] ? s0_data[96*SECOND +: 96] : s0_data[96*lane +: 96];
+    if (BEATS == 1) begin : gen_one_beat
+      assign vertex = s0_data[96*lane +: 96];
+    end else begin : gen_two_beats
+      assign vertex = stage_beat[0] ? s0_data[96*SECOND +: 96] : s0_data[96*lane +: 96];
+    end
 
     rfu_lane u_lane (
       .clk            (clk),

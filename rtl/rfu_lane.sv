@@ -30,7 +30,9 @@ module rfu_lane (
     logic        distance_negative;
     logic        distance_large;
 
-    logic [24:0] shifted;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [24:0] shifted;             // bits above 16 drop out of the offset
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [23:0] below;
     logic [15:0] magnitude;
     logic        round_bit;
@@ -40,7 +42,9 @@ module rfu_lane (
     logic [15:0] index_term;
     logic        index_carry;
     logic [15:0] origin_term;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [16:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // SHIFT DISTANCE r = min(e + 23 - b, 25)
     // A negative distance only comes from inputs outside the specified range and is taken as 0.
