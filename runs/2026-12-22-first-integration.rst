@@ -58,5 +58,29 @@ We replaced one unit at a time by Yosys's reading of it (``read_slang``,
 ``proc``, ``flatten``, ``bwmuxmap``) and ran the workload. The fetcher, gather,
 writer, refit, register port, lanes and the grid arithmetic passed. Only
 ``rfu_encode_ctl`` failed, with the same wrong write addresses. The synthesised
-netlist goes through the same reading, so its encode control is suspect too.
-The cause is not found yet, and the mutant check stays open until it is.
+netlist goes through the same reading, so its encode control was suspect too.
+
+The cause was a set of row writes into encode control's stage buffer with a
+variable index. Verilator simulates the form in which Yosys writes them
+wrongly, while the RTL form simulates as intended. With constant indexes
+(commit ada6a3c) the unmutated run passes, and the mutant check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - general (30)
+     - 93.3%
+     - 85%
+   * - control (20)
+     - 90.0%
+     - 70%
+
+Four mutants survive: the ceiling increment for negative values in the refit's
+grid rounding, bit 26 of a lane's shift (step exponents above 232), bit 8 of
+the refit's leaf count at job start, and the enable of the sensor-code
+capture. Each needs a better test: negative node coordinates that round up,
+a job of 256 to 511 blocks, and a check of the sensor code's value. The lane
+shift bit is reached only by exponents far outside the vectors.

@@ -25,8 +25,9 @@ runs in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, commit 9810ab2 |
-| bench runs | all pass | 11 of 11 | `signoff run --only design,bench`, commit 9810ab2 |
+| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, commit ada6a3c |
+| bench runs | all pass | 11 of 11 | `signoff run --only design,bench`, commit ada6a3c |
+| mutants caught | 85% general, 70% control | 93.3%, 90.0% (4 survivors) | `signoff run --only mutants`, commit ada6a3c |
 | synthesised cells | 1.5 x 100,000 | 94,396 | synthesis at commit 5f3a1c1 |
 | utilisation at floorplan | 52% | 52.25% | CI floorplan at commit 9810ab2 |
 | outline | 1.6:1 | 1.600 (287.7 x 181.4 um die) | CI floorplan at commit 9810ab2 |
@@ -37,13 +38,17 @@ runs in `runs/`.
 
 Open items:
 
-- Mutants cannot run yet. Yosys's reading of encode control fails the bench
-  while the RTL passes, so the synthesised encode control is suspect (see
-  `runs/2026-12-22-first-integration.rst` and `signoff/pending`).
+- Four mutants survive and need better tests: the ceiling increment for
+  negative values in the refit's grid rounding, the top bit of a lane's shift
+  (step exponents above 232), bit 8 of the refit's leaf count at job start (no
+  job has 256 to 511 blocks), and the sensor-code capture enable (the bench
+  does not check the code's value).
 - Timing: the CI placement, which places without timing and runs no timing
   repair, reads -717 ps. Gather, writer and refit have been re-pipelined
-  (+80 to +199 ps in placed unit estimates); encode control and the lanes have
-  not, and a timing-driven placement with repair is still to be run.
+  and so have encode control and the lanes (+51 to +199 ps in placed unit
+  estimates with a repair margin). A timing-driven placement of the current RTL
+  with timing repair is still to be run; the -717 ps figure predates the last
+  encode control changes.
 - The lane regions hold only the lane registers, because flat synthesis drops
   the names of the lanes' logic cells.
 - Coverage, gate-level simulation, the clock tree, routing, GDS and the full
