@@ -61,9 +61,10 @@ repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 
 # GLOBAL PLACEMENT
 # The continuous-integration run places without timing, which cuts it from
-# about an hour to minutes; its gates do not depend on timing.
+# about an hour to minutes; its gates do not depend on timing. It stops at
+# 20% overflow, because the regions' placement diverged near 10%.
 if {[env_or RFU_CI_PLACE 0]} {
-  global_placement -density 0.6
+  global_placement -density 0.6 -overflow 0.2
 } else {
   global_placement -timing_driven -density 0.6
 }

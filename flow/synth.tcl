@@ -16,6 +16,13 @@ chformal -remove
 delete t:\$print
 opt -purge
 
+# UNDEFINED VALUES
+# Undefined values become 0 before clock gating, so that registers whose
+# enable is then constant 0 are removed here rather than gated by a clock that
+# never runs (their scan inputs would be left unconstrained).
+setundef -zero
+opt -purge
+
 # CLOCK GATES
 # Each enable that holds enough flops gets one gate. SE is tied low here and joined to scan_en
 # when the chains are inserted.
