@@ -51,6 +51,7 @@ lassign [macro_box {\.u_tri_bank0\.u_macro$}] tri_lx tri_ly
 puts "rows cut in the east slit: [clear_slit [expr {min($stage_lx, $tri_lx) - $macro_halo}] $stage_uy [um [$core xMax]] $tri_ly]"
 
 # SCAN FLOP SWAP
+bypass_open_gates
 swap_scan_flops
 tie_gate_enables
 global_connect

@@ -83,6 +83,38 @@ proc swap_scan_flops {} {
 # CLOCK GATES
 # The test enable of every clock gate joins scan_en, so that shift reaches
 # every register.
+# OPEN CLOCK GATES
+# Synthesis can leave a clock gate whose enable became a tie-high cell after
+# mapping. OpenSTA passes no edge through such a gate, so its registers would
+# be untimed. The gate is always open, so its registers are moved to its input
+# clock and the gate is removed, which leaves the function unchanged.
+proc bypass_open_gates {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable_net [[$inst findITerm ENA] getNet]
+    if {$enable_net eq "NULL"} continue
+    set tied 0
+    foreach iterm [$enable_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} continue
+    set clock_in [[$inst findITerm CLK] getNet]
+    set clock_out [[$inst findITerm GCLK] getNet]
+    foreach iterm [$clock_out getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $clock_in
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  puts "open clock gates bypassed: $removed"
+}
+
 proc tie_gate_enables {} {
   set scan_enable [port_net scan_en]
   set gates 0
