@@ -3,3 +3,4 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-22-lanes-trial,5f3a1c1,synthesis,,,,,,24712,94857,LANES 2 3 4 give 92000 94321 94857 cells
 2026-12-23-ci-place,1ed6e28,detailed placement,-717,-767.5,-88,,,29146,,CI quick flow: global placement without timing and repair_design only (no repair_timing); ideal clocks; SS; 58% utilisation after repair
 2026-12-23-mutants,ada6a3c,rtl,,,,,,,,mutants caught 93.3% general and 90.0% control; 4 survivors listed in the first-integration record
+2026-12-23-ci-place-2,70b008d,detailed placement,-1105,-827.2,-87,,,29420,,CI quick flow on the current RTL: global placement without timing stopped at 20% overflow and repair_design only; ideal clocks; SS; 59% utilisation after repair; not a timing figure of the design

@@ -20,8 +20,8 @@ and the bus-station columns (green).
 
 Not signed off. The RTL of every unit is written and passes all eleven runs of
 the testbench, and the flow reaches global placement. Routing, the clock tree
-and the full sign-off have not been run. Figures come from commits `9810ab2` to `1ed6e28`, as each row names, and the
-runs in `runs/`.
+and the full sign-off have not been run. Figures come from commits `5f3a1c1` to `70b008d`, as each row names, and the
+runs in `runs/`. CI (`make ci`) passes on commit 70b008d in a fresh clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,7 +31,7 @@ runs in `runs/`.
 | synthesised cells | 1.5 x 100,000 | 94,396 | synthesis at commit 5f3a1c1 |
 | utilisation at floorplan | 52% | 52.25% | CI floorplan at commit 9810ab2 |
 | outline | 1.6:1 | 1.600 (287.7 x 181.4 um die) | CI floorplan at commit 9810ab2 |
-| setup WNS at placement, SS, `func` | within 5% of 833 ps | -717 ps (TNS -767.5 ns), placement without timing and without timing repair | CI placement at commit 1ed6e28 |
+| setup WNS at placement, SS, `func` | within 5% of 833 ps | not measured: the CI placement (no timing-driven placement, no timing repair) reads -717 ps at 1ed6e28 and -1105 ps at 70b008d | `runs/runs.csv` |
 | SLVT share | at most 28% | 0% at synthesis | synthesis at commit 5f3a1c1 |
 | static IR drop per rail | at most 2% | not run | |
 | static IR drop at the sensor | at most 1% | not run | |
@@ -44,7 +44,8 @@ Open items:
   job has 256 to 511 blocks), and the sensor-code capture enable (the bench
   does not check the code's value).
 - Timing: the CI placement, which places without timing and runs no timing
-  repair, reads -717 ps. Gather, writer and refit have been re-pipelined
+  repair, reads -717 ps at commit 1ed6e28 and -1105 ps at 70b008d, where it also
+  stops at 20% overflow; neither is a timing figure of the design. Gather, writer and refit have been re-pipelined
   and so have encode control and the lanes (+51 to +199 ps in placed unit
   estimates with a repair margin). A timing-driven placement of the current RTL
   with timing repair is still to be run; the -717 ps figure predates the last
