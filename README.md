@@ -21,7 +21,8 @@ and the bus-station columns (green).
 Not signed off. The RTL of every unit is written and passes all eleven runs of
 the testbench, and the flow reaches global placement. Routing, the clock tree
 and the full sign-off have not been run. Figures come from commits `5f3a1c1` to `70b008d`, as each row names, and the
-runs in `runs/`. CI (`make ci`) passes on commit 70b008d in a fresh clone.
+runs in `runs/`. Every CI step (`make ci`) passed in fresh clones: the function
+checks at afa2e52 and the flow steps at 70b008d, which share the same RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
