@@ -1,6 +1,6 @@
 source flow/pnr_setup.tcl
 
-read_db $build_dir/3_3_place_gp.odb
+read_db $place_dir/3_3_place_gp.odb
 set block [ord::get_db_block]
 read_sdc $sdc_file
 set_parasitic_model
@@ -13,6 +13,14 @@ buffer_ports
 repair_design
 global_connect
 
+# Setup repair at the slow corner with ideal clocks. Continuous integration
+# leaves it out: its placement is not timing-driven and gives no timing figure.
+if {![env_or RFU_CI_PLACE 0]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -verbose
+  global_connect
+}
+
 # DETAILED PLACEMENT
 # Port buffers start at their pins, and the bus pins lie against macros and
 # the cut slits, up to 55 um from the nearest row: hence the wide search.
@@ -22,10 +30,10 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-file mkdir $build_dir/reports
+file mkdir $place_dir/reports
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $build_dir/reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/place_hold.rpt
+  > $place_dir/reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $place_dir/reports/place_hold.rpt
 report_wns
 report_tns
 report_worst_slack -max
@@ -59,5 +67,5 @@ dict for {kind count} $counts {
   puts [format "cells %-16s %7d" $kind $count]
 }
 
-write_db $build_dir/4_place.odb
-write_def $build_dir/4_place.def
+write_db $place_dir/4_place.odb
+write_def $place_dir/4_place.def

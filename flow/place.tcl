@@ -148,7 +148,7 @@ foreach net_name {VDD VSS} {
 
 # The gates stop the continuous-integration run. A full placement goes on
 # with them reported, so that the placed database can be examined.
-write_db $build_dir/3_3_place_gp.odb
+write_db $place_dir/3_3_place_gp.odb
 foreach failure $failures {
   puts "FAIL $failure"
 }

@@ -52,9 +52,11 @@ $(PLACE_DB): $(DESIGN_WORK)/place.sha
 # Through global placement and scan stitching only. With RFU_STRICT set,
 # place.tcl stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply.
+CI_PLACE_DIR := $(DESIGN_WORK)/ci
 ci-flow: $(PDN_DB)
-	rm -f $(GLOBAL_PLACE_DB)
-	RFU_STRICT=1 RFU_CI_PLACE=1 $(OPENROAD) -log $(DESIGN_WORK)/logs/3_3_place_gp.log flow/place.tcl
+	rm -rf $(CI_PLACE_DIR)
+	mkdir -p $(CI_PLACE_DIR)
+	RFU_STRICT=1 RFU_CI_PLACE=1 RFU_PLACE_DIR=$(CI_PLACE_DIR) $(OPENROAD) -log $(CI_PLACE_DIR)/3_3_place_gp.log flow/place.tcl
 
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) flow/check_floorplan.py $(PLACE_DB)
@@ -73,4 +75,4 @@ $(LAYOUT_PICTURE): $(PLACE_DB) flow/picture.py
 # The floorplan check needs legal cells, so CI also legalises its quick
 # global placement.
 ci-detail:
-	$(OPENROAD) -log $(DESIGN_WORK)/logs/4_place_ci.log flow/detail_place.tcl
+	RFU_CI_PLACE=1 RFU_PLACE_DIR=$(CI_PLACE_DIR) $(OPENROAD) -log $(CI_PLACE_DIR)/4_place.log flow/detail_place.tcl

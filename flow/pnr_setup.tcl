@@ -12,9 +12,13 @@ set netlist [env_or RFU_NETLIST $build_dir/synth/rfu.v]
 set sdc_file [env_or RFU_SDC constraints/func.sdc]
 set sensor_lef [env_or RFU_SENSOR_LEF views/td_sensor.lef]
 set sensor_lib [env_or RFU_SENSOR_LIB views/td_sensor_ss.lib]
+# Placement writes to a folder of its own where asked, so that the quick
+# placement of continuous integration never stands in for the full one.
+set place_dir [env_or RFU_PLACE_DIR $build_dir]
 set threads [env_or THREADS 4]
 set_thread_count $threads
 file mkdir $build_dir
+file mkdir $place_dir
 
 set macro_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256}
 set vt_tags {R L SL}
