@@ -439,7 +439,113 @@ def nodes():
     result = run.add(image, job_registers(base[0], base[1], len(order), base[2], base[3],
                                           0, 100, precision))
     assert (result.dropped, result.unwritten, len(result.nodes)) == (0, 1, 2)
+
+    # unions whose first candidate on the node grid spans 255 or 256 steps
+    order, positions, edges = edge_nodes(rng)
+    image = {}
+    for i, ((parent, child, children), points) in enumerate(zip(order, positions)):
+        block = make_block(rng, [(0, 1, 2), (1, 3, 2)], 4, parent, child, children)
+        place(image, base[0], base[1], i, block, points, rng)
+    result = run.add(image, job_registers(base[0], base[1], len(order), base[2], base[3],
+                                          0, 100, 0))
+    assert result.dropped == result.unwritten == 0 and len(result.nodes) == len(edges)
+    for n, edge in enumerate(edges):
+        union = m.union_box(result.outcomes[2 * n].leaf_box, result.outcomes[2 * n + 1].leaf_box)
+        for axis, (low, high, _) in enumerate(edge):
+            assert (union[0][axis], union[1][axis]) == (low, high)
+    assert {first for edge in edges for _, _, first in edge} == {255, 256}
+
+    # a job of 256 to 511 blocks in nodes of 1 to 8 leaves, the last closing with
+    # the last leaf, and every third block split
+    count = 300
+    order = []
+    while len(order) < count:
+        size = min(rng.randint(1, 8), count - len(order))
+        parent = 0x800 + len(order)
+        order += [(parent, c, size) for c in rng.sample(range(8), size)]
+    image = {}
+    for i, (parent, child, children) in enumerate(order):
+        while True:
+            block = make_block(rng, grid_triangles(), 16, parent, child, children)
+            spans = fit_spans(rng, precision)
+            if i % 3 == 2:
+                spans[rng.randrange(3)] = 8.0
+            positions = patch(rng, 16, spans)
+            outcome = trial(block, positions, precision)
+            if outcome.split == (i % 3 == 2) and not outcome.coarse_slots():
+                break
+        place(image, base[0], base[1], i, block, positions, rng)
+    result = run.add(image, job_registers(base[0], base[1], count, base[2], base[3],
+                                          0, 200, precision))
+    assert result.dropped == result.unwritten == 0 and result.registers.read(m.BLOCKS_DONE) == count
+    assert [o.split for o in result.outcomes] == [i % 3 == 2 for i in range(count)]
     return run
+
+
+# NODE EXPONENT EDGES
+
+def first_spread(low, high):
+    # j0 and the spread on grid g + j0 of the node rule
+    bmax = max(m.exponent_field(low), m.exponent_field(high))
+    g = max(bmax, 24) - 23
+    j0 = max(0, (m.qc(high, g) - m.qf(low, g)).bit_length() - 8)
+    return j0, m.qc(high, g + j0) - m.qf(low, g + j0)
+
+
+def edge_axis(rng, negative, off_grid):
+    # The low end lies in binade b on grid g = b - 23. An off-grid high end lies
+    # half a step of g below a grid point, a binade lower, so its ceiling on g
+    # rounds up. A positive off-grid high end needs a negative low end.
+    g = rng.randint(130, 160) - 23
+    while True:
+        if off_grid and not negative:
+            spread = (1 << 24) - 1 - rng.randrange(1 << 17)
+            low_index = -((1 << 23) + rng.randrange(1 << 22))
+        elif off_grid:
+            spread = (1 << rng.randint(8, 12)) - 1 - rng.randrange(3)
+            low_index = -((1 << 23) + rng.randrange(spread))
+        else:
+            spread = (1 << rng.randint(8, 12)) - 1 - rng.randrange(3)
+            magnitude = rng.randrange(1 << 23, (1 << 24) - spread)
+            low_index = -(magnitude + spread) if negative else magnitude
+        high_index = low_index + spread
+        if off_grid and not (0 < abs(high_index) < (1 << 23) and (high_index < 0) == negative):
+            continue
+        low = m.to_binary32(low_index, g)
+        if off_grid:
+            high = m.to_binary32(2 * high_index - 1, g - 1)
+        else:
+            high = m.to_binary32(high_index, g)
+        first = first_spread(low, high)[1]
+        if first in (255, 256):
+            return low_index, high_index, g, off_grid, low, high, first
+
+
+def edge_nodes(rng):
+    """Two-leaf nodes whose union meets the 255 limit of the node rule on every axis."""
+    kinds = [(False, False), (True, False), (True, True), (False, True)]
+    order = []
+    positions = []
+    edges = []
+    for n in range(24):
+        axes = [edge_axis(rng, *kinds[(n + axis) % 4]) for axis in range(3)]
+        first, second = rng.sample(range(8), 2)
+        leaves = ([], [])
+        for k in range(4):
+            for leaf in range(2):
+                point = []
+                for low_index, high_index, g, off_grid, low, high, _ in axes:
+                    if k == 0 or off_grid:
+                        point.append(high if leaf else low)
+                    else:
+                        middle = (high_index - low_index) // 2
+                        step = rng.randrange(middle + 1)
+                        point.append(m.to_binary32(high_index - step if leaf else low_index + step, g))
+                leaves[leaf].append(tuple(point))
+        order += [(0x900 + n, first, 2), (0x900 + n, second, 2)]
+        positions += list(leaves)
+        edges.append([axis[-3:] for axis in axes])
+    return order, positions, edges
 
 
 def overflow_blocks(rng, kinds, base, precision):

@@ -228,6 +228,7 @@ module rfu_tb;
   longint rst_rise_cycle = -100;
   bit quiet_ports = 1'b1;                 // outputs held at 0 until the job after reset
   bit quiet_cfg = 1'b1;                   // cfg_ack held at 0 until the access after reset
+  bit sensor_reset_seen = 1'b0;           // a reset since the last sensor code was read
 
   // L1 MODEL
   typedef struct {
@@ -557,6 +558,7 @@ module rfu_tb;
         rst_fall_cycle = cycle;
         quiet_ports = 1;
         quiet_cfg = 1;
+        sensor_reset_seen = 1;
       end
     end
 
@@ -791,6 +793,7 @@ module rfu_tb;
   endtask
 
   task automatic sens_reset();
+    sensor_reset_seen = 1;
     sens_rst_n = 1'b0;
     #(SENS_RESET_NS);
     sens_rst_n = 1'b1;
@@ -971,11 +974,17 @@ module rfu_tb;
   endtask
 
   // SENSOR
+  // The sensor model's code counts the conversions it has completed since
+  // power-up. Without a reset in between, each new code is the last one plus
+  // 1. A reset can drop a finished conversion or repeat one, so the code then
+  // only has to be newer.
   real sensor_ns;                         // one measurement, request to pending clear
+  int sensor_last_code = -1;
 
   task automatic sensor_wait(real limit_ns, string what);
     bit [31:0] value;
     real start;
+    int step;
     start = $realtime;
     do begin
       reg_read(SENSOR_CTRL, value);
@@ -987,6 +996,14 @@ module rfu_tb;
     reg_read(SENSOR_CODE, value);
     if (!value[31] || value[30:10] != 0)
       fail($sformatf("%s: SENSOR_CODE reads %08h after the measurement", what, value));
+
+    // Code value
+    step = (int'(value[9:0]) - sensor_last_code + 1024) % 1024;
+    if (sensor_reset_seen ? (step == 0 || step > 512) : step != 1)
+      fail($sformatf("%s: SENSOR_CODE holds code %0d after code %0d%s", what, value[9:0], sensor_last_code,
+                     sensor_reset_seen ? " and a reset" : ""));
+    sensor_last_code = int'(value[9:0]);
+    sensor_reset_seen = 0;
   endtask
 
   task automatic sensor_calibrate();
@@ -1017,6 +1034,8 @@ module rfu_tb;
     run_case(name);
   endtask
 
+  bit node_stalls;
+
   task automatic run_ready();
     watchdog_cycles = 600000;
     random_ready(40, 30, 40, 60, 1, 17);
@@ -1027,6 +1046,24 @@ module rfu_tb;
     core_reset(CORE_RESET_CYCLES);
     random_ready(55, 45, 35, 50, 1, 90);
     run_case("random");
+
+    // Node port stalls of 1,000 cycles fill the open-node table with closed
+    // nodes, so leaf boxes, split blocks among them, wait for a free entry.
+    core_reset(CORE_RESET_CYCLES);
+    random_ready(80, 70, 100, 80, 0, 30);
+    node_stalls = 1;
+    fork
+      begin
+        run_case("nodes");
+        node_stalls = 0;
+      end
+      while (node_stalls) begin
+        ready_pct[2] = 0;
+        wait_cycles(1000);
+        ready_pct[2] = 100;
+        wait_cycles(300);
+      end
+    join
   endtask
 
   // Core reset in mid-job. The L1 accepts a request in one chosen cycle of the
@@ -1035,6 +1072,7 @@ module rfu_tb;
   task automatic run_reset_core(string name);
     string edges;
     longint first_held;
+    int span;
     watchdog_cycles = 400000;
     for (int j = 0; j < 4; j++) begin
       random_ready(60, 50, 50, 70, j[0], 40 + 20 * j);
@@ -1089,6 +1127,25 @@ module rfu_tb;
       run_job(job_dir(name, 0));
       if (j >= 2)
         sensor_wait(100000.0, "measurement after a core reset");
+    end
+
+    // Core reset alone at its minimum length, started in each sens_clk cycle
+    // of a measurement. The request is dropped, and the next one completes
+    // once the sensor side has returned to idle.
+    all_ready(20);
+    sensor_calibrate();
+    span = int'(sensor_ns / 10.0) + 10;
+    for (int k = 0; k < span; k++) begin
+      reg_write(SENSOR_CTRL, 32'h1);
+      repeat (k) @(posedge sens_clk);
+      @(posedge sens_clk);
+      #1.0;
+      core_reset(CORE_RESET_CYCLES);
+      first_access(k % 3);
+      reg_expect(SENSOR_CTRL, 32'h0, $sformatf("core reset %0d sens_clk cycles into a measurement", k));
+      reg_expect(SENSOR_CODE, 32'h0, $sformatf("core reset %0d sens_clk cycles into a measurement", k));
+      reg_write(SENSOR_CTRL, 32'h1);
+      sensor_wait(4.0 * sensor_ns + 2000.0, $sformatf("measurement after a core reset %0d sens_clk cycles into the last", k));
     end
   endtask
 
@@ -1311,6 +1368,9 @@ module rfu_tb;
     #(2.0 * sensor_ns + 200.0);
     next_cycle();
     reg_expect(SENSOR_CTRL, 32'h0, "a request written while pending was not ignored");
+    reg_expect(SENSOR_CODE, 32'h8000_0000 | 32'(sensor_last_code), "a request written while pending was not ignored");
+    reg_write(SENSOR_CTRL, 32'h1);
+    sensor_wait(4.0 * sensor_ns + 2000.0, "third measurement");
   endtask
 
   task automatic run_regs();
