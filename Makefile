@@ -67,9 +67,9 @@ lanes-trial:
 	done
 
 # PLACE AND ROUTE
-ifneq ($(wildcard flow/pnr.mk),)
 include flow/pnr.mk
-endif
+-include flow/backend.mk
+-include flow/signoff.mk
 
 all: place
 
@@ -85,4 +85,4 @@ four-state:
 	$(PYTHON) checks/four_state.py
 
 slvt:
-	$(PYTHON) checks/slvt_share.py build/rfu/4_place.def
+	$(PYTHON) checks/slvt_share.py build/rfu/6_final.def

@@ -2,10 +2,15 @@ include = "signoff/rfu.limits.toml"
 design = "design.json"
 patience = 4
 
+# A scratch database can stand in for the routed one (-D layout=PATH) while
+# the logic checks are brought up before routing.
+[vars]
+layout = "build/rfu/6_final"
+
 [files]
 synth = "build/rfu/synth/rfu.v"
-odb = "build/rfu/6_final.odb"
-gds = "build/rfu/6_final.gds"
+odb = "${layout}.odb"
+gds = "${layout}.gds"
 
 # MODES
 [[mode]]
@@ -68,6 +73,173 @@ lef = "views/td_sensor.lef"
 lib = { slow = "views/td_sensor_ss.lib", typical = "views/td_sensor_tt.lib", fast = "views/td_sensor_ff.lib" }
 model = ["views/models/td_sensor.sv"]
 
+# POWER
+# The rails are fed at the chip's bumps, one array per rail at a 40 um pitch,
+# and each bump is modelled as points on the M9 straps under its 16 um pad.
+# Rows lie at y = 10.728 + 40j um. VDD pads are centred at x = 9.432 + 40i
+# and VSS pads 20 um further east, so that a VDD pad and a VSS pad sit either
+# side of the sensor centre (139.432, 90.728) and each covers a strap of its
+# net that crosses the sensor. The straps follow the grid (VDD at
+# 3.16 + 7.2k um, VSS 3.6 um east of it, 0.48 um wide). A pad feeds every
+# strap of its net that lies wholly under it, at y offsets of -6, -2, 2 and
+# 6 um from the pad centre. The points hold for the 287.712 x 181.44 um die
+# and must be derived again if the outline moves.
+[power]
+sources.VDD = [
+  ["M9", 3.16, 4.728], ["M9", 3.16, 8.728], ["M9", 3.16, 12.728], ["M9", 3.16, 16.728],
+  ["M9", 10.36, 4.728], ["M9", 10.36, 8.728], ["M9", 10.36, 12.728], ["M9", 10.36, 16.728],
+  ["M9", 46.36, 4.728], ["M9", 46.36, 8.728], ["M9", 46.36, 12.728], ["M9", 46.36, 16.728],
+  ["M9", 53.56, 4.728], ["M9", 53.56, 8.728], ["M9", 53.56, 12.728], ["M9", 53.56, 16.728],
+  ["M9", 82.36, 4.728], ["M9", 82.36, 8.728], ["M9", 82.36, 12.728], ["M9", 82.36, 16.728],
+  ["M9", 89.56, 4.728], ["M9", 89.56, 8.728], ["M9", 89.56, 12.728], ["M9", 89.56, 16.728],
+  ["M9", 96.76, 4.728], ["M9", 96.76, 8.728], ["M9", 96.76, 12.728], ["M9", 96.76, 16.728],
+  ["M9", 125.56, 4.728], ["M9", 125.56, 8.728], ["M9", 125.56, 12.728], ["M9", 125.56, 16.728],
+  ["M9", 132.76, 4.728], ["M9", 132.76, 8.728], ["M9", 132.76, 12.728], ["M9", 132.76, 16.728],
+  ["M9", 168.76, 4.728], ["M9", 168.76, 8.728], ["M9", 168.76, 12.728], ["M9", 168.76, 16.728],
+  ["M9", 175.96, 4.728], ["M9", 175.96, 8.728], ["M9", 175.96, 12.728], ["M9", 175.96, 16.728],
+  ["M9", 204.76, 4.728], ["M9", 204.76, 8.728], ["M9", 204.76, 12.728], ["M9", 204.76, 16.728],
+  ["M9", 211.96, 4.728], ["M9", 211.96, 8.728], ["M9", 211.96, 12.728], ["M9", 211.96, 16.728],
+  ["M9", 247.96, 4.728], ["M9", 247.96, 8.728], ["M9", 247.96, 12.728], ["M9", 247.96, 16.728],
+  ["M9", 255.16, 4.728], ["M9", 255.16, 8.728], ["M9", 255.16, 12.728], ["M9", 255.16, 16.728],
+  ["M9", 3.16, 44.728], ["M9", 3.16, 48.728], ["M9", 3.16, 52.728], ["M9", 3.16, 56.728],
+  ["M9", 10.36, 44.728], ["M9", 10.36, 48.728], ["M9", 10.36, 52.728], ["M9", 10.36, 56.728],
+  ["M9", 46.36, 44.728], ["M9", 46.36, 48.728], ["M9", 46.36, 52.728], ["M9", 46.36, 56.728],
+  ["M9", 53.56, 44.728], ["M9", 53.56, 48.728], ["M9", 53.56, 52.728], ["M9", 53.56, 56.728],
+  ["M9", 82.36, 44.728], ["M9", 82.36, 48.728], ["M9", 82.36, 52.728], ["M9", 82.36, 56.728],
+  ["M9", 89.56, 44.728], ["M9", 89.56, 48.728], ["M9", 89.56, 52.728], ["M9", 89.56, 56.728],
+  ["M9", 96.76, 44.728], ["M9", 96.76, 48.728], ["M9", 96.76, 52.728], ["M9", 96.76, 56.728],
+  ["M9", 125.56, 44.728], ["M9", 125.56, 48.728], ["M9", 125.56, 52.728], ["M9", 125.56, 56.728],
+  ["M9", 132.76, 44.728], ["M9", 132.76, 48.728], ["M9", 132.76, 52.728], ["M9", 132.76, 56.728],
+  ["M9", 168.76, 44.728], ["M9", 168.76, 48.728], ["M9", 168.76, 52.728], ["M9", 168.76, 56.728],
+  ["M9", 175.96, 44.728], ["M9", 175.96, 48.728], ["M9", 175.96, 52.728], ["M9", 175.96, 56.728],
+  ["M9", 204.76, 44.728], ["M9", 204.76, 48.728], ["M9", 204.76, 52.728], ["M9", 204.76, 56.728],
+  ["M9", 211.96, 44.728], ["M9", 211.96, 48.728], ["M9", 211.96, 52.728], ["M9", 211.96, 56.728],
+  ["M9", 247.96, 44.728], ["M9", 247.96, 48.728], ["M9", 247.96, 52.728], ["M9", 247.96, 56.728],
+  ["M9", 255.16, 44.728], ["M9", 255.16, 48.728], ["M9", 255.16, 52.728], ["M9", 255.16, 56.728],
+  ["M9", 3.16, 84.728], ["M9", 3.16, 88.728], ["M9", 3.16, 92.728], ["M9", 3.16, 96.728],
+  ["M9", 10.36, 84.728], ["M9", 10.36, 88.728], ["M9", 10.36, 92.728], ["M9", 10.36, 96.728],
+  ["M9", 46.36, 84.728], ["M9", 46.36, 88.728], ["M9", 46.36, 92.728], ["M9", 46.36, 96.728],
+  ["M9", 53.56, 84.728], ["M9", 53.56, 88.728], ["M9", 53.56, 92.728], ["M9", 53.56, 96.728],
+  ["M9", 82.36, 84.728], ["M9", 82.36, 88.728], ["M9", 82.36, 92.728], ["M9", 82.36, 96.728],
+  ["M9", 89.56, 84.728], ["M9", 89.56, 88.728], ["M9", 89.56, 92.728], ["M9", 89.56, 96.728],
+  ["M9", 96.76, 84.728], ["M9", 96.76, 88.728], ["M9", 96.76, 92.728], ["M9", 96.76, 96.728],
+  ["M9", 125.56, 84.728], ["M9", 125.56, 88.728], ["M9", 125.56, 92.728], ["M9", 125.56, 96.728],
+  ["M9", 132.76, 84.728], ["M9", 132.76, 88.728], ["M9", 132.76, 92.728], ["M9", 132.76, 96.728],
+  ["M9", 168.76, 84.728], ["M9", 168.76, 88.728], ["M9", 168.76, 92.728], ["M9", 168.76, 96.728],
+  ["M9", 175.96, 84.728], ["M9", 175.96, 88.728], ["M9", 175.96, 92.728], ["M9", 175.96, 96.728],
+  ["M9", 204.76, 84.728], ["M9", 204.76, 88.728], ["M9", 204.76, 92.728], ["M9", 204.76, 96.728],
+  ["M9", 211.96, 84.728], ["M9", 211.96, 88.728], ["M9", 211.96, 92.728], ["M9", 211.96, 96.728],
+  ["M9", 247.96, 84.728], ["M9", 247.96, 88.728], ["M9", 247.96, 92.728], ["M9", 247.96, 96.728],
+  ["M9", 255.16, 84.728], ["M9", 255.16, 88.728], ["M9", 255.16, 92.728], ["M9", 255.16, 96.728],
+  ["M9", 3.16, 124.728], ["M9", 3.16, 128.728], ["M9", 3.16, 132.728], ["M9", 3.16, 136.728],
+  ["M9", 10.36, 124.728], ["M9", 10.36, 128.728], ["M9", 10.36, 132.728], ["M9", 10.36, 136.728],
+  ["M9", 46.36, 124.728], ["M9", 46.36, 128.728], ["M9", 46.36, 132.728], ["M9", 46.36, 136.728],
+  ["M9", 53.56, 124.728], ["M9", 53.56, 128.728], ["M9", 53.56, 132.728], ["M9", 53.56, 136.728],
+  ["M9", 82.36, 124.728], ["M9", 82.36, 128.728], ["M9", 82.36, 132.728], ["M9", 82.36, 136.728],
+  ["M9", 89.56, 124.728], ["M9", 89.56, 128.728], ["M9", 89.56, 132.728], ["M9", 89.56, 136.728],
+  ["M9", 96.76, 124.728], ["M9", 96.76, 128.728], ["M9", 96.76, 132.728], ["M9", 96.76, 136.728],
+  ["M9", 125.56, 124.728], ["M9", 125.56, 128.728], ["M9", 125.56, 132.728], ["M9", 125.56, 136.728],
+  ["M9", 132.76, 124.728], ["M9", 132.76, 128.728], ["M9", 132.76, 132.728], ["M9", 132.76, 136.728],
+  ["M9", 168.76, 124.728], ["M9", 168.76, 128.728], ["M9", 168.76, 132.728], ["M9", 168.76, 136.728],
+  ["M9", 175.96, 124.728], ["M9", 175.96, 128.728], ["M9", 175.96, 132.728], ["M9", 175.96, 136.728],
+  ["M9", 204.76, 124.728], ["M9", 204.76, 128.728], ["M9", 204.76, 132.728], ["M9", 204.76, 136.728],
+  ["M9", 211.96, 124.728], ["M9", 211.96, 128.728], ["M9", 211.96, 132.728], ["M9", 211.96, 136.728],
+  ["M9", 247.96, 124.728], ["M9", 247.96, 128.728], ["M9", 247.96, 132.728], ["M9", 247.96, 136.728],
+  ["M9", 255.16, 124.728], ["M9", 255.16, 128.728], ["M9", 255.16, 132.728], ["M9", 255.16, 136.728],
+  ["M9", 3.16, 164.728], ["M9", 3.16, 168.728], ["M9", 3.16, 172.728], ["M9", 3.16, 176.728],
+  ["M9", 10.36, 164.728], ["M9", 10.36, 168.728], ["M9", 10.36, 172.728], ["M9", 10.36, 176.728],
+  ["M9", 46.36, 164.728], ["M9", 46.36, 168.728], ["M9", 46.36, 172.728], ["M9", 46.36, 176.728],
+  ["M9", 53.56, 164.728], ["M9", 53.56, 168.728], ["M9", 53.56, 172.728], ["M9", 53.56, 176.728],
+  ["M9", 82.36, 164.728], ["M9", 82.36, 168.728], ["M9", 82.36, 172.728], ["M9", 82.36, 176.728],
+  ["M9", 89.56, 164.728], ["M9", 89.56, 168.728], ["M9", 89.56, 172.728], ["M9", 89.56, 176.728],
+  ["M9", 96.76, 164.728], ["M9", 96.76, 168.728], ["M9", 96.76, 172.728], ["M9", 96.76, 176.728],
+  ["M9", 125.56, 164.728], ["M9", 125.56, 168.728], ["M9", 125.56, 172.728], ["M9", 125.56, 176.728],
+  ["M9", 132.76, 164.728], ["M9", 132.76, 168.728], ["M9", 132.76, 172.728], ["M9", 132.76, 176.728],
+  ["M9", 168.76, 164.728], ["M9", 168.76, 168.728], ["M9", 168.76, 172.728], ["M9", 168.76, 176.728],
+  ["M9", 175.96, 164.728], ["M9", 175.96, 168.728], ["M9", 175.96, 172.728], ["M9", 175.96, 176.728],
+  ["M9", 204.76, 164.728], ["M9", 204.76, 168.728], ["M9", 204.76, 172.728], ["M9", 204.76, 176.728],
+  ["M9", 211.96, 164.728], ["M9", 211.96, 168.728], ["M9", 211.96, 172.728], ["M9", 211.96, 176.728],
+  ["M9", 247.96, 164.728], ["M9", 247.96, 168.728], ["M9", 247.96, 172.728], ["M9", 247.96, 176.728],
+  ["M9", 255.16, 164.728], ["M9", 255.16, 168.728], ["M9", 255.16, 172.728], ["M9", 255.16, 176.728],
+]
+sources.VSS = [
+  ["M9", 28.36, 4.728], ["M9", 28.36, 8.728], ["M9", 28.36, 12.728], ["M9", 28.36, 16.728],
+  ["M9", 35.56, 4.728], ["M9", 35.56, 8.728], ["M9", 35.56, 12.728], ["M9", 35.56, 16.728],
+  ["M9", 64.36, 4.728], ["M9", 64.36, 8.728], ["M9", 64.36, 12.728], ["M9", 64.36, 16.728],
+  ["M9", 71.56, 4.728], ["M9", 71.56, 8.728], ["M9", 71.56, 12.728], ["M9", 71.56, 16.728],
+  ["M9", 107.56, 4.728], ["M9", 107.56, 8.728], ["M9", 107.56, 12.728], ["M9", 107.56, 16.728],
+  ["M9", 114.76, 4.728], ["M9", 114.76, 8.728], ["M9", 114.76, 12.728], ["M9", 114.76, 16.728],
+  ["M9", 143.56, 4.728], ["M9", 143.56, 8.728], ["M9", 143.56, 12.728], ["M9", 143.56, 16.728],
+  ["M9", 150.76, 4.728], ["M9", 150.76, 8.728], ["M9", 150.76, 12.728], ["M9", 150.76, 16.728],
+  ["M9", 186.76, 4.728], ["M9", 186.76, 8.728], ["M9", 186.76, 12.728], ["M9", 186.76, 16.728],
+  ["M9", 193.96, 4.728], ["M9", 193.96, 8.728], ["M9", 193.96, 12.728], ["M9", 193.96, 16.728],
+  ["M9", 222.76, 4.728], ["M9", 222.76, 8.728], ["M9", 222.76, 12.728], ["M9", 222.76, 16.728],
+  ["M9", 229.96, 4.728], ["M9", 229.96, 8.728], ["M9", 229.96, 12.728], ["M9", 229.96, 16.728],
+  ["M9", 237.16, 4.728], ["M9", 237.16, 8.728], ["M9", 237.16, 12.728], ["M9", 237.16, 16.728],
+  ["M9", 265.96, 4.728], ["M9", 265.96, 8.728], ["M9", 265.96, 12.728], ["M9", 265.96, 16.728],
+  ["M9", 273.16, 4.728], ["M9", 273.16, 8.728], ["M9", 273.16, 12.728], ["M9", 273.16, 16.728],
+  ["M9", 28.36, 44.728], ["M9", 28.36, 48.728], ["M9", 28.36, 52.728], ["M9", 28.36, 56.728],
+  ["M9", 35.56, 44.728], ["M9", 35.56, 48.728], ["M9", 35.56, 52.728], ["M9", 35.56, 56.728],
+  ["M9", 64.36, 44.728], ["M9", 64.36, 48.728], ["M9", 64.36, 52.728], ["M9", 64.36, 56.728],
+  ["M9", 71.56, 44.728], ["M9", 71.56, 48.728], ["M9", 71.56, 52.728], ["M9", 71.56, 56.728],
+  ["M9", 107.56, 44.728], ["M9", 107.56, 48.728], ["M9", 107.56, 52.728], ["M9", 107.56, 56.728],
+  ["M9", 114.76, 44.728], ["M9", 114.76, 48.728], ["M9", 114.76, 52.728], ["M9", 114.76, 56.728],
+  ["M9", 143.56, 44.728], ["M9", 143.56, 48.728], ["M9", 143.56, 52.728], ["M9", 143.56, 56.728],
+  ["M9", 150.76, 44.728], ["M9", 150.76, 48.728], ["M9", 150.76, 52.728], ["M9", 150.76, 56.728],
+  ["M9", 186.76, 44.728], ["M9", 186.76, 48.728], ["M9", 186.76, 52.728], ["M9", 186.76, 56.728],
+  ["M9", 193.96, 44.728], ["M9", 193.96, 48.728], ["M9", 193.96, 52.728], ["M9", 193.96, 56.728],
+  ["M9", 222.76, 44.728], ["M9", 222.76, 48.728], ["M9", 222.76, 52.728], ["M9", 222.76, 56.728],
+  ["M9", 229.96, 44.728], ["M9", 229.96, 48.728], ["M9", 229.96, 52.728], ["M9", 229.96, 56.728],
+  ["M9", 237.16, 44.728], ["M9", 237.16, 48.728], ["M9", 237.16, 52.728], ["M9", 237.16, 56.728],
+  ["M9", 265.96, 44.728], ["M9", 265.96, 48.728], ["M9", 265.96, 52.728], ["M9", 265.96, 56.728],
+  ["M9", 273.16, 44.728], ["M9", 273.16, 48.728], ["M9", 273.16, 52.728], ["M9", 273.16, 56.728],
+  ["M9", 28.36, 84.728], ["M9", 28.36, 88.728], ["M9", 28.36, 92.728], ["M9", 28.36, 96.728],
+  ["M9", 35.56, 84.728], ["M9", 35.56, 88.728], ["M9", 35.56, 92.728], ["M9", 35.56, 96.728],
+  ["M9", 64.36, 84.728], ["M9", 64.36, 88.728], ["M9", 64.36, 92.728], ["M9", 64.36, 96.728],
+  ["M9", 71.56, 84.728], ["M9", 71.56, 88.728], ["M9", 71.56, 92.728], ["M9", 71.56, 96.728],
+  ["M9", 107.56, 84.728], ["M9", 107.56, 88.728], ["M9", 107.56, 92.728], ["M9", 107.56, 96.728],
+  ["M9", 114.76, 84.728], ["M9", 114.76, 88.728], ["M9", 114.76, 92.728], ["M9", 114.76, 96.728],
+  ["M9", 143.56, 84.728], ["M9", 143.56, 88.728], ["M9", 143.56, 92.728], ["M9", 143.56, 96.728],
+  ["M9", 150.76, 84.728], ["M9", 150.76, 88.728], ["M9", 150.76, 92.728], ["M9", 150.76, 96.728],
+  ["M9", 186.76, 84.728], ["M9", 186.76, 88.728], ["M9", 186.76, 92.728], ["M9", 186.76, 96.728],
+  ["M9", 193.96, 84.728], ["M9", 193.96, 88.728], ["M9", 193.96, 92.728], ["M9", 193.96, 96.728],
+  ["M9", 222.76, 84.728], ["M9", 222.76, 88.728], ["M9", 222.76, 92.728], ["M9", 222.76, 96.728],
+  ["M9", 229.96, 84.728], ["M9", 229.96, 88.728], ["M9", 229.96, 92.728], ["M9", 229.96, 96.728],
+  ["M9", 237.16, 84.728], ["M9", 237.16, 88.728], ["M9", 237.16, 92.728], ["M9", 237.16, 96.728],
+  ["M9", 265.96, 84.728], ["M9", 265.96, 88.728], ["M9", 265.96, 92.728], ["M9", 265.96, 96.728],
+  ["M9", 273.16, 84.728], ["M9", 273.16, 88.728], ["M9", 273.16, 92.728], ["M9", 273.16, 96.728],
+  ["M9", 28.36, 124.728], ["M9", 28.36, 128.728], ["M9", 28.36, 132.728], ["M9", 28.36, 136.728],
+  ["M9", 35.56, 124.728], ["M9", 35.56, 128.728], ["M9", 35.56, 132.728], ["M9", 35.56, 136.728],
+  ["M9", 64.36, 124.728], ["M9", 64.36, 128.728], ["M9", 64.36, 132.728], ["M9", 64.36, 136.728],
+  ["M9", 71.56, 124.728], ["M9", 71.56, 128.728], ["M9", 71.56, 132.728], ["M9", 71.56, 136.728],
+  ["M9", 107.56, 124.728], ["M9", 107.56, 128.728], ["M9", 107.56, 132.728], ["M9", 107.56, 136.728],
+  ["M9", 114.76, 124.728], ["M9", 114.76, 128.728], ["M9", 114.76, 132.728], ["M9", 114.76, 136.728],
+  ["M9", 143.56, 124.728], ["M9", 143.56, 128.728], ["M9", 143.56, 132.728], ["M9", 143.56, 136.728],
+  ["M9", 150.76, 124.728], ["M9", 150.76, 128.728], ["M9", 150.76, 132.728], ["M9", 150.76, 136.728],
+  ["M9", 186.76, 124.728], ["M9", 186.76, 128.728], ["M9", 186.76, 132.728], ["M9", 186.76, 136.728],
+  ["M9", 193.96, 124.728], ["M9", 193.96, 128.728], ["M9", 193.96, 132.728], ["M9", 193.96, 136.728],
+  ["M9", 222.76, 124.728], ["M9", 222.76, 128.728], ["M9", 222.76, 132.728], ["M9", 222.76, 136.728],
+  ["M9", 229.96, 124.728], ["M9", 229.96, 128.728], ["M9", 229.96, 132.728], ["M9", 229.96, 136.728],
+  ["M9", 237.16, 124.728], ["M9", 237.16, 128.728], ["M9", 237.16, 132.728], ["M9", 237.16, 136.728],
+  ["M9", 265.96, 124.728], ["M9", 265.96, 128.728], ["M9", 265.96, 132.728], ["M9", 265.96, 136.728],
+  ["M9", 273.16, 124.728], ["M9", 273.16, 128.728], ["M9", 273.16, 132.728], ["M9", 273.16, 136.728],
+  ["M9", 28.36, 164.728], ["M9", 28.36, 168.728], ["M9", 28.36, 172.728], ["M9", 28.36, 176.728],
+  ["M9", 35.56, 164.728], ["M9", 35.56, 168.728], ["M9", 35.56, 172.728], ["M9", 35.56, 176.728],
+  ["M9", 64.36, 164.728], ["M9", 64.36, 168.728], ["M9", 64.36, 172.728], ["M9", 64.36, 176.728],
+  ["M9", 71.56, 164.728], ["M9", 71.56, 168.728], ["M9", 71.56, 172.728], ["M9", 71.56, 176.728],
+  ["M9", 107.56, 164.728], ["M9", 107.56, 168.728], ["M9", 107.56, 172.728], ["M9", 107.56, 176.728],
+  ["M9", 114.76, 164.728], ["M9", 114.76, 168.728], ["M9", 114.76, 172.728], ["M9", 114.76, 176.728],
+  ["M9", 143.56, 164.728], ["M9", 143.56, 168.728], ["M9", 143.56, 172.728], ["M9", 143.56, 176.728],
+  ["M9", 150.76, 164.728], ["M9", 150.76, 168.728], ["M9", 150.76, 172.728], ["M9", 150.76, 176.728],
+  ["M9", 186.76, 164.728], ["M9", 186.76, 168.728], ["M9", 186.76, 172.728], ["M9", 186.76, 176.728],
+  ["M9", 193.96, 164.728], ["M9", 193.96, 168.728], ["M9", 193.96, 172.728], ["M9", 193.96, 176.728],
+  ["M9", 222.76, 164.728], ["M9", 222.76, 168.728], ["M9", 222.76, 172.728], ["M9", 222.76, 176.728],
+  ["M9", 229.96, 164.728], ["M9", 229.96, 168.728], ["M9", 229.96, 172.728], ["M9", 229.96, 176.728],
+  ["M9", 237.16, 164.728], ["M9", 237.16, 168.728], ["M9", 237.16, 172.728], ["M9", 237.16, 176.728],
+  ["M9", 265.96, 164.728], ["M9", 265.96, 168.728], ["M9", 265.96, 172.728], ["M9", 265.96, 176.728],
+  ["M9", 273.16, 164.728], ["M9", 273.16, 168.728], ["M9", 273.16, 172.728], ["M9", 273.16, 176.728],
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -75,18 +247,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL carries the scan ports with scan_out tied low"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["node_data[508]", "node_data[509]", "node_data[510]", "node_data[511]"]
+reason = "bits 511:508 of a node line are 0 by the node format"
+
 # CROSSINGS
+# The reset entry serves both modes, because no reset is bypassed in shift.
+# Once the chains are stitched, shift mode is not searched, so an entry of its
+# own would match nothing there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "sens_rst_n"]
-modes = ["func"]
 reason = "each reset enters its own domain through a two-flop synchroniser and is then used synchronously"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "sens_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the resets are held inactive by the tester and the synchronisers shift as ordinary chain flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,3 +271,14 @@ reason = "four-phase measurement request and acknowledge between clk and sens_cl
 scheme = "qualified"
 from = ["u_sensor_if.code_held"]
 reason = "the sensor code is held stable while the acknowledge is high and is sampled in clk only after the synchronised acknowledge"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rfu_encode_ctl"
+text = ["saturate_increment = (exponent == 8'd255)", "saturate_shift = (shift == 9'd278)"]
+reason = "inputs below 2^100 give a step exponent of at most 218 before coarsening, and at most 31 coarser frames are tried, so no step exponent reaches 255 and the saturation arms are unreachable"
+
+[[coverage.exclude]]
+module = "rfu_encode_ctl"
+text = ["align_distance[value_index] = shift_negative", "if (shift_negative) begin"]
+reason = "a set's step exponent is derived from the larger exponent field of that set's own extremes, so e + 23 - b is never negative for any of them"
