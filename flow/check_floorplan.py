@@ -112,19 +112,6 @@ def check_sensor(block):
             and all(abs(x - y) < 0.01 for x, y in zip(box_of(block, b.getBBox()), keepout))]
     check(hard, "no hard placement blockage over the sensor keep-out")
 
-    regions = {region.getName(): region for region in block.getRegions()}
-    lanes = [regions.get(f"lane{index}") for index in range(4)]
-    if check(all(lanes), "lane regions lane0 to lane3 missing"):
-        centres = []
-        for region in lanes:
-            for boundary in region.getBoundaries():
-                box = box_of(block, boundary)
-                centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-        centroid = (sum(c[0] for c in centres) / len(centres), sum(c[1] for c in centres) / len(centres))
-        centre = ((sensor[0] + sensor[2]) / 2, (sensor[1] + sensor[3]) / 2)
-        check(abs(centroid[0] - centre[0]) < 0.1 and abs(centroid[1] - centre[1]) < 0.1,
-              f"sensor centre {centre} is not the lane centroid {centroid}")
-
     # The signal pins face u_sensor_if: its cells sit on the pin side of the sensor.
     pin_boxes = [box_of(block, iterm.getBBox()) for iterm in sensors[0].getITerms()
                  if iterm.getSigType() not in ("POWER", "GROUND")]

@@ -19,6 +19,7 @@ if {![env_or RFU_CI_PLACE 0]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0 -verbose
   global_connect
+  write_db $place_dir/3_4_repair.odb
 }
 
 # DETAILED PLACEMENT

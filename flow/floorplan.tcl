@@ -286,17 +286,9 @@ if {$sensor_side eq "north"} {
 }
 
 # LANES AND SENSOR
-# Four lane regions in a 2 x 2 block below the vertex buffer, split by a
-# column that holds the sensor, its 4 um keep-out and u_sensor_if. The
-# column is symmetric, so the sensor sits at the block's centre, which is
-# the centroid of the four regions.
+# The lanes take the block between the station fences, below the vertex
+# buffer, and the sensor with its 4 um keep-out sits at the block's centre.
 set keepout 4.0
-set interface_depth 6.48
-if {$sensor_side eq "south"} {
-  set column_width [expr {[width_of $sensor] + 2 * $keepout}]
-} else {
-  set column_width [expr {[width_of $sensor] + 2 * ($keepout + $interface_depth)}]
-}
 set lanes_lx [expr {[lindex $west_box 2] + 2 * $halo}]
 set lanes_ux [expr {[lindex $east_box 0] - 2 * $halo}]
 set lanes_uy [expr {$vbuf_bottom - 2 * $halo}]
@@ -313,29 +305,14 @@ set lanes_cy [expr {([$sensor_box yMin] + [$sensor_box yMax]) / 2.0 / [dbu 1]}]
 set keepout_box [list \
   [expr {[um [$sensor_box xMin]] - $keepout}] [expr {[um [$sensor_box yMin]] - $keepout}] \
   [expr {[um [$sensor_box xMax]] + $keepout}] [expr {[um [$sensor_box yMax]] + $keepout}]]
-lassign $keepout_box keepout_lx keepout_ly keepout_ux keepout_uy
 
-# The lanes keep equal widths about the sensor centre.
-set lane_width [expr {min($lanes_cx - $lanes_lx, $lanes_ux - $lanes_cx) - $column_width / 2}]
-set lane_height [expr {min($lanes_cy - $lanes_ly, $lanes_uy - $lanes_cy)}]
-set column_lx [expr {$lanes_cx - $column_width / 2}]
-set column_ux [expr {$lanes_cx + $column_width / 2}]
-set lane_boxes [list \
-  [list [expr {$column_lx - $lane_width}] $lanes_cy $column_lx [expr {$lanes_cy + $lane_height}]] \
-  [list $column_ux $lanes_cy [expr {$column_ux + $lane_width}] [expr {$lanes_cy + $lane_height}]] \
-  [list [expr {$column_lx - $lane_width}] [expr {$lanes_cy - $lane_height}] $column_lx $lanes_cy] \
-  [list $column_ux [expr {$lanes_cy - $lane_height}] [expr {$column_ux + $lane_width}] $lanes_cy]]
-switch $sensor_side {
-  west  { set interface_box [list $column_lx $keepout_ly $keepout_lx $keepout_uy] }
-  east  { set interface_box [list $keepout_ux $keepout_ly $column_ux $keepout_uy] }
-  south { set interface_box [list $column_lx [expr {$keepout_ly - $interface_depth}] $column_ux $keepout_ly] }
-}
 puts "sensor $sensor_orientation, pins $sensor_side, centre [format {%.3f %.3f} $lanes_cx $lanes_cy]"
 
 # REGIONS
 # The stations are fences: they hold nothing but their own flops. The lanes
-# and the sensor interface are inclusive regions, which hold their members but
-# leave room to others, because a flat netlist names only their flops.
+# and the sensor interface have no region. A flat netlist names only their
+# flops, and inclusive regions holding 4 to 6% of their area in flops made
+# global placement diverge at 24% overflow and legalisation fail.
 proc make_region {name type box members} {
   set region [odb::dbRegion_create $::block $name]
   lassign $box lx ly ux uy
@@ -354,10 +331,6 @@ proc make_region {name type box members} {
 
 make_region bus_west EXCLUSIVE $west_box $west_flops
 make_region bus_east EXCLUSIVE $east_box $east_flops
-foreach lane {0 1 2 3} box $lane_boxes {
-  make_region lane$lane INCLUSIVE $box [insts_matching "^u_encode\\.gen_lane\\\[$lane\\\]\\.u_lane\\."]
-}
-make_region sensor_if INCLUSIVE $interface_box [insts_matching {^u_sensor_if\.}]
 
 # BUS PINS
 # bus_in on the west and bus_out on the east edge, in bit order across a band
