@@ -4,3 +4,6 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-23-ci-place,1ed6e28,detailed placement,-717,-767.5,-88,,,29146,,CI quick flow: global placement without timing and repair_design only (no repair_timing); ideal clocks; SS; 58% utilisation after repair
 2026-12-23-mutants,ada6a3c,rtl,,,,,,,,mutants caught 93.3% general and 90.0% control; 4 survivors listed in the first-integration record
 2026-12-23-ci-place-2,70b008d,detailed placement,-1105,-827.2,-87,,,29420,,CI quick flow on the current RTL: global placement without timing stopped at 20% overflow and repair_design only; ideal clocks; SS; 59% utilisation after repair; not a timing figure of the design
+2026-12-23-place-regions,db7b38c,legalisation failed,-51,-1.19,,0.243,,,,timing-driven global placement diverged (GPL-0323) with the inclusive lane regions; repair_timing -564 to -51 ps before legalisation; DPL-0036 on 93 cells; runs/2026-12-23-lane-regions.rst
+2026-12-23-synth,db7b38c,synthesis,,,,,,26093,101532,current RTL; 25437 flip-flops after scan swap
+2026-12-23-place,eff1d5a,detailed placement,-4.8,-0.025,-59.8,0.0996,,28791,104703,timing-driven placement without the inclusive regions and repair_timing at SS; ideal clocks; 57% utilisation; target -42 ps met
