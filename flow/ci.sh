@@ -27,7 +27,7 @@ step() {
 step model python3 model/test_model.py
 
 # FUNCTION
-step function signoff run signoff/rfu.toml --only lock,design,bench,mutants --out "$out/signoff-function"
+step function signoff run signoff/rfu.toml --only lock,design,bench,mutants,coverage --out "$out/signoff-function"
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow THREADS="$threads"
