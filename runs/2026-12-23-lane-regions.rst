@@ -92,3 +92,44 @@ the flat netlist.
 
 The repair log also shows that the timing-driven placement left 51 ps to
 recover at the slow corner before legalisation, against the target of -42 ps.
+
+Result
+------
+
+The full placement was run again at commit eff1d5a (``make place``, 8
+threads). Timing-driven global placement converged at 9.96% overflow without
+divergence, setup repair needed two minutes, and legalisation placed every
+cell::
+
+    [INFO RSZ-0094] Found 330 endpoints with setup violations.
+          0* | ... | -141.647 |    -1659.2 |    -5636.2 |    330 | u_writer.u_stage.parked\[6\]$_SDF...
+       final | ... |    0.280 |        0.0 |        0.0 |      0 | u_encode.e3_fit$_DFF_P_/D
+    wns max -4.77
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Global overflow
+     - WNS before repair (ps)
+     - WNS placed (ps)
+     - TNS placed (ps)
+     - Hold (ps)
+   * - with inclusive regions (db7b38c)
+     - 24.3% (diverged)
+     - -564
+     - legalisation failed
+     -
+     -
+   * - station fences only (eff1d5a)
+     - 9.96%
+     - -142
+     - -4.8
+     - -25
+     - -59.8
+
+Both are at the slow corner in ``func`` with ideal clocks, scan flops, clock
+gates, 5% derates and 25 ps of setup uncertainty. The placed-timing target of
+-42 ps is met. Hold is left to the stages after the clock tree. The placed
+design holds 104,703 cells (25,437 scan flops, 201 clock gates) at 57%
+utilisation.

@@ -1,0 +1,84 @@
+.PHONY: cts global-route route final gds
+
+# BACK-END STAGES
+# RFU_TRIAL=1 caps timing repair, for trials on a placement far from closure.
+RFU_TRIAL ?= 0
+BACKEND_OPENROAD = RFU_TRIAL=$(RFU_TRIAL) $(OPENROAD)
+BACKEND_VIEWS := flow/backend_setup.tcl $(PNR_VIEWS) views/td_sensor_ff.lib
+BACKEND_SETTINGS := trial=$(RFU_TRIAL)
+
+CTS_DB := $(DESIGN_WORK)/5_1_cts.odb
+GLOBAL_ROUTE_DB := $(DESIGN_WORK)/5_2_grt.odb
+ROUTE_DB := $(DESIGN_WORK)/5_3_route.odb
+FINAL_DB := $(DESIGN_WORK)/6_final.odb
+FINAL_GDS := $(DESIGN_WORK)/6_final.gds
+
+cts: $(CTS_DB)
+global-route: $(GLOBAL_ROUTE_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+
+$(DESIGN_WORK)/cts.sha: $(PLACE_DB) FORCE
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/place.sha flow/cts.tcl $(BACKEND_VIEWS)
+
+$(CTS_DB): $(DESIGN_WORK)/cts.sha
+	rm -f $@
+	mkdir -p $(DESIGN_WORK)/logs
+	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_1_cts.log flow/cts.tcl
+
+$(DESIGN_WORK)/global_route.sha: $(CTS_DB) FORCE
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/cts.sha flow/global_route.tcl $(BACKEND_VIEWS)
+
+$(GLOBAL_ROUTE_DB): $(DESIGN_WORK)/global_route.sha
+	rm -f $@
+	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_2_grt.log flow/global_route.tcl
+
+$(DESIGN_WORK)/route.sha: $(GLOBAL_ROUTE_DB) FORCE
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/global_route.sha flow/detail_route.tcl $(BACKEND_VIEWS)
+
+$(ROUTE_DB): $(DESIGN_WORK)/route.sha
+	rm -f $@
+	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_3_route.log flow/detail_route.tcl
+
+$(DESIGN_WORK)/final.sha: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/route.sha flow/finish.tcl $(BACKEND_VIEWS)
+
+$(FINAL_DB): $(DESIGN_WORK)/final.sha
+	rm -f $@ $(DESIGN_WORK)/6_final.def $(DESIGN_WORK)/6_final.v
+	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/6_final.log flow/finish.tcl
+
+# GDS
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file
+# is a copy made for that folder, and the DEF is named by its real path. The
+# SRAMs and the sensor have no layout and stay empty cells.
+PLATFORM_HOME := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_HOME)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_HOME)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256, \
+    $(PLATFORM_HOME)/lef/$(macro).lef) \
+  views/td_sensor.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_HOME)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY_CELLS := fakeram.*|fakeregfile.*|td_sensor
+
+$(FINAL_GDS): $(FINAL_DB) flow/backend.mk
+	rm -f $@
+	mkdir -p $(DESIGN_WORK)/logs
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_HOME)/KLayout/asap7.lyt \
+	  --output $(DESIGN_WORK)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) \
+	  --reference-dir $(DESIGN_WORK)
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz \
+	  -rd design_name=rfu \
+	  -rd in_def=$(realpath $(DESIGN_WORK))/6_final.def \
+	  -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(DESIGN_WORK)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(DESIGN_WORK)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(DESIGN_WORK)/logs/6_gds.log; rm -f $@; exit 1; }
+	@if grep -E '^\[ERROR|^ERROR|Warning.*(not found|cannot)' $(DESIGN_WORK)/logs/6_gds.log; then \
+	  rm -f $@; echo "GDS streaming reported errors"; exit 1; fi
+	test -s $@

@@ -1,0 +1,208 @@
+# CORNERS
+# The stages after placement time the slow and fast corners in one session.
+# pnr_setup.tcl reads its Liberty without naming a corner, which two corners
+# forbid, so its reads are sent to the slow corner while it is sourced.
+define_corners slow fast
+rename read_liberty read_liberty_any
+proc read_liberty {args} {
+  read_liberty_any -corner slow {*}$args
+}
+source flow/pnr_setup.tcl
+rename read_liberty {}
+rename read_liberty_any read_liberty
+
+# LIBERTY AT THE FAST CORNER
+# The SRAMs' typical view stands in at the fast corner too, under the SDC's derate.
+foreach vt $vt_tags {
+  foreach group {AO INVBUF OA SIMPLE} {
+    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
+      read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+    }
+  }
+  read_liberty -corner fast $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+foreach master $macro_masters {
+  read_liberty -corner fast $platform_dir/lib/NLDM/$master.lib
+}
+read_liberty -corner fast [env_or RFU_SENSOR_FAST_LIB views/td_sensor_ff.lib]
+
+# SETTINGS
+set corners {slow fast}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Repair stops adding SLVT cells at 26%, two points below the specification's
+# limit, because the later stages still resize cells.
+set slvt_stop 26.0
+set hold_margin [env_or RFU_HOLD_MARGIN 5]
+# The filler placer matches each gap to its neighbours' implant (DPL-0050
+# without a match), so fill comes in every flavour that the rows hold.
+set fill_masters {}
+foreach vt $vt_tags {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${size}_ASAP7_75t_$vt
+  }
+}
+# The tree builder can put a buffer in a slit that has no rows, as far from a
+# row as the port buffers of placement, so legalisation searches as widely.
+set legal_displacement {80 40}
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# A trial on a placement that is far from timing closure caps timing repair, so
+# that the stages can be run through to the GDS and timed.
+set trial [env_or RFU_TRIAL 0]
+
+# DESIGN LOADING
+# Once the tree is built, the SDC is read after the parasitics are estimated,
+# because its port budgets refer to the registers' mean clock arrival.
+proc load_stage {db_file parasitics} {
+  global sdc_file signal_layers clock_layers dont_use_cells
+  read_db $db_file
+  set_parasitic_model
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $dont_use_cells
+  limit_slvt
+  estimate_parasitics $parasitics
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  estimate_parasitics $parasitics
+}
+
+# TIMING REPAIR
+# A trial skips setup repair, because repair_timing stopped by -max_iterations
+# aborted in its ECO journal (OpenROAD 26Q2).
+proc repair_both_corners {stage} {
+  global hold_margin trial
+  if {$trial} {
+    puts "$stage: setup repair skipped in a trial"
+  } else {
+    puts "$stage: setup repair"
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    limit_slvt
+  }
+  # Hold repair may use the HB delay cells, which the don't-use list bars for
+  # everything else: each does the work of several buffers.
+  puts "$stage: hold repair, margin $hold_margin ps"
+  unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+  if {$trial} {
+    # The trial's hold repair stops at 1% of the cells in buffers (RSZ-0060).
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1} message]} {
+      puts "$stage: trial hold repair stopped: $message"
+    }
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  set_dont_use [get_lib_cells */HB*]
+  limit_slvt
+}
+
+# VT SHARE
+proc slvt_share {} {
+  set all 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $name -> flavour]} continue
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
+    incr all
+    if {$flavour eq "SL"} {
+      incr slvt
+    }
+  }
+  return [expr {$all ? 100.0 * $slvt / $all : 0.0}]
+}
+
+proc limit_slvt {} {
+  global slvt_stop
+  set share [slvt_share]
+  puts [format "SLVT share %.2f%%" $share]
+  if {$share >= $slvt_stop} {
+    puts "SLVT cells are no longer used by repair"
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  }
+}
+
+# REPORTS
+proc ps {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+proc report_stage {stage} {
+  global corners report_dir
+  set summary [open $report_dir/${stage}_timing.rpt w]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set line [format "%-6s %-5s wns %9s ps  tns %11s ps" $corner $check \
+        [ps [expr {min(0.0, [sta::worst_slack_scene $scene $side])}]] \
+        [ps [sta::total_negative_slack_scene_cmd $scene $side]]]
+      puts "$stage $line"
+      puts $summary $line
+    }
+  }
+  close $summary
+  foreach corner $corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      > $report_dir/${stage}_${corner}_setup.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 \
+      > $report_dir/${stage}_${corner}_hold.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.rpt
+  report_cell_counts $stage
+  report_design_area
+}
+
+proc report_cell_counts {stage} {
+  global report_dir
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set inst_name [$inst getName]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[string match TAPCELL* $name]} {
+      set kind tap
+    } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+      set kind filler
+    } elseif {[regexp {^(clkbuf|clkload|clkinv|delaybuf)} $inst_name]} {
+      set kind clock_tree
+    } elseif {[string match hold* $inst_name]} {
+      set kind hold_buffer
+    } elseif {[string match SDFH* $name]} {
+      set kind scan_flop
+    } elseif {[string match ICG* $name]} {
+      set kind clock_gate
+    } elseif {[string match BUF* $name] || [string match HB* $name]} {
+      set kind buffer
+    } elseif {[string match INV* $name]} {
+      set kind inverter
+    } elseif {[$master isSequential]} {
+      set kind other_sequential
+    } else {
+      set kind logic
+    }
+    dict incr counts $kind
+  }
+  set file [open $report_dir/${stage}_cells.rpt w]
+  foreach kind [lsort [dict keys $counts]] {
+    set line [format "cells %-16s %7d" $kind [dict get $counts $kind]]
+    puts "$stage $line"
+    puts $file $line
+  }
+  set line [format "SLVT share %.2f%%" [slvt_share]]
+  puts "$stage $line"
+  puts $file $line
+  close $file
+}
+
+proc report_clock_trees {stage} {
+  global corners report_dir
+  set file $report_dir/${stage}_clock.rpt
+  file delete $file
+  foreach corner $corners {
+    tee -file $file -append "report_clock_skew -setup -scenes $corner -digits 1"
+    tee -file $file -append "report_clock_skew -hold -scenes $corner -digits 1"
+    tee -quiet -file $file -append "report_clock_latency -scenes $corner -digits 1"
+  }
+}

@@ -10,51 +10,57 @@ of the cluster's 552-bit L1-to-texture bus.
 
 ![placed layout](doc/layout.png)
 
-The picture is drawn by `flow/picture.py` from the placement of the CI flow
-(commit 1ed6e28): the input buffer (north-west), partial nodes (south-west),
+The picture is drawn by `flow/picture.py` from the timing-driven placement at
+commit eff1d5a: the input buffer (north-west), partial nodes (south-west),
 vertex buffer (north), split queue (north-east) and output staging
-(south-east), the sensor with its keep-out (red), the lane regions (orange)
-and the bus-station columns (green).
+(south-east), the sensor with its keep-out (red) and the bus-station fences
+(green).
 
 ## Status
 
-Not signed off. The RTL of every unit is written and passes all eleven runs of
-the testbench, and the flow reaches global placement. Routing, the clock tree
-and the full sign-off have not been run. Figures come from commits `5f3a1c1` to `70b008d`, as each row names, and the
-runs in `runs/`. Every CI step (`make ci`) passed in fresh clones: the function
-checks at afa2e52 and the flow steps at 70b008d, which share the same RTL.
+Not signed off. The RTL is frozen (sources of commit ada6a3c), the testbench,
+mutants and coverage pass, and the placed design meets the placed-timing
+target. The clock tree and global route have run on it; detailed routing, the
+GDS and the full sign-off run are in progress and their figures are not yet
+recorded here. Figures come from the commits and runs that each row names
+(`runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, commit ada6a3c |
-| bench runs | all pass | 11 of 11 | `signoff run --only design,bench`, commit ada6a3c |
-| mutants caught | 85% general, 70% control | 93.3%, 90.0% (4 survivors) | `signoff run --only mutants`, commit ada6a3c |
-| synthesised cells | 1.5 x 100,000 | 94,396 | synthesis at commit 5f3a1c1 |
-| utilisation at floorplan | 52% | 52.25% | CI floorplan at commit 9810ab2 |
-| outline | 1.6:1 | 1.600 (287.7 x 181.4 um die) | CI floorplan at commit 9810ab2 |
-| setup WNS at placement, SS, `func` | within 5% of 833 ps | not measured: the CI placement (no timing-driven placement, no timing repair) reads -717 ps at 1ed6e28 and -1105 ps at 70b008d | `runs/runs.csv` |
-| SLVT share | at most 28% | 0% at synthesis | synthesis at commit 5f3a1c1 |
-| static IR drop per rail | at most 2% | not run | |
-| static IR drop at the sensor | at most 1% | not run | |
+| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, commit 5642427 |
+| bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench`, commit 5642427 |
+| mutants caught | 85% general, 70% control | 96.7%, 100% (1 survivor) | `signoff run --only mutants`, commit 5642427 |
+| coverage | 90% lines and branches | 100% lines, 99.88% branches | `signoff run --only coverage`, commit 5642427 |
+| synthesised cells | 1.5 x 100,000 | 101,532 | synthesis at commit db7b38c |
+| placed cells | | 104,703 | placement at commit eff1d5a |
+| utilisation at floorplan | 52% | 52.49% | floorplan at commit eff1d5a |
+| outline | 1.6:1 | 1.600 (287.712 x 181.440 um die, 52,202 um2) | floorplan at commit eff1d5a |
+| setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -4.8 ps (TNS -25 ps), ideal clocks | placement at commit eff1d5a |
+| setup WNS after the clock tree, SS | 0 at sign-off | -106 ps (TNS -4.8 ns) | clock tree stage at commit eff1d5a |
+| hold WNS after the clock tree | 0 at sign-off | -59 ps SS, -83 ps FF | clock tree stage at commit eff1d5a |
+| global route overflow | 0 | 0 (1.51 m of wire) | global route at commit eff1d5a |
+| scan chains | 16 on `clk`, 1 on `sens_clk` | 17 of 17 shift through (quick placement netlist) | `checks/scan_shift.py`, commit 261b81b |
+| SLVT share | at most 28% | 1.3% after the clock tree | clock tree stage at commit eff1d5a |
+| static IR drop per rail | at most 2% | not run on a routed design | |
+| static IR drop at the sensor | at most 1% | not run on a routed design | |
 
 Open items:
 
-- Four mutants survive and need better tests: the ceiling increment for
-  negative values in the refit's grid rounding, the top bit of a lane's shift
-  (step exponents above 232), bit 8 of the refit's leaf count at job start (no
-  job has 256 to 511 blocks), and the sensor-code capture enable (the bench
-  does not check the code's value).
-- Timing: the CI placement, which places without timing and runs no timing
-  repair, reads -717 ps at commit 1ed6e28 and -1105 ps at 70b008d, where it also
-  stops at 20% overflow; neither is a timing figure of the design. Gather, writer and refit have been re-pipelined
-  and so have encode control and the lanes (+51 to +199 ps in placed unit
-  estimates with a repair margin). A timing-driven placement of the current RTL
-  with timing repair is still to be run; the -717 ps figure predates the last
-  encode control changes.
-- The lane regions hold only the lane registers, because flat synthesis drops
-  the names of the lanes' logic cells.
-- Coverage, gate-level simulation, the clock tree, routing, GDS and the full
-  sign-off have not been run.
+- Clock skew. Register clock latency spreads from 370 to 518 ps at the slow
+  corner (median 439 ps). The tree builder puts the 201 clock gates on a tree
+  of their own and balances the gated subtrees (7 to 540 registers each)
+  coarsely. Level balancing and moving each gate to its registers' centroid
+  left the spread unchanged. Setup fell from -4.8 ps at placement to -248 ps
+  with the tree, and repair recovered it to -106 ps. Four SRAMs share one leaf
+  of the register tree up to 58 um away, which leaves hold misses at their
+  data pins.
+- One mutant survives (bit 26 of a lane's shift, reached only by step
+  exponents of 233 and above, which no legal input gives).
+- The lane regions were dropped: with only the lane flops as members they made
+  global placement diverge (`runs/2026-12-23-lane-regions.rst`). Regions that
+  hold whole lanes need the lanes kept as modules in synthesis.
+- The locked limits give `cells = 100000` where the requirements say about
+  50,000. The design (101,532 synthesised cells) lies inside the lock.
 
 ## Documents
 
@@ -74,7 +80,13 @@ OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform, Yosys with
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
 model's self-checks, `signoff run signoff/rfu.toml --only
-lock,design,bench,mutants`, the flow through global placement, `signoff run
---early` on the placed database and the floorplan check.
+lock,design,bench,mutants,coverage`, the flow through global placement,
+`signoff run --early` on the placed database and the floorplan check.
 
-`make` builds through placement. Build output goes to `build/`.
+`make` builds through placement, `make gds` through the clock tree, routing
+and fill to `build/rfu/6_final.gds`, and `make views` writes the hand-off
+views. `make signoff` rebuilds everything and runs `signoff run
+signoff/rfu.toml` with the project's own checks: the scan shift simulation
+(`checks/scan_shift.py`), the four-state simulation, the drop at the sensor's
+pins, the outline and utilisation, and the SLVT share. Build output goes to
+`build/`.
