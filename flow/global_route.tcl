@@ -52,28 +52,11 @@ estimate_parasitics -global_routing
 report_stage 5_2_grt_routed
 
 # REPAIR
-# Each repair is followed by legalisation, and the nets that either touched are
-# routed again. While overflow remains, the resizer reroutes the congested
-# nets for every buffer it adds, which stalled a trial for over ten minutes,
-# so a trial with overflow leaves repair out.
-if {$trial && $overflow > 0} {
-  puts "global route: repair left out in a trial with overflow"
-} else {
-  repair_design
-  global_route -start_incremental
-  detailed_placement -max_displacement $legal_displacement
-  tee -variable route_messages "global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $report_dir/5_2_congestion_repair_design.rpt"
-  check_overflow repair_design $route_messages
-
-  estimate_parasitics -global_routing
-  repair_both_corners grt
-  global_route -start_incremental
-  detailed_placement -max_displacement $legal_displacement
-  tee -variable route_messages "global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $report_dir/5_2_congestion_repair_timing.rpt"
-  check_overflow repair_timing $route_messages
-}
+# No repair runs at this stage. With global routes in place the resizer
+# reroutes the touched nets after every buffer it adds, and hold repair at
+# both corners was still running after 20 minutes on this design. Setup and
+# hold are repaired after the clock tree with placement parasitics, and what
+# remains is for a repair on the routed database.
 
 # ANTENNAS
 # The ASAP7 technology LEF carries no antenna rules and the library no diode.
