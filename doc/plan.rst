@@ -257,10 +257,11 @@ The outline is a rectangle of 1.6 to 1 with the long edges north and south, at
 351 um2, six ``fakeregfile_128x64`` at 281 um2, two ``fakeram7_64x256`` at
 1,556 um2 and the sensor at 140 um2). The architecture estimated 5,500 um2 of
 standard cells, which would give a core of 232 by 145 um. The synthesised
-netlist holds about 14,300 um2 of standard cells instead (about 95,000 cells,
-a third of them flip-flops and their output inverters), so the floorplan
-script computes a core of 283.4 by 177.1 um and a die of 287.7 by 181.4 um
-from it. The outline is fixed from the netlist at RTL freeze.
+netlist holds about 14,100 um2 of standard cells instead (about 101,500
+cells, a quarter of them flip-flops), so the core is 283.392 by 177.120 um and
+the die 287.712 by 181.440 um (52,202 um2), at 52.5% utilisation and a ratio
+of 1.600. These figures come from the netlist frozen with the RTL and are fixed
+in the floorplan script.
 
 Data flows from north to south. Read returns enter at the north edge beside
 the input buffer and the vertex buffer. The lanes sit below the vertex buffer
@@ -275,8 +276,11 @@ stands as a column about 70 um from the west edge and the east station about
 70 um from the east edge, and the bus runs between them on M6 over the
 macros, which obstruct only M1 to M4.
 
-The sensor sits at the centroid of the four lane regions, with a 4 um hard
-placement blockage around it. Its LEF obstructs M1 to M5 over the whole cell,
+The lanes take the block between the two stations below the vertex buffer,
+and the sensor sits at its centre with a 4 um hard placement blockage around
+it. The lanes have no placement regions. A flat netlist names only their
+flops, and regions holding those alone made global placement diverge, so the
+lane logic is drawn to the sensor and the vertex buffer by its nets. Its LEF obstructs M1 to M5 over the whole cell,
 so no signal below M6 passes over it. Its signal pins are on M4 at the edge
 that faces the sensor interface.
 

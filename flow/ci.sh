@@ -33,7 +33,7 @@ step function signoff run signoff/rfu.toml --only lock,design,bench,mutants,cove
 step flow make ci-flow THREADS="$threads"
 step early signoff run signoff/rfu.toml --early build/rfu/ci/3_3_place_gp.odb --out "$out/signoff-early"
 step detail make ci-detail THREADS="$threads"
-step floorplan python3 flow/check_floorplan.py build/rfu/ci/4_place.odb
+step floorplan python3 flow/check_floorplan.py build/rfu/ci/4_place.odb build/rfu/2_floorplan.odb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
