@@ -12,6 +12,10 @@ and folds its box into the parent node. Every address on the memory ports is a
 This document gives what is seen at the ports and registers. The plan gives the
 floorplan, clocking and derivations.
 
+The RTL is frozen. Its sources are those of commit ada6a3c, and the frozen
+netlist fixes the outline. A later change to the function is made as an ECO
+on the frozen design.
+
 Ports
 -----
 

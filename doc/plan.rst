@@ -175,6 +175,8 @@ Clocks, resets and modes
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes, with 5%
 derates early and late at the slow (SS, 0.63 V, 100 C) and fast corners. The
+design is one flat level, so its sign-off timing is already flat and no
+separate flat-timing script is needed. The
 only crossings are the sensor handshake and the two resets. The handshake's
 request and acknowledge pass two-flop synchronisers, and the 10-bit code is
 held stable by the sensor side from before its acknowledge rises until the core

@@ -5,15 +5,15 @@ read_verilog $netlist
 link_design rfu
 
 # OUTLINE
-# The core is sized from the synthesised netlist, cells and macros at 52% as
-# initialize_floorplan counts them, 1.6 times as wide as tall, and rounded to
-# the macro grid so that macros can sit flush with every edge. RFU_CORE_SIZE
-# fixes it once the RTL is frozen.
-set aspect 1.6
-set utilisation 0.52
+# The core was sized from the netlist frozen with the RTL: cells and macros at
+# 52% as initialize_floorplan counts them, 1.6 times as wide as tall, rounded
+# to the macro grid so that macros sit flush with every edge. It stays fixed
+# now, and a netlist that moves the utilisation by more than a point stops
+# here.
+set core_width 283.392
+set core_height 177.120
 set margin 2.16
 set grid_x 0.432
-set grid_y 2.16
 
 proc snap {value grid {direction nearest}} {
   set steps [expr {$value / $grid}]
@@ -30,12 +30,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set instance_area [expr {$instance_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core_size [env_or RFU_CORE_SIZE ""]
-if {$core_size eq ""} {
-  set core_height [snap [expr {sqrt($instance_area / $utilisation / $aspect)}] $grid_y]
-  set core_size [list [snap [expr {$core_height * $aspect}] $grid_x] $core_height]
+set netlist_utilisation [expr {$instance_area / $core_width / $core_height}]
+if {abs($netlist_utilisation - 0.52) > 0.01} {
+  error [format "the netlist fills %.2f%% of the fixed core, not 52%%" [expr {100 * $netlist_utilisation}]]
 }
-lassign $core_size core_width core_height
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
