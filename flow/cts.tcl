@@ -36,6 +36,125 @@ foreach master_name $macro_masters {
 }
 puts "SRAM clock pins taken off: [llength $sram_clock_pins]"
 
+# CLOCK GATE SPLITTING
+# The tree builder hangs the clock gates on a macro tree and balances the
+# subtrees below them by branch averages only. Subtrees of 4 to 1,016 registers
+# took 27 to 111 ps, and the gated registers ended 370 to 518 ps after the
+# clock port. A gate with more than 32 clock pins is cloned,
+# one clone for each compact group of pins, so that every subtree has about the
+# same depth.
+set gate_fanout_limit 32
+
+# Halving along the longer side keeps the groups independent of database order
+proc split_pin_group {pins limit} {
+  set count [llength $pins]
+  if {$count <= $limit} {
+    return [list $pins]
+  }
+  set x_values {}
+  set y_values {}
+  foreach pin $pins {
+    lappend x_values [lindex $pin 1]
+    lappend y_values [lindex $pin 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]}]
+  set height [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lsort -dictionary -index 3 $pins]]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  set first_count [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  return [concat \
+    [split_pin_group [lrange $sorted 0 [expr {$first_count - 1}]] $limit] \
+    [split_pin_group [lrange $sorted $first_count end] $limit]]
+}
+
+proc group_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    incr sum_x [lindex $pin 1]
+    incr sum_y [lindex $pin 2]
+  }
+  set count [llength $pins]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [list [$inst getName] $inst]
+  }
+}
+set split_gates 0
+set clone_count 0
+foreach entry [lsort -index 0 $gates] {
+  set gate [lindex $entry 1]
+  set gate_name [lindex $entry 0]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend pins [list $iterm $x $y [[$iterm getInst] getName]]
+  }
+  if {[llength $pins] <= $gate_fanout_limit} continue
+  incr split_gates
+  set groups [split_pin_group $pins $gate_fanout_limit]
+
+  # Nearest group keeps the gate
+  lassign [$gate getLocation] gate_x gate_y
+  set keep 0
+  set best_distance 1e18
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [group_centre [lindex $groups $index]] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set keep $index
+    }
+  }
+
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    lassign [group_centre $group] x y
+    if {$index == $keep} {
+      $gate setLocation $x $y
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_split$index]
+    foreach pin_name {CLK ENA SE} {
+      set net [[$gate findITerm $pin_name] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin_name] connect $net
+      }
+    }
+    set clone_net [odb::dbNet_create $block ${gate_name}_split${index}_gclk]
+    $clone_net setSigType [$gated_net getSigType]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach pin $group {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clone_count
+  }
+}
+puts "Clock gates split: $split_gates, clones added: $clone_count"
+
+# The enable nets now reach up to 32 gates each (a slew of 860 ps at the slow
+# corner), so they are repaired before the tree is built.
+detailed_placement -max_displacement $legal_displacement
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $legal_displacement
+estimate_parasitics -placement
+
 # CLOCK TREES
 # The platform estimates clock wires at 51 ohm/um, while M5 has 19. LVT is the
 # flops' flavour.
@@ -88,13 +207,19 @@ proc net_driver_location {net} {
   return {}
 }
 
+# A leaf takes the clock pins of one SRAM only. Shared leaves reached SRAMs up
+# to 58 um from their driver and clocked them at 591 ps.
+set leaf_owner {}
 foreach entry $sram_clock_pins {
   lassign $entry iterm net_name
   set root [$block findNet $net_name]
+  set owner [[$iterm getInst] getName]
   lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
   set best $root
   set best_distance 1e18
   foreach leaf [tree_leaves $root] {
+    set leaf_name [$leaf getName]
+    if {[dict exists $leaf_owner $leaf_name] && [dict get $leaf_owner $leaf_name] ne $owner} continue
     set location [net_driver_location $leaf]
     if {![llength $location]} continue
     lassign $location x y
@@ -105,6 +230,7 @@ foreach entry $sram_clock_pins {
     }
   }
   $iterm connect $best
+  dict set leaf_owner [$best getName] $owner
   puts [format "%s/%s on %s (%s, driver %.1f um away)" [plain_name [$iterm getInst]] \
     [[$iterm getMTerm] getName] [$best getName] $net_name \
     [um [expr {int(min($best_distance, 1e12))}]]]

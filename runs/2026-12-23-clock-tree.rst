@@ -96,9 +96,101 @@ by setup before repair:
      - 531
      - -240
 
-Neither changed the spread. The SRAMs add a second problem. Four of them (the
-triangle and vertex-ID banks) were hung on one leaf whose driver stands up to
-58 um away, so their clocks arrive at 591 ps, and hold repair could not close
-their data pins. Taking one leaf for each SRAM is the next change to the
-stage. Cloning the clock gates that drive several hundred registers, so that
-each gated subtree is small and local, is the next change for the skew.
+Neither changed the spread.
+
+Clock gate splitting
+--------------------
+
+Traced register by register, the spread inside each gate's subtree was only
+5 to 20 ps, so it lay between subtrees. The subtrees below the gates took 27
+to 111 ps for 4 to 1,016 registers, and the clock reached the gates between
+214 and 453 ps, which did not offset the depth. For example, the gate
+``_162577_`` (545 registers) was clocked at 254 ps and its registers at 371
+ps, while ``_162571_`` (8 registers) was clocked at 453 ps and its registers
+at 518 ps.
+
+The stage now clones every gate with more than 32 clock pins, one clone for
+each compact group of pins placed at the group's centre, and repairs the
+enable nets before the tree is built, because one enable reached 18 clones at
+860 ps of slew. Each SRAM also takes a leaf of its own. Figures from the tree
+built on the same placement, before repair, at SS (port registers are those
+on paths from the bus, read, write, node and register ports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - 1st percentile (ps)
+     - Median (ps)
+     - Latest (ps)
+     - Port registers beyond 41.65 ps of the mean
+     - Setup WNS (ps)
+   * - as built before
+     - 370
+     - 439
+     - 518
+     - 672
+     - -248
+   * - gates on the register tree (``-no_insertion_delay``)
+     - 293
+     - 435
+     - 533
+     - 2,982
+     - -303
+   * - gates split at 16 pins, enables repaired
+     - 373
+     - 404
+     - 446
+     - 0
+     - -284
+   * - gates split at 32 pins, enables repaired
+     - 369
+     - 406
+     - 441
+     - 0
+     - -241
+   * - gates split at 64 pins, enables repaired
+     - 339
+     - 394
+     - 432
+     - 64
+     - -224
+
+We kept the split at 32 pins. The whole stage with repair, run on the same
+placement with 4 threads in about 17 minutes, compares with the stage as it
+ran before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After repair
+     - Before
+     - Gates split at 32 pins
+   * - setup WNS / TNS, SS
+     - -106.4 ps / -4.8 ns
+     - -36.3 ps / -0.53 ns
+   * - hold WNS, SS
+     - -58.6 ps
+     - -39.9 ps
+   * - hold WNS, FF
+     - -83.0 ps
+     - -58.6 ps
+   * - hold buffers
+     - 13,881
+     - 10,773
+   * - clock gates / tree cells
+     - 201 / 5,491
+     - 716 / 6,335
+   * - register latency, SS
+     - 406 to 534 ps
+     - 395 to 480 ps
+   * - port registers beyond 41.65 ps, SS
+     - 693
+     - 28
+
+Setup repair now stops on an enable path into a clone (``_162577__split9/ENA``
+at -37.5 ps), whose cone is deep, and hold repair on the sensor's ``meas_req``
+pin (-57.5 ps). The ``vid`` SRAM banks still hang on leaves 56 and 70 um away.
+These figures use placement parasitics. The split netlist has not been through
+global route or the sign-off run. The detailed route started at commit
+5e1535c uses the tree built before the split.
