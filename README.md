@@ -18,12 +18,13 @@ vertex buffer (north), split queue (north-east) and output staging
 
 ## Status
 
-Not signed off. The RTL is frozen (sources of commit ada6a3c), the testbench,
-mutants and coverage pass, and the placed design meets the placed-timing
-target. The clock tree and global route have run on it; detailed routing, the
-GDS and the full sign-off run are in progress and their figures are not yet
-recorded here. Figures come from the commits and runs that each row names
-(`runs/`).
+Not signed off. The RTL is frozen (sources of commit ada6a3c) and the outline
+is fixed. The testbench, mutants and coverage pass, and the placed design
+meets the placed-timing target. The clock tree and global route have run on
+it. A first detailed route was stopped unfinished (13,116 router violations
+after two passes) when the clock tree stage changed, so there is no routed
+database, GDS or full sign-off run yet. Figures come from the commits and runs
+that each row names (`runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,32 +34,40 @@ recorded here. Figures come from the commits and runs that each row names
 | coverage | 90% lines and branches | 100% lines, 99.88% branches | `signoff run --only coverage`, commit 5642427 |
 | synthesised cells | 1.5 x 100,000 | 101,532 | synthesis at commit db7b38c |
 | placed cells | | 104,703 | placement at commit eff1d5a |
-| utilisation at floorplan | 52% | 52.49% | floorplan at commit eff1d5a |
-| outline | 1.6:1 | 1.600 (287.712 x 181.440 um die, 52,202 um2) | floorplan at commit eff1d5a |
+| utilisation at floorplan | 52% | 52.49% | floorplan at commit 4dbbe31 (fixed outline) |
+| outline | 1.6:1 | 1.600 (core 283.392 x 177.120 um, die 287.712 x 181.440 um, 52,202 um2) | floorplan at commit 4dbbe31 |
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -4.8 ps (TNS -25 ps), ideal clocks | placement at commit eff1d5a |
-| setup WNS after the clock tree, SS | 0 at sign-off | -106 ps (TNS -4.8 ns) | clock tree stage at commit eff1d5a |
-| hold WNS after the clock tree | 0 at sign-off | -59 ps SS, -83 ps FF | clock tree stage at commit eff1d5a |
-| global route overflow | 0 | 0 (1.51 m of wire) | global route at commit eff1d5a |
+| setup WNS after the clock tree, SS | 0 at sign-off | -36.3 ps (TNS -0.53 ns); -106.4 ps before the gate split | clock tree stage of commit 31a1026 on the placement of eff1d5a |
+| hold WNS after the clock tree | 0 at sign-off | -39.9 ps SS, -58.6 ps FF | clock tree stage of commit 31a1026 |
+| port registers within 5% of the period of the mean clock arrival, SS | all | 28 beyond (693 before the gate split) | clock tree stage of commit 31a1026 |
+| global route overflow | 0 | 0 (1.51 m of wire) | global route at commit 5e1535c, tree of 1caf546 |
 | scan chains | 16 on `clk`, 1 on `sens_clk` | 17 of 17 shift through (quick placement netlist) | `checks/scan_shift.py`, commit 261b81b |
-| SLVT share | at most 28% | 1.3% after the clock tree | clock tree stage at commit eff1d5a |
+| SLVT share | at most 28% | 1.3% after the clock tree | clock tree stage at commit 1caf546 |
+| router violations | 0 | not finished (13,116 after two passes) | detailed route at commit 5e1535c, stopped |
 | static IR drop per rail | at most 2% | not run on a routed design | |
 | static IR drop at the sensor | at most 1% | not run on a routed design | |
 
 Open items:
 
-- Clock skew. Register clock latency spreads from 370 to 518 ps at the slow
-  corner (median 439 ps). The tree builder puts the 201 clock gates on a tree
-  of their own and balances the gated subtrees (7 to 540 registers each)
-  coarsely. Level balancing and moving each gate to its registers' centroid
-  left the spread unchanged. Setup fell from -4.8 ps at placement to -248 ps
-  with the tree, and repair recovered it to -106 ps. Four SRAMs share one leaf
-  of the register tree up to 58 um away, which leaves hold misses at their
-  data pins.
+- Routing. The detailed route, fill, GDS, hand-off views and the full
+  `make signoff` have not completed on this design. The stages are written
+  (`flow/backend.mk`), and the GDS stream was tried on a filled, unrouted
+  database. The first route took 25 and 21 minutes for its first two passes
+  at 12 threads.
+- Timing after the clock tree. Setup misses by 36 ps on a deep enable cone
+  into a split clock gate, and hold by 40 ps (SS) and 59 ps (FF) at the
+  sensor's `meas_req` pin and SRAM data pins. Global-route parasitics cost
+  about 80 ps more of setup than placement estimates. There is no repair stage
+  on the routed database yet.
+- 28 registers on port paths sit more than 5% of the period from the mean
+  clock arrival at SS after repair.
 - One mutant survives (bit 26 of a lane's shift, reached only by step
   exponents of 233 and above, which no legal input gives).
 - The lane regions were dropped: with only the lane flops as members they made
   global placement diverge (`runs/2026-12-23-lane-regions.rst`). Regions that
   hold whole lanes need the lanes kept as modules in synthesis.
+- The scan shift simulation has run on the quick placement's netlist only, not
+  on a final one. Gate-level simulation has run on the synthesised netlist only.
 - The locked limits give `cells = 100000` where the requirements say about
   50,000. The design (101,532 synthesised cells) lies inside the lock.
 
