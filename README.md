@@ -24,7 +24,8 @@ meets the placed-timing target. The clock tree and global route have run on
 it. A first detailed route was stopped unfinished (13,116 router violations
 after two passes) when the clock tree stage changed, so there is no routed
 database, GDS or full sign-off run yet. Figures come from the commits and runs
-that each row names (`runs/`).
+that each row names (`runs/`). Every CI step (`make ci`) passed on a fresh
+clone of commit 31a1026 in 20.5 minutes at 4 threads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
