@@ -38,7 +38,7 @@ clone of commit 31a1026 in 20.5 minutes at 4 threads.
 | utilisation at floorplan | 52% | 52.49% | floorplan at commit 4dbbe31 (fixed outline) |
 | outline | 1.6:1 | 1.600 (core 283.392 x 177.120 um, die 287.712 x 181.440 um, 52,202 um2) | floorplan at commit 4dbbe31 |
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -4.8 ps (TNS -25 ps), ideal clocks | placement at commit eff1d5a, repeated exactly at 96fcb70 with the fixed outline |
-| setup WNS after the clock tree, SS | 0 at sign-off | -36.3 ps (TNS -0.53 ns); -106.4 ps before the gate split | clock tree stage of commit 31a1026 on the placement of eff1d5a |
+| setup WNS after the clock tree, SS | 0 at sign-off | -36.3 ps (TNS -0.53 ns); -106.4 ps before the gate split | clock tree stage of commit 31a1026 (run 2026-12-23-cts-split) |
 | hold WNS after the clock tree | 0 at sign-off | -39.9 ps SS, -58.6 ps FF | clock tree stage of commit 31a1026 |
 | port registers within 5% of the period of the mean clock arrival, SS | all | 28 beyond (693 before the gate split) | clock tree stage of commit 31a1026 |
 | global route overflow | 0 | 0 (1.51 m of wire) | global route at commit 5e1535c, tree of 1caf546 |
