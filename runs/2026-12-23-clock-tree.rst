@@ -194,3 +194,33 @@ pin (-57.5 ps). The ``vid`` SRAM banks still hang on leaves 56 and 70 um away.
 These figures use placement parasitics. The split netlist has not been through
 global route or the sign-off run. The detailed route started at commit
 5e1535c uses the tree built before the split.
+
+Global route of the split tree
+------------------------------
+
+The split tree was globally routed in the main build at commit 31a1026
+(overflow 0, no repair in the stage). With global-route parasitics it reads
+worse than the tree before the split did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup WNS / TNS, SS
+     - Hold WNS, SS
+     - Hold WNS, FF
+   * - tree before the split (1caf546)
+     - -188.0 ps / -44.7 ns
+     - -79.6 ps
+     - -97.5 ps
+   * - split tree (31a1026)
+     - -311.3 ps / -65.1 ns
+     - -232.3 ps
+     - -141.6 ps
+
+The worst setup paths start at ``u_refit.bank_select_low``, a select that
+fans out to the partial-node read mux, and the worst hold paths end at the
+``node_data`` output registers, with a hold skew of -329 ps at SS against
+-68 ps for ``sens_clk``. The clock paths of those registers have not been
+read yet, so the split is kept provisionally. It must be judged again at
+global route before the next detailed route.

@@ -12,3 +12,4 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-23-route-stopped,5e1535c,detailed route (stopped),,,,0,13116,31208,,stopped in the third pass to rebuild with the split clock gates; 56344 violations after the first pass and 13116 after the second at 12 threads; runs/2026-12-23-first-route.rst
 2026-12-23-place-frozen,96fcb70,detailed placement,-4.8,-0.025,-59.8,0.0996,,28791,104703,placement repeated with the fixed outline of the RTL freeze at 8 threads; same figures as 2026-12-23-place
 2026-12-23-cts-split,31a1026,clock tree,-36.3,-0.53,-58.6,,,,,clock gates over 32 pins cloned (84 split into 515 clones) and one leaf per SRAM; hold -39.9 ps at SS and -58.6 ps at FF; 10773 hold buffers; SLVT 1.34%; main build at 8 threads on the fixed-outline placement; runs/2026-12-23-clock-tree.rst
+2026-12-23-grt-split,31a1026,global route,-311.3,-65.09,-232.3,0,,,,split tree; no repair in the stage; hold -232.3 ps at SS and -141.6 ps at FF; worst hold at node_data registers with -329 ps of hold skew

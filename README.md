@@ -41,7 +41,7 @@ clone of commit 31a1026 in 20.5 minutes at 4 threads.
 | setup WNS after the clock tree, SS | 0 at sign-off | -36.3 ps (TNS -0.53 ns); -106.4 ps before the gate split | clock tree stage of commit 31a1026 (run 2026-12-23-cts-split) |
 | hold WNS after the clock tree | 0 at sign-off | -39.9 ps SS, -58.6 ps FF | clock tree stage of commit 31a1026 |
 | port registers within 5% of the period of the mean clock arrival, SS | all | 28 beyond (693 before the gate split) | clock tree stage of commit 31a1026 |
-| global route overflow | 0 | 0 (1.51 m of wire) | global route at commit 5e1535c, tree of 1caf546 |
+| global route overflow | 0 | 0 | global route at commit 5e1535c (tree of 1caf546, 1.51 m of wire) and at 31a1026 (split tree) |
 | scan chains | 16 on `clk`, 1 on `sens_clk` | 17 of 17 shift through (quick placement netlist) | `checks/scan_shift.py`, commit 261b81b |
 | SLVT share | at most 28% | 1.3% after the clock tree | clock tree stage at commit 1caf546 |
 | router violations | 0 | not finished (13,116 after two passes) | detailed route at commit 5e1535c, stopped |
@@ -55,6 +55,10 @@ Open items:
   (`flow/backend.mk`), and the GDS stream was tried on a filled, unrouted
   database. The first route took 25 and 21 minutes for its first two passes
   at 12 threads.
+- Global route of the split clock tree reads setup -311 ps and hold -232 ps
+  (SS) and -142 ps (FF), worse than the tree before the split (-188, -80 and
+  -98 ps). The worst hold paths end at the `node_data` output registers with
+  -329 ps of hold skew. Their clock paths are still to be read.
 - Timing after the clock tree. Setup misses by 36 ps on a deep enable cone
   into a split clock gate, and hold by 40 ps (SS) and 59 ps (FF) at the
   sensor's `meas_req` pin and SRAM data pins. Global-route parasitics cost
