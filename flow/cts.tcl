@@ -45,9 +45,63 @@ puts "SRAM clock pins taken off: [llength $sram_clock_pins]"
 # same depth.
 set gate_fanout_limit 32
 
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# A group is cut at the widest gap between its pins that a macro fills beside
+# the pins next to the gap, because a subtree across a macro is routed around
+# it or over it on M5 and M6 only. Each side keeps at least 4 pins.
+proc macro_cut {pins} {
+  global macro_boxes
+  set minimum 4
+  set reach [dbu 20.0]
+  set count [llength $pins]
+  set best {}
+  set best_gap 0
+  foreach {axis other} {1 2 2 1} {
+    set sorted [lsort -integer -index $axis [lsort -dictionary -index 3 $pins]]
+    for {set index $minimum} {$index <= $count - $minimum} {incr index} {
+      set low [lindex $sorted [expr {$index - 1}] $axis]
+      set high [lindex $sorted $index $axis]
+      if {$high - $low <= $best_gap} continue
+      foreach box $macro_boxes {
+        if {$axis == 1} {
+          lassign $box box_low box_other_low box_high box_other_high
+        } else {
+          lassign $box box_other_low box_low box_other_high box_high
+        }
+        if {max($box_low, $low) >= min($box_high, $high)} continue
+        set near {}
+        foreach pin $sorted {
+          set position [lindex $pin $axis]
+          if {$position >= $low - $reach && $position <= $high + $reach} {
+            lappend near [lindex $pin $other]
+          }
+        }
+        if {$box_other_low < [tcl::mathfunc::max {*}$near]
+            && $box_other_high > [tcl::mathfunc::min {*}$near]} {
+          set best [list [lrange $sorted 0 [expr {$index - 1}]] [lrange $sorted $index end]]
+          set best_gap [expr {$high - $low}]
+          break
+        }
+      }
+    }
+  }
+  return $best
+}
+
 # Halving along the longer side keeps the groups independent of database order
 proc split_pin_group {pins limit} {
   set count [llength $pins]
+  set parts [macro_cut $pins]
+  if {[llength $parts]} {
+    return [concat [split_pin_group [lindex $parts 0] $limit] [split_pin_group [lindex $parts 1] $limit]]
+  }
   if {$count <= $limit} {
     return [list $pins]
   }
@@ -101,9 +155,10 @@ foreach entry [lsort -index 0 $gates] {
     }
     lappend pins [list $iterm $x $y [[$iterm getInst] getName]]
   }
-  if {[llength $pins] <= $gate_fanout_limit} continue
-  incr split_gates
+  if {![llength $pins]} continue
   set groups [split_pin_group $pins $gate_fanout_limit]
+  if {[llength $groups] == 1} continue
+  incr split_gates
 
   # Nearest group keeps the gate
   lassign [$gate getLocation] gate_x gate_y
@@ -162,6 +217,46 @@ set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# CLOCK GATES BESIDE THEIR ROOTS
+# The tree builder places a gate's subtree root where the gate's registers are
+# and leaves the gate where the split put it, which can be across a macro.
+# Every gate more than 5 um from the loads of its gated net is moved next to
+# them and legalised.
+set gate_moves 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gated_iterm [$inst findITerm GCLK]
+  set gated_net [$gated_iterm getNet]
+  if {$gated_net eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {!$loads} continue
+  set load_x [expr {$sum_x / $loads}]
+  set load_y [expr {$sum_y / $loads}]
+  lassign [$gated_iterm getAvgXY] found gate_x gate_y
+  if {!$found} {
+    lassign [$inst getLocation] gate_x gate_y
+  }
+  if {abs($load_x - $gate_x) + abs($load_y - $gate_y) <= [dbu 5.0]} continue
+  $inst setLocation [expr {$load_x - [$master getWidth]}] [expr {$load_y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr gate_moves
+}
+puts "Clock gates moved beside their roots: $gate_moves"
+detailed_placement -max_displacement $legal_displacement
 
 # SRAM CLOCK LEAVES
 # Each pin joins the leaf net whose driver is nearest to it, within the tree of
@@ -245,6 +340,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees 5_1_cts_built
 report_stage 5_1_cts_built
+
+# CLOCK WIRES FOR REPAIR
+# M5 RC suits the tree builder but hid 10 ns of fast hold TNS. Repair sees the
+# platform's clock RC with the capacitance raised by 1.28, the ratio of
+# global-route to Steiner capacitance measured on the clock nets.
+set_wire_rc -clock -resistance 5.13971E-02 -capacitance [expr {1.28 * 1.44549E-01}]
+estimate_parasitics -placement
+report_stage 5_1_cts_repair_rc
 
 # REPAIR
 repair_design

@@ -16,10 +16,12 @@ check_placement -verbose
 
 # DETAILED ROUTE
 # The router takes its layers from set_routing_layers, so signals and clocks
-# stay on M2 to M7 and the supplies keep the grid's own wiring. A trial stops
-# after eight passes, because its congested placement would keep the router
-# busy for hours.
-set route_limits [expr {$trial ? {-droute_end_iter 8} : {}}]
+# stay on M2 to M7 and the supplies keep the grid's own wiring. The route
+# stops after 20 passes. On the earlier clock tree it was down to 13 to 20
+# violations there, and then spent three hours in passes of up to 35 minutes
+# on the last two, which the ECO route takes instead. A trial stops after
+# eight passes.
+set route_limits [list -droute_end_iter [expr {$trial ? 8 : 20}]]
 detailed_route -output_drc $report_dir/5_3_route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1 {*}$route_limits
 

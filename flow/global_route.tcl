@@ -52,11 +52,27 @@ estimate_parasitics -global_routing
 report_stage 5_2_grt_routed
 
 # REPAIR
-# No repair runs at this stage. With global routes in place the resizer
-# reroutes the touched nets after every buffer it adds, and hold repair at
-# both corners was still running after 20 minutes on this design. Setup and
-# hold are repaired after the clock tree with placement parasitics, and what
-# remains is for a repair on the routed database.
+# Steiner trees run straight over the south macros, where the routes detour,
+# so setup and hold are repaired again on the global routes. The edits and
+# their legalisation sit inside an incremental route, which reroutes the
+# touched nets at its end.
+global_route -start_incremental
+repair_design
+detailed_placement -max_displacement $legal_displacement
+tee -variable route_messages "global_route -end_incremental \
+  -congestion_report_file $report_dir/5_2_congestion_repair_design.rpt -allow_congestion"
+estimate_parasitics -global_routing
+report_stage 5_2_grt_repair_design
+
+global_route -start_incremental
+repair_both_corners grt
+detailed_placement -max_displacement $legal_displacement
+tee -variable route_messages "global_route -end_incremental \
+  -congestion_report_file $report_dir/5_2_congestion_repair_timing.rpt -allow_congestion"
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage 5_2_grt_repair_timing
 
 # ANTENNAS
 # The ASAP7 technology LEF carries no antenna rules and the library no diode.
