@@ -1,4 +1,4 @@
-.PHONY: cts global-route route final gds
+.PHONY: cts global-route route eco final gds
 
 # BACK-END STAGES
 # RFU_TRIAL=1 caps timing repair, for trials on a placement far from closure.
@@ -10,12 +10,14 @@ BACKEND_SETTINGS := trial=$(RFU_TRIAL)
 CTS_DB := $(DESIGN_WORK)/5_1_cts.odb
 GLOBAL_ROUTE_DB := $(DESIGN_WORK)/5_2_grt.odb
 ROUTE_DB := $(DESIGN_WORK)/5_3_route.odb
+ECO_DB := $(DESIGN_WORK)/5_4_eco.odb
 FINAL_DB := $(DESIGN_WORK)/6_final.odb
 FINAL_GDS := $(DESIGN_WORK)/6_final.gds
 
 cts: $(CTS_DB)
 global-route: $(GLOBAL_ROUTE_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -41,8 +43,15 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 	rm -f $@
 	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_3_route.log flow/detail_route.tcl
 
-$(DESIGN_WORK)/final.sha: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/route.sha flow/finish.tcl $(BACKEND_VIEWS)
+$(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/route.sha flow/eco.tcl $(BACKEND_VIEWS)
+
+$(ECO_DB): $(DESIGN_WORK)/eco.sha
+	rm -f $@
+	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco.log flow/eco.tcl
+
+$(DESIGN_WORK)/final.sha: $(ECO_DB) FORCE
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/eco.sha flow/finish.tcl $(BACKEND_VIEWS)
 
 $(FINAL_DB): $(DESIGN_WORK)/final.sha
 	rm -f $@ $(DESIGN_WORK)/6_final.def $(DESIGN_WORK)/6_final.v

@@ -1,9 +1,11 @@
 source flow/backend_setup.tcl
 
-read_db $build_dir/5_3_route.odb
+# A routed database without the ECO can be finished into another build folder
+# (RFU_FINAL_INPUT), for an early sign-off run.
+read_db [env_or RFU_FINAL_INPUT $build_dir/5_4_eco.odb]
 
 # FILL CHECK
-# Every row was filled ahead of detailed routing, so this pass must place nothing.
+# Every row was filled after the last detailed route, so this pass must place nothing.
 set fill_before [llength [insts_matching {^FILLER_}]]
 filler_placement -prefix FILLER_ $fill_masters
 set fill_added [expr {[llength [insts_matching {^FILLER_}]] - $fill_before}]

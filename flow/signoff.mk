@@ -43,7 +43,7 @@ signoff: gds
 	signoff run signoff/rfu.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(DESIGN_WORK)/logs/signoff.log
 	@tail -n 1 $(DESIGN_WORK)/logs/signoff.log | grep -q '^SIGNOFF PASS' \
 	  || echo "signoff run: $$(tail -n 1 $(DESIGN_WORK)/logs/signoff.log)" >> $(SIGNOFF_FAILED)
-	$(PYTHON) checks/scan_shift.py $(DESIGN_WORK)/6_final.v rfu || echo "scan shift" >> $(SIGNOFF_FAILED)
+	$(PYTHON) checks/scan_shift.py $(DESIGN_WORK)/6_final.v --top rfu --build $(DESIGN_WORK)/scan_shift || echo "scan shift" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory four-state || echo "four-state" >> $(SIGNOFF_FAILED)
 	$(PYTHON) checks/sensor_drop.py $(SIGNOFF_OUT)/ir $(FINAL_DB) || echo "sensor drop" >> $(SIGNOFF_FAILED)
 	$(PYTHON) checks/outline.py $(FINAL_DB) $(SYNTH_NETLIST) || echo "outline and utilisation" >> $(SIGNOFF_FAILED)

@@ -13,3 +13,6 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-23-place-frozen,96fcb70,detailed placement,-4.8,-0.025,-59.8,0.0996,,28791,104703,placement repeated with the fixed outline of the RTL freeze at 8 threads; same figures as 2026-12-23-place
 2026-12-23-cts-split,31a1026,clock tree,-36.3,-0.53,-58.6,,,,,clock gates over 32 pins cloned (84 split into 515 clones) and one leaf per SRAM; hold -39.9 ps at SS and -58.6 ps at FF; 10773 hold buffers; SLVT 1.34%; main build at 8 threads on the fixed-outline placement; runs/2026-12-23-clock-tree.rst
 2026-12-23-grt-split,31a1026,global route,-311.3,-65.09,-232.3,0,,,,split tree; no repair in the stage; hold -232.3 ps at SS and -141.6 ps at FF; worst hold at node_data registers with -329 ps of hold skew
+2026-12-23-route-old-tree,31a1026,detailed route (stopped),,,,0,2,,,split tree of 31a1026 without repair at global route; 56334 violations after the first pass and 69 after the 12th; 2 from the 28th to the 58th pass (stubborn-tile passes of up to 35 minutes); stopped after 3 h 25 min at 12 threads to route the rebuilt tree; runs/2026-12-23-global-route-loss.rst
+2026-12-23-cts-rebuild,1a7d8c8,clock tree,-14.6,-0.07,-89.8,,,,,pin groups cut at macros (93 gates into 722 clones); repair at the platform clock RC x1.28 capacitance; hold -34.0 ps at SS and -89.8 ps at FF; 3 threads; runs/2026-12-23-tree-rebuild.rst
+2026-12-23-grt-rebuild,1a7d8c8,global route,-25.4,-0.25,-1.7,0,,,,repair_design and setup and hold repair at global-route parasitics; hold 0.0 ps at SS and -1.7 ps at FF; 14108 hold buffers; SLVT 1.48%; overflow 0 before repair (not measured after); 3 threads; runs/2026-12-23-tree-rebuild.rst
