@@ -91,3 +91,11 @@ $(FINAL_GDS): $(FINAL_DB) flow/backend.mk
 	@if grep -E '^\[ERROR|^ERROR|Warning.*(not found|cannot)' $(DESIGN_WORK)/logs/6_gds.log; then \
 	  rm -f $@; echo "GDS streaming reported errors"; exit 1; fi
 	test -s $@
+
+# PICTURE OF THE ROUTED LAYOUT
+ROUTED_PICTURE := $(DESIGN_WORK)/layout_routed.png
+.PHONY: routed-picture
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_GDS) flow/gds_picture.py
+	$${PYTHON_EXE:-python3} flow/gds_picture.py $(FINAL_GDS) $@ $(PLATFORM_HOME)/KLayout/asap7.lyp

@@ -16,3 +16,4 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-23-route-old-tree,31a1026,detailed route (stopped),,,,0,2,,,split tree of 31a1026 without repair at global route; 56334 violations after the first pass and 69 after the 12th; 2 from the 28th to the 58th pass (stubborn-tile passes of up to 35 minutes); stopped after 3 h 25 min at 12 threads to route the rebuilt tree; runs/2026-12-23-global-route-loss.rst
 2026-12-23-cts-rebuild,1a7d8c8,clock tree,-14.6,-0.07,-89.8,,,,,pin groups cut at macros (93 gates into 722 clones); repair at the platform clock RC x1.28 capacitance; hold -34.0 ps at SS and -89.8 ps at FF; 3 threads; runs/2026-12-23-tree-rebuild.rst
 2026-12-23-grt-rebuild,1a7d8c8,global route,-25.4,-0.25,-1.7,0,,,,repair_design and setup and hold repair at global-route parasitics; hold 0.0 ps at SS and -1.7 ps at FF; 14108 hold buffers; SLVT 1.48%; overflow 0 before repair (not measured after); 3 threads; runs/2026-12-23-tree-rebuild.rst
+2026-12-23-route,7316fc4,detailed route,-71.2,-4.18,-5.1,,6,31706,,rebuilt tree of 1a7d8c8; 20 passes at 14 threads in 1 h 50 min (peak 40.4 GB); 61932 violations after the first pass; 6 left (5 shorts and 1 spacing to the grid); 0 antenna violations; timing from the finish stage's extraction without ECO: hold 0.0 ps at SS and -5.1 ps at FF; 1.30 m of wire

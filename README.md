@@ -20,10 +20,12 @@ vertex buffer (north), split queue (north-east) and output staging
 
 Not signed off. The RTL is frozen (sources of commit ada6a3c) and the outline
 is fixed. The testbench, mutants and coverage pass, and the placed design
-meets the placed-timing target. The clock tree and global route have run on
-it. A first detailed route was stopped unfinished (13,116 router violations
-after two passes) when the clock tree stage changed, so there is no routed
-database, GDS or full sign-off run yet. Figures come from the commits and runs
+meets the placed-timing target. The clock tree was rebuilt (commit 1a7d8c8)
+after global-route timing showed detours over two SRAMs and a clock-gate clone
+across a macro, and the global route stage now repairs setup and hold. That
+build has been routed in detail with 6 violations left against the power
+grid. The first full sign-off run on its GDS, without the ECO stage, is under
+way; its verdict is not in this commit. Figures come from the commits and runs
 that each row names (`runs/`). Every CI step (`make ci`) passed on a fresh
 clone of commit 31a1026 in 20.5 minutes at 4 threads.
 
@@ -38,41 +40,43 @@ clone of commit 31a1026 in 20.5 minutes at 4 threads.
 | utilisation at floorplan | 52% | 52.49% | floorplan at commit 4dbbe31 (fixed outline) |
 | outline | 1.6:1 | 1.600 (core 283.392 x 177.120 um, die 287.712 x 181.440 um, 52,202 um2) | floorplan at commit 4dbbe31 |
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -4.8 ps (TNS -25 ps), ideal clocks | placement at commit eff1d5a, repeated exactly at 96fcb70 with the fixed outline |
-| setup WNS after the clock tree, SS | 0 at sign-off | -36.3 ps (TNS -0.53 ns); -106.4 ps before the gate split | clock tree stage of commit 31a1026 (run 2026-12-23-cts-split) |
-| hold WNS after the clock tree | 0 at sign-off | -39.9 ps SS, -58.6 ps FF | clock tree stage of commit 31a1026 |
-| port registers within 5% of the period of the mean clock arrival, SS | all | 28 beyond (693 before the gate split) | clock tree stage of commit 31a1026 |
-| global route overflow | 0 | 0 | global route at commit 5e1535c (tree of 1caf546, 1.51 m of wire) and at 31a1026 (split tree) |
-| scan chains | 16 on `clk`, 1 on `sens_clk` | 17 of 17 shift through (quick placement netlist) | `checks/scan_shift.py`, commit 261b81b |
-| SLVT share | at most 28% | 1.3% after the clock tree | clock tree stage at commit 1caf546 |
-| router violations | 0 | not finished (13,116 after two passes) | detailed route at commit 5e1535c, stopped |
-| static IR drop per rail | at most 2% | not run on a routed design | |
-| static IR drop at the sensor | at most 1% | not run on a routed design | |
+| setup WNS after the clock tree, SS | 0 at sign-off | -14.6 ps (TNS -0.07 ns) | clock tree stage of commit 1a7d8c8 (run 2026-12-23-cts-rebuild) |
+| hold WNS after the clock tree | 0 at sign-off | -34.0 ps SS, -89.8 ps FF | clock tree stage of commit 1a7d8c8 |
+| setup WNS at global route, SS, after its repair | 0 at sign-off | -25.4 ps (TNS -0.25 ns); -311.3 ps on the tree of 31a1026 without repair | global route stage of commit 1a7d8c8 (run 2026-12-23-grt-rebuild) |
+| hold WNS at global route, after its repair | 0 at sign-off | 0.0 ps SS, -1.7 ps FF; -232.3 and -141.6 ps before | global route stage of commit 1a7d8c8 |
+| global route overflow | 0 | 0 before the stage's repair; not measured after it | global route stage of commit 1a7d8c8 |
+| setup WNS routed, SS, extracted | 0 at sign-off | -71.2 ps (TNS -4.18 ns), `pos_data[133]` to `u_fetch.hold_triangles[93]` | finish stage on the detailed route of commit 7316fc4, no ECO (`RFU_FINAL_INPUT`) |
+| hold WNS routed, extracted | 0 at sign-off | 0.0 ps SS, -5.1 ps FF (TNS -60 ps, `u_writer` skid registers) | same run |
+| router violations | 0 | 6 after 20 passes (5 shorts and 1 spacing to VDD or VSS on M6 and M3) | detailed route of commit 7316fc4, 14 threads, 1 h 50 min |
+| antenna violations | 0 | 0 (`check_antennas`) | detailed route of commit 7316fc4 |
+| scan chains | 16 on `clk`, 1 on `sens_clk` | 17 of 17 shift through, 25,437 flops | `checks/scan_shift.py` on the global-routed netlist of commit 1a7d8c8 |
+| SLVT share | at most 28% | 1.48% at global route | global route stage of commit 1a7d8c8 |
+| static IR drop per rail | at most 2% | not run on a routed design yet | |
+| static IR drop at the sensor | at most 1% | not run on a routed design yet | |
 
 Open items:
 
-- Routing. The detailed route, fill, GDS, hand-off views and the full
-  `make signoff` have not completed on this design. The stages are written
-  (`flow/backend.mk`), and the GDS stream was tried on a filled, unrouted
-  database. The first route took 25 and 21 minutes for its first two passes
-  at 12 threads.
-- Global route of the split clock tree reads setup -311 ps and hold -232 ps
-  (SS) and -142 ps (FF), worse than the tree before the split (-188, -80 and
-  -98 ps). The worst hold paths end at the `node_data` output registers with
-  -329 ps of hold skew. Their clock paths are still to be read.
-- Timing after the clock tree. Setup misses by 36 ps on a deep enable cone
-  into a split clock gate, and hold by 40 ps (SS) and 59 ps (FF) at the
-  sensor's `meas_req` pin and SRAM data pins. Global-route parasitics cost
-  about 80 ps more of setup than placement estimates. There is no repair stage
-  on the routed database yet.
-- 28 registers on port paths sit more than 5% of the period from the mean
-  clock arrival at SS after repair.
+- The full sign-off run on the routed GDS (both modes, SS and FF) has not
+  finished, so there is no verdict, no failing-check list and no
+  `signoff/pending` yet.
+- The ECO stage on the routed database (`flow/eco.tcl`: extraction, clock-gate
+  move, repair, incremental route) is written but has not run. `make final`
+  depends on it, and the first sign-off GDS is finished from the detailed
+  route directly (`RFU_FINAL_INPUT`).
+- Six router violations are left at the power grid on M6 near
+  (93-97, 134-137) um and on M3 at (240.6, 93.7) um.
+- Setup misses by 71 ps after routing (flow's own extracted timing at SS),
+  on the fetcher's triangle registers from `pos_data`; hold misses by 5 ps at
+  FF. The ECO stage is meant for both.
+- The earlier route, on the tree of commit 31a1026, was stopped after 58
+  passes with 2 violations left, because its timing at global route was far
+  from met (`runs/2026-12-23-global-route-loss.rst`).
 - One mutant survives (bit 26 of a lane's shift, reached only by step
   exponents of 233 and above, which no legal input gives).
 - The lane regions were dropped: with only the lane flops as members they made
   global placement diverge (`runs/2026-12-23-lane-regions.rst`). Regions that
   hold whole lanes need the lanes kept as modules in synthesis.
-- The scan shift simulation has run on the quick placement's netlist only, not
-  on a final one. Gate-level simulation has run on the synthesised netlist only.
+- Gate-level simulation has run on the synthesised netlist only.
 - The locked limits give `cells = 100000` where the requirements say about
   50,000. The design (101,532 synthesised cells) lies inside the lock.
 
