@@ -9,6 +9,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 WIDTH_PX = 1600
+# M4 to M7 only: the lower layers hide the routing, and M8 and M9 hold only the grid
+SHOWN_LAYERS = {40: 0x2e86c1, 50: 0xc0392b, 60: 0x27ae60, 70: 0xe67e22}
 
 
 def main():
@@ -31,6 +33,22 @@ def main():
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.load_layer_props(lyp_path)
+    shown = 0
+    node = view.begin_layers()
+    while not node.at_end():
+        props = node.current()
+        visible = props.source_layer in SHOWN_LAYERS and props.source_datatype == 0
+        props.visible = visible
+        if visible:
+            props.fill_color = SHOWN_LAYERS[props.source_layer]
+            props.frame_color = SHOWN_LAYERS[props.source_layer]
+            props.dither_pattern = 0
+            props.transparent = True
+            shown += 1
+        view.set_layer_properties(node, props)
+        node.next()
+    if not shown:
+        sys.exit(f"{lyp_path}: none of the layers {sorted(SHOWN_LAYERS)} is defined")
     view.max_hier()
     view.zoom_box(box)
     height_px = int(WIDTH_PX * box.height() / box.width())

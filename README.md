@@ -16,18 +16,26 @@ vertex buffer (north), split queue (north-east) and output staging
 (south-east), the sensor with its keep-out (red) and the bus-station fences
 (green).
 
+![routed layout, M4 to M7](doc/layout_routed.png)
+
+The routed layout (M4 blue, M5 red, M6 green, M7 orange) is drawn by
+`flow/gds_picture.py` (`make routed-picture`) from the GDS of the first
+sign-off run, route of commit 7316fc4. M6 carries the signals that cross the
+SRAM fields.
+
 ## Status
 
 Not signed off. The RTL is frozen (sources of commit ada6a3c) and the outline
-is fixed. The testbench, mutants and coverage pass, and the placed design
-meets the placed-timing target. The clock tree was rebuilt (commit 1a7d8c8)
-after global-route timing showed detours over two SRAMs and a clock-gate clone
-across a macro, and the global route stage now repairs setup and hold. That
-build has been routed in detail with 6 violations left against the power
-grid. The first full sign-off run on its GDS, without the ECO stage, is under
-way; its verdict is not in this commit. Figures come from the commits and runs
-that each row names (`runs/`). Every CI step (`make ci`) passed on a fresh
-clone of commit 31a1026 in 20.5 minutes at 4 threads.
+is fixed. The clock tree was rebuilt (commit 1a7d8c8) after global-route
+timing showed detours over two SRAMs and a clock-gate clone across a macro,
+and the global route stage now repairs setup and hold. That build was routed
+in detail (6 router violations left at the supply grid) and finished without
+the ECO stage, and the first full sign-off run on its GDS covered both modes
+at every corner (`runs/2026-12-23-first-signoff.rst`). It fails on slack,
+slew, two shorts and IR drop; every miss is listed in `signoff/pending`.
+Figures come from the commits and runs that each row names (`runs/`). Every
+CI step (`make ci`) passed on a fresh clone of commit 31a1026 in 20.5 minutes
+at 4 threads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,38 +53,40 @@ clone of commit 31a1026 in 20.5 minutes at 4 threads.
 | setup WNS at global route, SS, after its repair | 0 at sign-off | -25.4 ps (TNS -0.25 ns); -311.3 ps on the tree of 31a1026 without repair | global route stage of commit 1a7d8c8 (run 2026-12-23-grt-rebuild) |
 | hold WNS at global route, after its repair | 0 at sign-off | 0.0 ps SS, -1.7 ps FF; -232.3 and -141.6 ps before | global route stage of commit 1a7d8c8 |
 | global route overflow | 0 | 0 before the stage's repair; not measured after it | global route stage of commit 1a7d8c8 |
-| setup WNS routed, SS, extracted | 0 at sign-off | -71.2 ps (TNS -4.18 ns), `pos_data[133]` to `u_fetch.hold_triangles[93]` | finish stage on the detailed route of commit 7316fc4, no ECO (`RFU_FINAL_INPUT`) |
-| hold WNS routed, extracted | 0 at sign-off | 0.0 ps SS, -5.1 ps FF (TNS -60 ps, `u_writer` skid registers) | same run |
+| setup WNS routed, SS | 0 | -71.2 ps (298 endpoints, TNS -4.18 ns), `pos_data[133]` to `u_fetch.hold_triangles[93]` | first sign-off run (`slack`) on the route of commit 7316fc4, no ECO |
+| hold WNS routed | 0 | 0.0 ps SS, -5.1 ps FF (26 endpoints, TNS -60 ps, `u_writer` skid registers) | same run |
 | router violations | 0 | 6 after 20 passes (5 shorts and 1 spacing to VDD or VSS on M6 and M3) | detailed route of commit 7316fc4, 14 threads, 1 h 50 min |
 | antenna violations | 0 | 0 (`check_antennas`) | detailed route of commit 7316fc4 |
-| scan chains | 16 on `clk`, 1 on `sens_clk` | 17 of 17 shift through, 25,437 flops | `checks/scan_shift.py` on the global-routed netlist of commit 1a7d8c8 |
-| SLVT share | at most 28% | 1.48% at global route | global route stage of commit 1a7d8c8 |
-| static IR drop per rail | at most 2% | not run on a routed design yet | |
-| static IR drop at the sensor | at most 1% | not run on a routed design yet | |
+| SLVT share | at most 28% | 1.48% | `checks/slvt_share.py` on the route of commit 7316fc4 |
+| static IR drop per rail | at most 2% | 18.9% VDD, 14.4% VSS, worst at the north-east SRAMs | first sign-off run (`ir`), route of commit 7316fc4 |
+| static IR drop at the sensor | at most 1% per rail | 0.87% VDD, 0.74% VSS | `checks/sensor_drop.py` on that run's `ir` results |
+| slew and capacitance | Liberty and SDC limits | 1,741 slew misses at SS (893 clock-gate `SE` pins), 1 capacitance miss | first sign-off run (`electrical`) |
+| gate-level simulation | all runs pass | 22 of 22 on the synthesised and the final netlist | first sign-off run (`gatesim`) |
+| scan shift on the final netlist | 17 chains | 17 of 17, 25,437 flops | `checks/scan_shift.py` on the route of commit 7316fc4 |
 
 Open items:
 
-- The full sign-off run on the routed GDS (both modes, SS and FF) has not
-  finished, so there is no verdict, no failing-check list and no
-  `signoff/pending` yet.
 - The ECO stage on the routed database (`flow/eco.tcl`: extraction, clock-gate
   move, repair, incremental route) is written but has not run. `make final`
-  depends on it, and the first sign-off GDS is finished from the detailed
-  route directly (`RFU_FINAL_INPUT`).
-- Six router violations are left at the power grid on M6 near
-  (93-97, 134-137) um and on M3 at (240.6, 93.7) um.
-- Setup misses by 71 ps after routing (flow's own extracted timing at SS),
-  on the fetcher's triangle registers from `pos_data`; hold misses by 5 ps at
-  FF. The ECO stage is meant for both.
-- The earlier route, on the tree of commit 31a1026, was stopped after 58
-  passes with 2 violations left, because its timing at global route was far
-  from met (`runs/2026-12-23-global-route-loss.rst`).
+  depends on it. The sign-off GDS was finished from the detailed route
+  directly (`RFU_FINAL_INPUT`).
+- Two shorts (`lvs`) from the six router violations at the grid, on M6 beside
+  `u_gather.u_vbuf_bank1` and on M3 at (240.6, 93.7) um.
+- Setup misses by 71 ps and hold by 5 ps at FF after routing.
+- Slew. The flow's constraints hold `scan_en` at 0 by case analysis, so the
+  enable net of the 923 clock gates is never repaired, and sign-off finds up
+  to 1.18 ns there. The constant `node_data[511:508]` buffers share one tie
+  cell (3.64 ns). About 850 other pins are over 320 ps and not yet read.
+- IR drop of 18.9% (VDD) and 14.4% (VSS) against 2%, worst at the SRAMs in
+  the north-east. 24,138 of 275,266 supply nodes drop more than 2%. The grid
+  and the SRAM connections are still to be read.
+- The rest of the sign-off run (see its record) and `make views` are
+  reported in `runs/2026-12-23-first-signoff.rst` as far as they ran.
 - One mutant survives (bit 26 of a lane's shift, reached only by step
   exponents of 233 and above, which no legal input gives).
 - The lane regions were dropped: with only the lane flops as members they made
   global placement diverge (`runs/2026-12-23-lane-regions.rst`). Regions that
   hold whole lanes need the lanes kept as modules in synthesis.
-- Gate-level simulation has run on the synthesised netlist only.
 - The locked limits give `cells = 100000` where the requirements say about
   50,000. The design (101,532 synthesised cells) lies inside the lock.
 
