@@ -83,9 +83,17 @@ Other checks
        275,266 supply nodes drop more than 2%
    * - ``lvs``
      - fail: 2 shorts (VDD and VSS to signal nets), the router's violations
+   * - ``clocks``
+     - fail: 277 of 3,395 port registers beyond 41.65 ps of the mean arrival
+       at SS (worst ``u_writer.stage_rdata[129]``, +66.3 ps); 12 register
+       clock pins over 60 ps of slew at TT (worst 104.1 ps)
+   * - ``make views`` (GDS, netlist, LEF, SDC, SPEF, Liberty at three corners,
+       one session a corner)
+     - built
    * - ``power``, ``gatesim`` (22 of 22 on both netlists), ``rtl``,
        ``equiv``, ``macros``, ``grid``, ``placement``, ``crossings``,
-       ``structure``, ``parasitics``, ``corners``
+       ``structure``, ``parasitics``, ``corners``, ``sdc``,
+       ``constrained``, ``exceptions``
      - pass
    * - ``checks/scan_shift.py`` on the final netlist
      - pass: 17 of 17 chains, 25,437 flops, 2,101 cycles

@@ -32,7 +32,9 @@ and the global route stage now repairs setup and hold. That build was routed
 in detail (6 router violations left at the supply grid) and finished without
 the ECO stage, and the first full sign-off run on its GDS covered both modes
 at every corner (`runs/2026-12-23-first-signoff.rst`). It fails on slack,
-slew, two shorts and IR drop; every miss is listed in `signoff/pending`.
+slew, clock skew at the ports, two shorts and IR drop; every miss is listed
+in `signoff/pending`. The hand-off views (`make views`) were built from that
+GDS.
 Figures come from the commits and runs that each row names (`runs/`). Every
 CI step (`make ci`) passed on a fresh clone of commit 31a1026 in 20.5 minutes
 at 4 threads.
@@ -80,8 +82,9 @@ Open items:
 - IR drop of 18.9% (VDD) and 14.4% (VSS) against 2%, worst at the SRAMs in
   the north-east. 24,138 of 275,266 supply nodes drop more than 2%. The grid
   and the SRAM connections are still to be read.
-- The rest of the sign-off run (see its record) and `make views` are
-  reported in `runs/2026-12-23-first-signoff.rst` as far as they ran.
+- Clocks: 277 of 3,395 port registers sit more than 5% of the period from
+  the mean clock arrival at SS (worst +66.3 ps), and 12 register clock pins
+  exceed 60 ps of slew at TT.
 - One mutant survives (bit 26 of a lane's shift, reached only by step
   exponents of 233 and above, which no legal input gives).
 - The lane regions were dropped: with only the lane flops as members they made
