@@ -9,7 +9,15 @@ the detailed route directly::
     make -o build/rfu-pre/6_final.odb build/rfu-pre/6_final.gds DESIGN_WORK=build/rfu-pre
     signoff run signoff/rfu.toml -D layout=build/rfu-pre/6_final -j 5 --record
 
-The run covers both modes (``func`` and ``shift``) at every corner.
+The run covers both modes (``func`` and ``shift``) at every corner and took
+88 minutes at 5 cores. Its last line::
+
+    SIGNOFF FAIL rfu (not signed off): 22 passed; failed: routing, ir, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pending list was written while the run was under way, so the run judged
+without it. Its figures went to ``runs/signoff.csv`` (``--record``): die
+52,202 um2, cell area 19,531 um2, 1.30 m of wire, 166.7 mW, setup slack
+-71.2 ps, hold slack -5.1 ps.
 
 Detailed route
 --------------
@@ -90,6 +98,13 @@ Other checks
    * - ``make views`` (GDS, netlist, LEF, SDC, SPEF, Liberty at three corners,
        one session a corner)
      - built
+   * - ``routing``
+     - fail: the router's 6 violations (5 shorts, 1 M6 spacing)
+   * - ``drc``
+     - pass on 111 of the die's 551 windows; 131,463 markers in 18 rules
+       that stock blocks break too are not judged by the command
+   * - ``mutants``
+     - pass; the survivor is bit 26 of a lane's shift, as before
    * - ``power``, ``gatesim`` (22 of 22 on both netlists), ``rtl``,
        ``equiv``, ``macros``, ``grid``, ``placement``, ``crossings``,
        ``structure``, ``parasitics``, ``corners``, ``sdc``,

@@ -17,3 +17,4 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-23-cts-rebuild,1a7d8c8,clock tree,-14.6,-0.07,-89.8,,,,,pin groups cut at macros (93 gates into 722 clones); repair at the platform clock RC x1.28 capacitance; hold -34.0 ps at SS and -89.8 ps at FF; 3 threads; runs/2026-12-23-tree-rebuild.rst
 2026-12-23-grt-rebuild,1a7d8c8,global route,-25.4,-0.25,-1.7,0,,,,repair_design and setup and hold repair at global-route parasitics; hold 0.0 ps at SS and -1.7 ps at FF; 14108 hold buffers; SLVT 1.48%; overflow 0 before repair (not measured after); 3 threads; runs/2026-12-23-tree-rebuild.rst
 2026-12-23-route,7316fc4,detailed route,-71.2,-4.18,-5.1,,6,31706,,rebuilt tree of 1a7d8c8; 20 passes at 14 threads in 1 h 50 min (peak 40.4 GB); 61932 violations after the first pass; 6 left (5 shorts and 1 spacing to the grid); 0 antenna violations; timing from the finish stage's extraction without ECO: hold 0.0 ps at SS and -5.1 ps at FF; 1.30 m of wire
+2026-12-23-first-signoff,7316fc4,sign-off,-71.2,-4.18,-5.1,,6,19531,,SIGNOFF FAIL: 22 passed; routing lvs slack clocks electrical ir failed; 166.7 mW; IR 18.9% VDD 14.4% VSS; 1741 slew misses at SS; 277 port registers over the skew limit; no ECO; runs/2026-12-23-first-signoff.rst

@@ -31,9 +31,12 @@ timing showed detours over two SRAMs and a clock-gate clone across a macro,
 and the global route stage now repairs setup and hold. That build was routed
 in detail (6 router violations left at the supply grid) and finished without
 the ECO stage, and the first full sign-off run on its GDS covered both modes
-at every corner (`runs/2026-12-23-first-signoff.rst`). It fails on slack,
-slew, clock skew at the ports, two shorts and IR drop; every miss is listed
-in `signoff/pending`. The hand-off views (`make views`) were built from that
+at every corner (`runs/2026-12-23-first-signoff.rst`). Its verdict is SIGNOFF
+FAIL: 22 checks passed (among them drc on 111 windows, gatesim, equiv, rtl,
+mutants, coverage, crossings and power at 166.7 mW), and routing, lvs, slack,
+clocks, electrical and ir failed. The pending list was written while the run
+was under way, so it did not yet cover them; every miss is now listed in
+`signoff/pending`. The hand-off views (`make views`) were built from that
 GDS.
 Figures come from the commits and runs that each row names (`runs/`). Every
 CI step (`make ci`) passed on a fresh clone of commit 31a1026 in 20.5 minutes
