@@ -30,3 +30,9 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-24-cts-trial-16,1e35ddd,clock tree (scratch),-173.3,-44.4,-65.2,,,,,16-pin groups with larger gates; 66 port registers beyond; 45 clock pins over 60 ps at TT
 2026-12-24-cts-trial-dc,1e35ddd,clock tree (scratch),-210.9,-33.0,-65.1,,,,,32-pin groups on ICGx4 to ICGx8DC; 18 port registers beyond; 402 clock pins over 60 ps at TT
 2026-12-24-grt-gate-leaves,7fd4ff1,global route,-136.9,-14.08,-51.7,0,,31119,,repair outside an incremental route with a second setup round and a full route after each; -204.1 ps before repair; -251.9 ps after the first round; hold -38.7 ps at SS; 13904 hold buffers; SLVT 2.06%; 0 antenna violations
+2026-12-24-route-gate-leaves,7e4fe0e,detailed route,,,,,53,,,global route of commit 7fd4ff1 at 14 threads; 2 h 20 min; peak 27.1 GB; 37 of 53 violations touch VDD or VSS (34 on M3); 0 antenna violations; 1.323 m of wire; runs/2026-12-24-routed-rebuild.rst
+2026-12-24-eco-routed-gate-leaves,7e4fe0e,ECO (routed extraction),-151.8,-17.32,-53.3,,,,,routed parasitics before repair; hold -43.8 ps at SS; 188 slew and 9 capacitance misses found by repair_design
+2026-12-24-eco-repaired-gate-leaves,7e4fe0e,ECO (after repair; estimate),-57.2,-1.11,0.0,,,,,repair estimate before the ECO route; hold 0.0 ps at SS and FF; 1404 cells new or changed; 8527 nets to reroute; SLVT 2.18%
+2026-12-24-ir-routed-gate-leaves,7e4fe0e,ir (routed),,,,,,,,signoff --only ir on the route before ECO: VDD 6.52% and VSS 4.62% against 2% (18.9% and 14.4% on the earlier grid); 3204 VDD nodes over 2% east of the last VDD bump column
+2026-12-24-place-presplit,7e4fe0e,placement (scratch),-37.8,-0.26,,,,,,clock gates split to 16 pins before timing-driven placement; -80 ps latency modelled at every gate clock pin; 1546 gates
+2026-12-24-cts-presplit,7e4fe0e,clock tree (scratch),-30.1,-0.88,-66.2,,,,,tree on the scratch placement; hold -23.9 ps at SS; 58 port registers beyond 41.65 ps; 77 clock pins over 60 ps at TT

@@ -56,13 +56,19 @@ The design is being rebuilt for closure (`runs/2026-12-23-closure-rebuild.rst`,
   from the gates' own drive.
 
 The rebuild was made again from synthesis on a new machine at commit
-b31ea30 (same synthesis and placement figures) and has run through the
-clock tree and global route (setup -136.9 ps at the end of that stage), and
-its detailed route is running (199 violations after 11 of 20 passes, peak
-26.0 GB). It has not finished, so the routed rows
-below still come from the first sign-off run. Figures name the commit and
-run that gave them (`runs/`). CI (`make ci`) passed on a fresh clone of
-commit b31ea30: 7 steps in 18.8 minutes.
+b31ea30 (same synthesis and placement figures) and has been routed
+(`runs/2026-12-24-routed-rebuild.rst`, scripts of commit 7e4fe0e): 53 router
+violations after 20 passes, 37 of them touching VDD or VSS (34 on M3). The
+ECO stage's repair brought setup from -151.8 ps (routed extraction) to an
+estimated -57.2 ps with hold at 0 in both corners; its route was still
+running at the last commit, so no final database, GDS or full sign-off run
+exists for the rebuild, and the routed rows below name the run that made
+each figure. On the routed database the sign-off command's `ir` item
+measured the new grid at 6.52% VDD and 4.62% VSS (18.9% and 14.4% before),
+still above 2%. A scratch placement that splits the clock gates before
+timing-driven placement gave -30.1 ps after the tree instead of -137.1 ps;
+it is the next rebuild. CI (`make ci`) passed on a fresh clone of commit
+b31ea30: 7 steps in 18.8 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,20 +80,20 @@ commit b31ea30: 7 steps in 18.8 minutes.
 | equivalence | pass | 6 of 6 items | `signoff run --only equiv`, synthesis of commit 4f641e0 against the route of 7316fc4 |
 | utilisation at floorplan | 52% | 52.51% | floorplan at commit 4f641e0 |
 | outline | 1.6:1, 52,202 to 52,203 um2 | 1.600 (core 283.392 x 177.120 um, die 287.712 x 181.440 um, 52,202 um2) | floorplan at commit 4dbbe31, unchanged since |
-| lane centroid from the sensor centre | within 5 um in x and y | +0.01 um, +0.25 um; every lane cell in its region; no cell in the keep-out | `checks/sensor_placement.py` on the placement of commit a88bf87 |
+| lane centroid from the sensor centre | within 5 um in x and y | -0.00 um, +0.27 um; 99.5% or more of each lane's cells in its region; no cell in the keep-out; no signal on M1 to M5 over the sensor | `checks/sensor_placement.py --routed` on the rebuild's route |
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -49.6 ps (TNS -0.25 ns), ideal clocks | placement of commit a88bf87 |
 | setup WNS after the clock tree, SS | 0 at sign-off | -137.1 ps (TNS -7.4 ns), clock-gate enables | clock tree stage of commit 1e35ddd |
 | hold WNS after the clock tree | 0 at sign-off | -26.0 ps SS, -64.1 ps FF | clock tree stage of commit 1e35ddd |
 | global route overflow | 0 | 0, before and after repair | global route stage of commit 7fd4ff1 |
 | setup WNS at global route, SS | 0 at sign-off | -136.9 ps (TNS -14.1 ns) at the end of the stage, after a second setup repair and full route; -204.1 ps before repair, -251.9 ps after the first repair and route | global route stage of commit 7fd4ff1 |
 | hold WNS at global route | 0 at sign-off | -38.7 ps SS, -51.7 ps FF (TNS -9.66 ns) at the end of the stage | global route stage of commit 7fd4ff1 |
-| setup WNS routed, SS | 0 | -71.2 ps (298 endpoints, TNS -4.18 ns) | first sign-off run (`slack`), route of commit 7316fc4 |
-| hold WNS routed | 0 | 0.0 ps SS, -5.1 ps FF (26 endpoints) | same run |
-| router violations | 0 | 6 after 20 passes (5 shorts and 1 spacing to VDD or VSS) | detailed route of commit 7316fc4 |
-| antenna violations | 0 | 0 (`check_antennas`) | detailed route of commit 7316fc4 |
+| setup WNS routed, SS | 0 | -151.8 ps (TNS -17.3 ns) at the routed extraction; -57.2 ps (TNS -1.1 ns) estimated after the ECO stage's repair, before its route. The first sign-off run read -71.2 ps on the route of 7316fc4 | ECO stage of commit 7e4fe0e on the rebuild's route |
+| hold WNS routed | 0 | -43.8 ps SS, -53.3 ps FF at the routed extraction; 0.0 ps in both estimated after the ECO repair | same run |
+| router violations | 0 | 53 after 20 passes, 37 of them at VDD or VSS (34 on M3) | detailed route of the rebuild, scripts of commit 7e4fe0e, 14 threads |
+| antenna violations | 0 | 0 (`check_antennas`) | same route |
 | SLVT share | at most 28% | 1.52% after the clock tree; 1.48% routed | clock tree stage of commit a88bf87; route of commit 7316fc4 |
-| static IR drop per rail | at most 2% | 18.9% VDD, 14.4% VSS on the earlier grid | first sign-off run (`ir`), route of commit 7316fc4 |
-| static IR drop at the sensor | at most 1% per rail | 0.87% VDD, 0.74% VSS on the earlier grid | `checks/sensor_drop.py` on that run's `ir` results |
+| static IR drop per rail | at most 2% | 6.52% VDD, 4.62% VSS (3,204 VDD nodes over 2%, all east of the last VDD bump column); 18.9% and 14.4% on the earlier grid | `signoff run --only ir` on the rebuild's route before ECO |
+| static IR drop at the sensor | at most 1% per rail | 0.51% VDD, 0.51% VSS (1.02% between the rails); 0.87% and 0.74% on the earlier grid | `checks/sensor_drop.py` on the `ir` results of the rebuild's route |
 | slew and capacitance | Liberty and SDC limits | 1,741 slew misses at SS (893 clock-gate `SE` pins), 1 capacitance miss | first sign-off run (`electrical`) |
 | port registers within 5% of the mean clock arrival | all | 277 of 3,395 beyond 41.65 ps (worst +66.3 ps) | first sign-off run (`clocks`) |
 | gate-level simulation | all runs pass | 11 of 11 on the synthesised netlist with the lane hierarchy; 22 of 22 on the synthesised and final netlists before it | `signoff run --only gatesim`, synthesis of commit b31ea30; first sign-off run |
@@ -95,16 +101,21 @@ commit b31ea30: 7 steps in 18.8 minutes.
 
 Open items:
 
-- Setup after the clock tree (-137.1 ps). The worst endpoints are still the
-  enables of the `u_fetch.record_load` gate clones: the clones are spread
-  over the registers they clock, so the enable is a broadcast of about
-  300 ps that timing-driven placement never saw, because the gates are
-  split at the tree stage. Splitting them before timing-driven placement is
-  the next step.
-- Clock slew and port skew at the tree stage (`make port-skew`): the gates
-  drive up to 32 registers directly, and ICGx5 gives up to 110 ps at TT
-  there. Smaller groups met the slew nearly (45 pins over 60 ps) but cost
-  42 ps of setup; the larger ICG cells of the kit are the next trial.
+- Setup after the clock tree (-137.1 ps on the committed flow). The worst
+  endpoints are the enables of the `u_fetch.record_load` gate clones, split
+  at the tree stage and so never seen by timing-driven placement. A scratch
+  run split the gates to 16 pins before timing-driven placement and modelled
+  each gate's early clock (-80 ps at its clock pin) for placement and its
+  repair: -30.1 ps after the tree, 58 port registers beyond 41.65 ps and 77
+  clock pins over 60 ps at TT (`runs/2026-12-24-routed-rebuild.rst`). That
+  is the next rebuild; it is not yet in the flow.
+- Power grid: 6.52% VDD and 4.62% VSS on the rebuild's route against 2%. The
+  VDD misses lie east of the last VDD bump column (x = 249.4 um), fed along
+  the straps across the east macro field; the straps there are to be sized
+  again in the plan. The VSS misses are 30 nodes.
+- Router violations at the grid: 37 of 53 on the rebuild's route touch VDD or
+  VSS, 34 of them on M3 where the rail-to-M8 stacks land (issue item 3 of the
+  closure, unchanged by the rebuild).
 - The global route stage repairs outside an incremental route: setup repair
   inside one stopped with GRT-0228 (an edge-usage underflow in the router),
   and on this build the estimate after the incremental route of
@@ -113,14 +124,10 @@ Open items:
   threads). Each full route after repair reads differently from repair's
   estimate (-180.2 to -251.9 ps after the first round, -200.1 to -136.9 ps
   after the second), and the cause is not yet read.
-- The new power grid, the scan_en tree and the tie cells are unmeasured until
-  the rebuild is routed. The grid's own estimate with OpenROAD's analysis did
-  not reproduce the sign-off figure of the earlier grid (macro pins fed at a
-  single node), so it was not used to judge the new one.
-- The ECO stage (`flow/eco.tcl`) has run up to its detailed route on the
-  earlier route (setup -71.2 to +0.4 ps, 263 hold buffers, 179 buffers from
-  repair_design), but never through the route, so `make final` and
-  `make signoff` have not run end to end.
+- The ECO stage has repaired the rebuild's route (estimate -57.2 ps, hold 0)
+  but its detailed route had not ended at the last commit, so `make final`
+  and `make signoff` have still not run end to end on the rebuild, and the
+  scan_en tree and tie cells are unmeasured by the sign-off command.
 - Gate-level simulation of the final netlist with the lane hierarchy has not
   run (the synthesised netlist passes).
 - One mutant survives (bit 26 of a lane's shift, reached only by step
