@@ -207,16 +207,25 @@ one serves ``sens_clk``, so no chain mixes clocks and no lockup latch is
 needed. Clock gates are inferred at synthesis as ``ICGx1_ASAP7_75t_R`` with
 ``SE`` on ``scan_en``.
 
-The clock tree stage splits every clock gate with more than 32 clock pins
-into clones, one for each compact group of pins, cut where a macro lies
-between them, and sizes each gate for its pins (``ICGx2`` up to 8 pins, ``x3``
-up to 16, ``x4`` up to 24, ``x5`` above). The tree is built on the two port
-clock nets alone: each gate is a sink beside its registers and drives them
-directly, with no tree below it. A gate is then clocked one gate delay ahead
-of its registers, where the tree builder's own structure, with a subtree
-below every gate and the ungated registers delayed to match, clocked it a
-gate delay and a subtree ahead, about 170 ps on the lane placement (run
-record "Clock gates as leaves of the port clock trees").
+Placement splits every clock gate with more than 16 clock pins into clones,
+one for each compact group of pins, cut where a macro lies between them. It
+does so after a first global placement without timing and before the
+timing-driven one, so that the placer and the placement repair see each
+enable net with all its gates. For the same reason each gate's clock pin
+carries a clock latency of -80 ps while the clocks are ideal: the gate is
+clocked one gate delay ahead of its registers, and its enable has that much
+less time. The clock tree stage splits again only a group that placement
+spread apart, and sizes each gate for its pins (``ICGx2`` up to 6 pins,
+``x3`` up to 10, ``x4`` up to 13, ``x5`` above). The tree is built on the two
+port clock nets alone, with gates clustered as the registers are (10 sinks
+within 25 um): each gate is a sink beside its registers and drives them
+directly, with no tree below it. The tree builder's own structure, with a
+subtree below every gate and the ungated registers delayed to match, clocked
+a gate a gate delay and a subtree ahead, about 170 ps on the lane placement
+(run record "Clock gates as leaves of the port clock trees"). Splitting at
+placement rather than at the tree took the setup after the tree from
+-137.1 ps to -30.1 ps in a scratch run (run record "Detailed route and ECO of
+the rebuild").
 
 Port budgets
 ------------

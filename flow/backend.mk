@@ -22,7 +22,7 @@ final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
 $(DESIGN_WORK)/cts.sha: $(PLACE_DB) FORCE
-	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/place.sha flow/cts.tcl checks/port_registers.tcl $(BACKEND_VIEWS)
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/place.sha flow/cts.tcl flow/clock_gates.tcl checks/port_registers.tcl $(BACKEND_VIEWS)
 
 $(CTS_DB): $(DESIGN_WORK)/cts.sha
 	rm -f $@

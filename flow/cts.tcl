@@ -37,170 +37,11 @@ foreach master_name $macro_masters {
 puts "SRAM clock pins taken off: [llength $sram_clock_pins]"
 
 # CLOCK GATE SPLITTING
-# The tree builder hangs the clock gates on a macro tree and balances the
-# subtrees below them by branch averages only. Subtrees of 4 to 1,016 registers
-# took 27 to 111 ps, and the gated registers ended 370 to 518 ps after the
-# clock port. A gate with more than 32 clock pins is cloned,
-# one clone for each compact group of pins, so that every subtree has about the
-# same depth.
-set gate_fanout_limit 32
-
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-# A group is cut at the widest gap between its pins that a macro fills beside
-# the pins next to the gap, because a subtree across a macro is routed around
-# it or over it on M5 and M6 only. Each side keeps at least 4 pins.
-proc macro_cut {pins} {
-  global macro_boxes
-  set minimum 4
-  set reach [dbu 20.0]
-  set count [llength $pins]
-  set best {}
-  set best_gap 0
-  foreach {axis other} {1 2 2 1} {
-    set sorted [lsort -integer -index $axis [lsort -dictionary -index 3 $pins]]
-    for {set index $minimum} {$index <= $count - $minimum} {incr index} {
-      set low [lindex $sorted [expr {$index - 1}] $axis]
-      set high [lindex $sorted $index $axis]
-      if {$high - $low <= $best_gap} continue
-      foreach box $macro_boxes {
-        if {$axis == 1} {
-          lassign $box box_low box_other_low box_high box_other_high
-        } else {
-          lassign $box box_other_low box_low box_other_high box_high
-        }
-        if {max($box_low, $low) >= min($box_high, $high)} continue
-        set near {}
-        foreach pin $sorted {
-          set position [lindex $pin $axis]
-          if {$position >= $low - $reach && $position <= $high + $reach} {
-            lappend near [lindex $pin $other]
-          }
-        }
-        if {$box_other_low < [tcl::mathfunc::max {*}$near]
-            && $box_other_high > [tcl::mathfunc::min {*}$near]} {
-          set best [list [lrange $sorted 0 [expr {$index - 1}]] [lrange $sorted $index end]]
-          set best_gap [expr {$high - $low}]
-          break
-        }
-      }
-    }
-  }
-  return $best
-}
-
-# Halving along the longer side keeps the groups independent of database order
-proc split_pin_group {pins limit} {
-  set count [llength $pins]
-  set parts [macro_cut $pins]
-  if {[llength $parts]} {
-    return [concat [split_pin_group [lindex $parts 0] $limit] [split_pin_group [lindex $parts 1] $limit]]
-  }
-  if {$count <= $limit} {
-    return [list $pins]
-  }
-  set x_values {}
-  set y_values {}
-  foreach pin $pins {
-    lappend x_values [lindex $pin 1]
-    lappend y_values [lindex $pin 2]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]}]
-  set height [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis [lsort -dictionary -index 3 $pins]]
-  set parts [expr {($count + $limit - 1) / $limit}]
-  set first_count [expr {int(round(double($count) * ($parts / 2) / $parts))}]
-  return [concat \
-    [split_pin_group [lrange $sorted 0 [expr {$first_count - 1}]] $limit] \
-    [split_pin_group [lrange $sorted $first_count end] $limit]]
-}
-
-proc group_centre {pins} {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    incr sum_x [lindex $pin 1]
-    incr sum_y [lindex $pin 2]
-  }
-  set count [llength $pins]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates [list [$inst getName] $inst]
-  }
-}
-set split_gates 0
-set clone_count 0
-foreach entry [lsort -index 0 $gates] {
-  set gate [lindex $entry 1]
-  set gate_name [lindex $entry 0]
-  set gated_net [[$gate findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} continue
-  set pins {}
-  foreach iterm [$gated_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    lappend pins [list $iterm $x $y [[$iterm getInst] getName]]
-  }
-  if {![llength $pins]} continue
-  set groups [split_pin_group $pins $gate_fanout_limit]
-  if {[llength $groups] == 1} continue
-  incr split_gates
-
-  # Nearest group keeps the gate
-  lassign [$gate getLocation] gate_x gate_y
-  set keep 0
-  set best_distance 1e18
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [group_centre [lindex $groups $index]] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set keep $index
-    }
-  }
-
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    set group [lindex $groups $index]
-    lassign [group_centre $group] x y
-    if {$index == $keep} {
-      $gate setLocation $x $y
-      continue
-    }
-    set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_split$index]
-    foreach pin_name {CLK ENA SE} {
-      set net [[$gate findITerm $pin_name] getNet]
-      if {$net ne "NULL"} {
-        [$clone findITerm $pin_name] connect $net
-      }
-    }
-    set clone_net [odb::dbNet_create $block ${gate_name}_split${index}_gclk]
-    $clone_net setSigType [$gated_net getSigType]
-    [$clone findITerm GCLK] connect $clone_net
-    foreach pin $group {
-      set iterm [lindex $pin 0]
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    incr clone_count
-  }
-}
-puts "Clock gates split: $split_gates, clones added: $clone_count"
+# The gates were split to groups of at most 16 clock pins at placement
+# (flow/clock_gates.tcl). A group that placement spread over more than the
+# limit or across a macro is split again here.
+source flow/clock_gates.tcl
+split_clock_gates 16 tsplit
 
 # The enable nets now reach up to 32 gates each (a slew of 860 ps at the slow
 # corner), so they are repaired before the tree is built.
@@ -218,7 +59,7 @@ estimate_parasitics -placement
 # after the tree of commit a88bf87 were the enables of the u_fetch.record_load
 # gate clones, whose cones cross the die from the lanes). The tree is
 # therefore built on the ports' clock nets alone: each gate is a sink of it
-# beside its registers, and drives its compact group of at most 32 clock pins
+# beside its registers, and drives its compact group of at most 16 clock pins
 # directly, sized by their count.
 proc is_buffer {master} {
   return [regexp {^(BUF|HB)} [$master getName]]
@@ -250,11 +91,11 @@ proc tree_root {net} {
 
 proc gate_master_for {master count} {
   regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
-  if {$count <= 8} {
+  if {$count <= 6} {
     set size 2
-  } elseif {$count <= 16} {
+  } elseif {$count <= 10} {
     set size 3
-  } elseif {$count <= 24} {
+  } elseif {$count <= 13} {
     set size 4
   } else {
     set size 5
@@ -302,6 +143,7 @@ set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets $clock_roots \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 25 \
   -repair_clock_nets -apply_ndr none
 
 # CLOCK GATES BESIDE THEIR ROOTS
@@ -445,11 +287,11 @@ report_stage 5_1_cts_repair_rc
 source checks/port_registers.tcl
 set port_edges [port_registers $block]
 
-# GATE LEVEL CORRECTION
-# A gate's registers arrive one gate delay after the gate. A gate whose
-# registers arrive more than 25 ps after the mean of all registers moves one
-# buffer up its tree; one more than 25 ps early moves down onto the output of
-# the nearest buffer that its net drives. Arrivals at the slow corner.
+# GATE OFFSETS
+# A gate's registers arrive one gate delay after the gate. The spread of the
+# gated registers' mean arrival about the mean of all registers is reported
+# at the slow corner. (A correction that moved gates one buffer up or down
+# their tree widened it at commit 1e35ddd and was removed.)
 proc gated_offsets {arrivals target} {
   global block
   set offsets [dict create]
@@ -489,50 +331,7 @@ set arrivals [register_arrivals clk slow]
 set target [mean [dict values $arrivals]]
 set offsets [gated_offsets $arrivals $target]
 report_gate_offsets "after the tree" $offsets
-set gate_moves_up 0
-set gate_moves_down 0
-dict for {gate_name values} $offsets {
-  set offset [mean $values]
-  set clock_iterm [[$block findInst $gate_name] findITerm CLK]
-  set net [$clock_iterm getNet]
-  if {$offset > 25.0} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} continue
-    set upper [[[$driver getInst] findITerm A] getNet]
-    if {$upper eq "NULL"} continue
-    $clock_iterm disconnect
-    $clock_iterm connect $upper
-    incr gate_moves_up
-  } elseif {$offset < -25.0} {
-    lassign [$clock_iterm getAvgXY] ok gate_x gate_y
-    set best NULL
-    set best_distance 1e18
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![is_buffer [$inst getMaster]]} continue
-      set lower [[$inst findITerm Y] getNet]
-      if {$lower eq "NULL"} continue
-      lassign [$iterm getAvgXY] ok x y
-      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-      if {$distance < $best_distance} {
-        set best $lower
-        set best_distance $distance
-      }
-    }
-    if {$best eq "NULL"} continue
-    $clock_iterm disconnect
-    $clock_iterm connect $best
-    incr gate_moves_down
-  }
-}
-puts "gate level correction: $gate_moves_up gates up, $gate_moves_down down"
-if {$gate_moves_up || $gate_moves_down} {
-  estimate_parasitics -placement
-  set arrivals [register_arrivals clk slow]
-  set target [mean [dict values $arrivals]]
-  report_gate_offsets "after the correction" [gated_offsets $arrivals $target]
-}
+
 set balance_tolerance 15.0
 set balance_reach [dbu 25.0]
 set leaf_added_limit 4

@@ -3,6 +3,11 @@ source flow/pnr_setup.tcl
 read_db $place_dir/3_3_place_gp.odb
 set block [ord::get_db_block]
 read_sdc $sdc_file
+# Pre-tree model of the gates' early clock, as in global placement
+source flow/clock_gates.tcl
+if {![env_or RFU_CI_PLACE 0]} {
+  model_gate_latency -0.08
+}
 set_parasitic_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -87,7 +87,7 @@ report_stage 5_2_grt_routed
 # incremental route, and every net is routed again after legalisation. Setup
 # repair inside an incremental route stopped at its first step with GRT-0228
 # (an edge usage of 65534, an underflow in the router) on the lane build, with
-# and without mirroring, and on the build of commit 26d6a4d the parasitic
+# and without mirroring, and on the build of commit 1e35ddd the parasitic
 # estimate after the incremental route that follows repair_design had not
 # ended after 50 minutes (one thread busy in makeRouteParasitics), where the
 # same estimate on the first route took under a minute.

@@ -35,14 +35,14 @@ $(PDN_DB): $(DESIGN_WORK)/pdn.sha
 	$(OPENROAD) -log $(DESIGN_WORK)/logs/3_pdn.log flow/pdn.tcl
 
 $(DESIGN_WORK)/global_place.sha: $(PDN_DB) FORCE
-	@$(STAMP) $@ $(DESIGN_WORK)/pdn.sha flow/place.tcl flow/scan.tcl $(PNR_VIEWS)
+	@$(STAMP) $@ $(DESIGN_WORK)/pdn.sha flow/place.tcl flow/clock_gates.tcl flow/scan.tcl $(PNR_VIEWS)
 
 $(GLOBAL_PLACE_DB): $(DESIGN_WORK)/global_place.sha
 	rm -f $@
 	$(OPENROAD) -log $(DESIGN_WORK)/logs/3_3_place_gp.log flow/place.tcl
 
 $(DESIGN_WORK)/place.sha: $(GLOBAL_PLACE_DB) FORCE
-	@$(STAMP) $@ $(DESIGN_WORK)/global_place.sha flow/detail_place.tcl $(PNR_VIEWS)
+	@$(STAMP) $@ $(DESIGN_WORK)/global_place.sha flow/detail_place.tcl flow/clock_gates.tcl $(PNR_VIEWS)
 
 $(PLACE_DB): $(DESIGN_WORK)/place.sha
 	rm -f $@

@@ -237,11 +237,14 @@ setup at the tree stage is 107 ps better than the committed tree, and the
 slew misses fall from 2,655 to 77 (all at gate outputs with 14 to 16 pins on
 ICGx5; the worst, 114.1 ps, at the clock pin of a clone). The port skew is
 still 58 beyond the mean of all registers (4 beyond the mean of the port
-registers, all on the north edge at ``u_fetch.skid_data``). This is the
-next rebuild: the split and the gate latency model move into the placement
-stage, the tree stage's own split names its clones apart, and the gate sizes
-are read again for the 77 slew pins. Its figures are from a scratch run at 1
-and 2 threads; the flow's own run will be at 8.
+registers, all on the north edge at ``u_fetch.skid_data``). The split
+and the gate latency model were then moved into the flow as run here
+(``flow/clock_gates.tcl``, called by the placement stage; the tree stage
+splits again with clones named apart, sizes the gates as above, clusters
+them 10 within 25 um and no longer corrects gate levels). The figures above
+are from the scratch copies at 1 thread (placement) and 2 threads (tree);
+the flow's own run of the change has not been made, and the 77 slew pins
+and 58 port registers are still to be read.
 
 The first attempt at that tree stage stopped at once: the clones made at
 placement already carry the names that the tree stage's own split gives, so

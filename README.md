@@ -67,7 +67,7 @@ each figure. On the routed database the sign-off command's `ir` item
 measured the new grid at 6.52% VDD and 4.62% VSS (18.9% and 14.4% before),
 still above 2%. A scratch placement that splits the clock gates before
 timing-driven placement gave -30.1 ps after the tree instead of -137.1 ps;
-it is the next rebuild. CI (`make ci`) passed on a fresh clone of commit
+the flow now splits them there, and the rebuild with it has not yet run. CI (`make ci`) passed on a fresh clone of commit
 b31ea30: 7 steps in 18.8 minutes.
 
 | Target | Limit | Measured | Run |
@@ -107,8 +107,10 @@ Open items:
   run split the gates to 16 pins before timing-driven placement and modelled
   each gate's early clock (-80 ps at its clock pin) for placement and its
   repair: -30.1 ps after the tree, 58 port registers beyond 41.65 ps and 77
-  clock pins over 60 ps at TT (`runs/2026-12-24-routed-rebuild.rst`). That
-  is the next rebuild; it is not yet in the flow.
+  clock pins over 60 ps at TT (`runs/2026-12-24-routed-rebuild.rst`). The
+  flow now does the same (`flow/clock_gates.tcl`, at placement), but its own
+  run of the change has not been made; the 77 slew pins and 58 port
+  registers are still open.
 - Power grid: 6.52% VDD and 4.62% VSS on the rebuild's route against 2%. The
   VDD misses lie east of the last VDD bump column (x = 249.4 um), fed along
   the straps across the east macro field; the straps there are to be sized
