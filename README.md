@@ -35,14 +35,15 @@ crossings and power at 166.7 mW, while routing, lvs, slack, clocks,
 electrical and ir failed. Every miss is listed in `signoff/pending`.
 
 The design is being rebuilt for closure (`runs/2026-12-23-closure-rebuild.rst`,
-`runs/2026-12-24-gate-leaves.rst`):
+`runs/2026-12-24-gate-leaves.rst`, `runs/2026-12-24-routed-rebuild.rst`):
 
 - The four lanes are kept as named cells in synthesis and placed in four
   regions round the sensor. On the new placement their centroid lies within
   0.25 um of the sensor centre (`make sensor-placement`). Gate-level
   simulation of this netlist passes all 11 bench runs.
 - The power grid was derived again from the measured 265 mA a rail (plan,
-  power grid section). It is not yet measured on a routed database.
+  power grid section). On the rebuild's route it gives 6.52% VDD and 4.62%
+  VSS (18.9% and 14.4% before), still above the 2% limit.
 - The scan_en tree is built again after the clock tree and repaired with
   scan_en free, and every tie load has its own tie cell.
 - The clock tree is built on the port clock nets alone, with every clock
