@@ -111,7 +111,24 @@ changed from -38.7 / -51.7 ps to -43.8 / -53.3 ps. The repaired figures are
 estimates with the routed parasitics on untouched nets and global-route
 estimates on the rerouted ones.
 
-ECO_ROUTE_RESULT
+The stage's detailed route then failed. Its track assignment took wires for
+the whole design (588,608 vertical and 458,563 horizontal), its first pass
+printed 22,844 lines of ``Error: <net> N pin not visited #guides = M`` (on
+nets that no edit touched as well), and it ended about 75 minutes after the
+repair with::
+
+  Error: checkConnectivity break, net bus_in[117]
+  Segmentation fault
+  make: *** [flow/backend.mk:56: build/rfu/5_4_eco.odb] Error 139
+
+(``checkConnectivity break`` is printed for ``_000039_`` and others before
+it.) No ECO database was written. The cause is not yet read. The errors name
+nets whose guides no longer reach their pins, which points at the guides
+that the incremental global route of a freshly read database gives to the
+untouched nets, not at the 8,527 rerouted ones; the next step is to compare
+one named net's guides with its pins and routed wire, and to try the route
+with every wire destroyed and the guides kept, as the sign-off command's
+closing notes describe for an ECO that stops on untouched nets.
 
 Static IR drop on the routed database
 -------------------------------------

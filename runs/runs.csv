@@ -36,3 +36,4 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-24-ir-routed-gate-leaves,7e4fe0e,ir (routed),,,,,,,,signoff --only ir on the route before ECO: VDD 6.52% and VSS 4.62% against 2% (18.9% and 14.4% on the earlier grid); 3204 VDD nodes over 2% east of the last VDD bump column
 2026-12-24-place-presplit,7e4fe0e,placement (scratch),-37.8,-0.26,,,,,,clock gates split to 16 pins before timing-driven placement; -80 ps latency modelled at every gate clock pin; 1546 gates
 2026-12-24-cts-presplit,7e4fe0e,clock tree (scratch),-30.1,-0.88,-66.2,,,,,tree on the scratch placement; hold -23.9 ps at SS; 58 port registers beyond 41.65 ps; 77 clock pins over 60 ps at TT
+2026-12-24-eco-route-gate-leaves,7e4fe0e,ECO (detailed route),,,,,,,,failed: 22844 pin-not-visited guide errors then checkConnectivity break on bus_in[117] and a segmentation fault; no ECO database

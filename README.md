@@ -61,9 +61,9 @@ b31ea30 (same synthesis and placement figures) and has been routed
 (`runs/2026-12-24-routed-rebuild.rst`, scripts of commit 7e4fe0e): 53 router
 violations after 20 passes, 37 of them touching VDD or VSS (34 on M3). The
 ECO stage's repair brought setup from -151.8 ps (routed extraction) to an
-estimated -57.2 ps with hold at 0 in both corners; its route was still
-running at the last commit, so no final database, GDS or full sign-off run
-exists for the rebuild, and the routed rows below name the run that made
+estimated -57.2 ps with hold at 0 in both corners, but its detailed route
+failed (guide errors, then a segmentation fault), so no final database, GDS
+or full sign-off run exists for the rebuild, and the routed rows below name the run that made
 each figure. On the routed database the sign-off command's `ir` item
 measured the new grid at 6.52% VDD and 4.62% VSS (18.9% and 14.4% before),
 still above 2%. A scratch placement that splits the clock gates before
@@ -127,10 +127,13 @@ Open items:
   threads). Each full route after repair reads differently from repair's
   estimate (-180.2 to -251.9 ps after the first round, -200.1 to -136.9 ps
   after the second), and the cause is not yet read.
-- The ECO stage has repaired the rebuild's route (estimate -57.2 ps, hold 0)
-  but its detailed route had not ended at the last commit, so `make final`
-  and `make signoff` have still not run end to end on the rebuild, and the
-  scan_en tree and tie cells are unmeasured by the sign-off command.
+- The ECO stage repaired the rebuild's route (estimate -57.2 ps, hold 0),
+  but its detailed route failed: 22,844 "pin not visited" guide errors,
+  also on untouched nets, then a segmentation fault after a connectivity
+  break (`runs/2026-12-24-routed-rebuild.rst`). The cause is not yet read.
+  So `make final` and `make signoff` have still not run end to end on the
+  rebuild, and the scan_en tree and tie cells are unmeasured by the sign-off
+  command.
 - Gate-level simulation of the final netlist with the lane hierarchy has not
   run (the synthesised netlist passes).
 - One mutant survives (bit 26 of a lane's shift, reached only by step
