@@ -35,7 +35,7 @@ port-skew: $(CTS_DB)
 	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_1_port_skew.log checks/port_skew.tcl
 
 $(DESIGN_WORK)/global_route.sha: $(CTS_DB) FORCE
-	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/cts.sha flow/global_route.tcl flow/scan.tcl $(BACKEND_VIEWS)
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/cts.sha flow/global_route.tcl flow/scan.tcl checks/port_registers.tcl $(BACKEND_VIEWS)
 
 $(GLOBAL_ROUTE_DB): $(DESIGN_WORK)/global_route.sha
 	rm -f $@
