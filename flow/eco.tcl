@@ -92,36 +92,206 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates moved: $gates_moved"
 
+# DRIVE MISSES
+# Nets with a BTerm are left to repair_design.
+proc drive_misses {report_file} {
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report_file
+  set nets {}
+  set report [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "eco: pin $pin_name of the slew report not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
+    dict set nets [$db_net getName] $db_net
+  }
+  close $report
+  return $nets
+}
+
+proc net_load {net_name {part Total}} {
+  sta::redirect_string_begin
+  catch {report_net -corner slow -digits 2 $net_name}
+  set text [sta::redirect_string_end]
+  if {![regexp "$part capacitance:\\s+(?:\[0-9.\]+-)?(\[0-9.\]+)" $text -> load]} {
+    error "eco: no capacitance reported for net $net_name"
+  }
+  return $load
+}
+
+proc driver_resistance {net_name} {
+  foreach pin [get_pins -quiet -of_objects [sta::find_net $net_name]] {
+    if {[get_property $pin direction] ne "output"} continue
+    set port [sta::Pin_liberty_port $pin]
+    if {$port eq "NULL"} {
+      return 0.0
+    }
+    return [get_property $port drive_resistance]
+  }
+  return 0.0
+}
+
+set extracted_misses [drive_misses $report_dir/5_4_eco_drv_extracted.rpt]
+set extracted_loads {}
+dict for {name db_net} $extracted_misses {
+  dict set extracted_loads $name [net_load $name]
+}
+
 # SLEW REPAIR
 # Without a parasitic source, which read_spef does not set, every net that
-# repair made or edited read no wire at all.
+# repair made or edited read no wire at all. Every wire is routed again after
+# the ECO, which moves slews on nets that no edit touched (a BUFx10 net of 70
+# loads, under the limit before, read 333 ps after), so slew is repaired to
+# 90% of the limit.
 est::set_parasitics_src placement
-repair_design
+repair_design -slew_margin 10
 
 # LONG ROUTES
 # A gate with no larger size in the library (AOI21x1, say) on a route that
 # detoured keeps its slew miss through repair_design, which buffers from a
 # Steiner estimate of the wire: one such net estimated at 8.6 fF extracted at
-# 29.1 fF. Each net that still misses slew or capacitance on the extraction
-# gets a buffer beside its driver, which then drives the routed wire.
-report_check_types -max_slew -max_capacitance -violators -no_line_splits \
-  > $report_dir/5_4_eco_drv_routed.rpt
-set long_nets {}
-set report [open $report_dir/5_4_eco_drv_routed.rpt]
-foreach line [split [read $report] "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    error "eco: pin $pin_name of the slew report not found"
+# 29.1 fF. A net whose driver repair_design only resized is estimated again
+# too, and its detour then reads short: an INVx2 on 36.8 fF of route reached
+# 362 ps after the ECO route. Each net that still misses on the extraction,
+# and each that missed before repair_design and whose driver does not now
+# meet the target below on its extracted load, gets a buffer.
+set long_route_slew 240.0
+set long_nets [drive_misses $report_dir/5_4_eco_drv_routed.rpt]
+dict for {name load} $extracted_loads {
+  if {[dict exists $long_nets $name]} continue
+  set db_net [$block findNet $name]
+  if {$db_net eq "NULL" || [dict get $pins_before $name] ne [net_pins $db_net]} continue
+  if {[driver_resistance $name] * $load > $long_route_slew} {
+    dict set long_nets $name $db_net
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
-  dict set long_nets [$db_net getName] $db_net
 }
-close $report
+
+# LONG ROUTE BUFFERS
+# The buffer is sized for the extracted load, pins and wire, because one
+# BUFx4f for every net left the heavy ones (103 loads, 88 fF) at 418 ps after
+# the route. At SS the output slew of these buffers is close to drive
+# resistance times load, and the 240 ps target leaves a quarter of the 320 ps
+# limit to the resistance of the route. Where the farthest load is more than
+# 60 um away, the route itself sets the slew (a BUFx4f gave 186 ps at its pin
+# and 359 ps at a load 121 um away), so the buffer goes halfway to the loads,
+# off any macro, and the driver takes the first half.
+set long_route_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+proc long_route_buffer {load} {
+  global long_route_sizes long_route_slew
+  foreach size $long_route_sizes {
+    set output [get_lib_pins *_SS_*/${size}_ASAP7_75t_R/Y]
+    if {[get_property $output drive_resistance] * $load <= $long_route_slew} {
+      return ${size}_ASAP7_75t_R
+    }
+  }
+  return [lindex $long_route_sizes end]_ASAP7_75t_R
+}
+
+proc inside_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc long_route_location {driver db_net} {
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set farthest 0
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$db_net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count || $farthest <= [dbu 60]} {
+    return [list $driver_x $driver_y]
+  }
+  set loads_x [expr {$sum_x / $count}]
+  set loads_y [expr {$sum_y / $count}]
+  for {set step 10} {$step > 0} {incr step -1} {
+    set x [expr {$driver_x + ($loads_x - $driver_x) * $step / 20}]
+    set y [expr {$driver_y + ($loads_y - $driver_y) * $step / 20}]
+    if {![inside_macro $x $y]} {
+      return [list $x $y]
+    }
+  }
+  return [list $driver_x $driver_y]
+}
+
+# LOAD GROUPS
+# A net of many loads spread over its route misses at the far loads with any
+# single driver: a BUFx4f_SL on 103 loads and 88 fF left 418 ps at the loads,
+# and a BUFx6f read no better than it on the estimate. Its loads are split by
+# position into groups of at most 16, each behind a buffer at the middle of
+# the group, and the driver side then carries only the trunk to those buffers.
+set group_size 16
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco: pin $name not found"
+  }
+  return $pin
+}
+
+proc split_loads {name db_net driver first_index} {
+  global group_size
+  set points {}
+  set min_x ""
+  foreach iterm [$db_net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+    if {$min_x eq ""} {
+      lassign [list $x $x $y $y] min_x max_x min_y max_y
+    }
+    set min_x [expr {min($min_x, $x)}]
+    set max_x [expr {max($max_x, $x)}]
+    set min_y [expr {min($min_y, $y)}]
+    set max_y [expr {max($max_y, $y)}]
+  }
+  set axis [expr {$max_x - $min_x >= $max_y - $min_y ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set groups [expr {([llength $points] + $group_size - 1) / $group_size}]
+  set per_group [expr {([llength $points] + $groups - 1) / $groups}]
+  set index $first_index
+  for {set start 0} {$start < [llength $points]} {incr start $per_group} {
+    set group [lrange $points $start [expr {$start + $per_group - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      lassign $point x y iterm
+      lappend pins [sta_pin $iterm]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+      -location [list [um $x] [um $y]] -buffer_name eco_group_buf$index
+    incr index
+  }
+  return [expr {$index - $first_index}]
+}
+
 set buffered 0
+set grouped 0
+set long_route_log [open $report_dir/5_4_eco_long_routes.rpt w]
 dict for {name db_net} $long_nets {
   set driver ""
   foreach iterm [$db_net getITerms] {
@@ -130,12 +300,48 @@ dict for {name db_net} $long_nets {
     }
   }
   if {$driver eq ""} continue
-  lassign [$driver getAvgXY] found x y
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [sta::find_net $name] \
+  if {[dict exists $extracted_loads $name] && [dict exists $pins_before $name]
+      && [dict get $pins_before $name] eq [net_pins $db_net]} {
+    set load [dict get $extracted_loads $name]
+  } else {
+    set load [net_load $name]
+  }
+  set loads [expr {[$db_net getITermCount] - 1}]
+  if {$loads > $group_size} {
+    set trunk_wire [expr {$load - [net_load $name Pin]}]
+    set groups [split_loads $name $db_net $driver $grouped]
+    puts $long_route_log [format "eco_group_buf%d to %d: %d loads in %d groups  %s" \
+      $grouped [expr {$grouped + $groups - 1}] $loads $groups $name]
+    incr grouped $groups
+    set db_net [$block findNet $name]
+    set load [expr {$trunk_wire + $groups * 1.0}] ;# a BUFx4f input is about 1 fF
+    set loads $groups
+    if {[driver_resistance $name] * $load <= $long_route_slew} continue
+  }
+  set buffer_cell [long_route_buffer $load]
+  set driver_resistance [driver_resistance $name]
+  lassign [long_route_location $driver $db_net] x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  insert_buffer -buffer_cell $buffer_cell -net [sta::find_net $name] \
     -location [list [um $x] [um $y]] -buffer_name eco_route_buf$buffered
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  puts $long_route_log [format "eco_route_buf%-5d %-20s %7.2f fF %4d loads %6.1f um from driver  %s" \
+    $buffered $buffer_cell $load $loads [um $distance] $name]
+  incr buffered
+
+  # A driver that cannot carry the first half of the route on its own gets a
+  # buffer beside it as well.
+  if {$distance == 0 || $driver_resistance * $load / 2 <= $long_route_slew} continue
+  set first_half [[$driver getNet] getName]
+  set buffer_cell [long_route_buffer [expr {$load / 2}]]
+  insert_buffer -buffer_cell $buffer_cell -net [sta::find_net $first_half] \
+    -location [list [um $driver_x] [um $driver_y]] -buffer_name eco_route_buf$buffered
+  puts $long_route_log [format "eco_route_buf%-5d %-20s %7.2f fF %4d loads %6.1f um from driver  %s" \
+    $buffered $buffer_cell [expr {$load / 2}] 1 0.0 $first_half]
   incr buffered
 }
-puts "eco: buffers at drivers of long routes: $buffered"
+close $long_route_log
+puts "eco: buffers on long routes: $buffered, and $grouped before load groups"
 
 # ESTIMATES FOR EDITED NETS
 # Repair estimates each net that it edits with the placement source, and
@@ -178,11 +384,90 @@ estimate_edited_nets 5_4_eco_setup
 # HOLD REPAIR
 # Hold repair keeps the setup slack that it finds, so a fast-corner fix that
 # costs slow-corner setup shows here as a loss against the routed figure.
-puts "eco: hold repair, margin $hold_margin ps"
-unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells */HB*]
-limit_slvt
+proc repair_hold {} {
+  global hold_margin
+  puts "eco: hold repair, margin $hold_margin ps"
+  unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells */HB*]
+  limit_slvt
+}
+
+# HOLD BUFFERS BESIDE THEIR LOADS
+# Hold repair puts each buffer beside the driver, so an HB cell, which drives
+# about 11 fF within the slew limit, can be left carrying the whole route: one
+# 38 um route round a macro gave 547 ps of slew and the worst setup path after
+# the ECO route. A new hold buffer more than 20 um from its farthest load moves
+# onto the load nearest the middle of its loads, and the driver takes the long
+# route again. A chain moves one buffer a pass, from the loads back.
+proc move_hold_buffers {} {
+  global states_before report_dir
+  set moved 0
+  set log [open $report_dir/5_4_eco_hold_moved.rpt a]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set moved_in_pass 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $states_before [$inst getName]]} continue
+      if {![string match hold* [$inst getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lassign [$output getAvgXY] found out_x out_y
+      set load_points {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend load_points [list $x $y [$iterm getInst]]
+      }
+      if {![llength $load_points]} continue
+      set farthest 0
+      set sum_x 0
+      set sum_y 0
+      foreach point $load_points {
+        lassign $point x y
+        set farthest [expr {max($farthest, abs($x - $out_x) + abs($y - $out_y))}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      if {$farthest <= [dbu 20]} continue
+      set middle_x [expr {$sum_x / [llength $load_points]}]
+      set middle_y [expr {$sum_y / [llength $load_points]}]
+      set target ""
+      set best ""
+      foreach point $load_points {
+        lassign $point x y load
+        set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set target $load
+        }
+      }
+      if {[$inst getLocation] eq [$target getLocation]} continue
+      puts $log [format "%-16s %-20s farthest load %6.1f um, moved onto %s" [$inst getName] \
+        [[$inst getMaster] getName] [um $farthest] [plain_name $target]]
+      $inst setLocation {*}[$target getLocation]
+      incr moved_in_pass
+    }
+    if {!$moved_in_pass} break
+    incr moved $moved_in_pass
+  }
+  close $log
+  return $moved
+}
+
+file delete $report_dir/5_4_eco_hold_moved.rpt
+repair_hold
+set hold_moved [move_hold_buffers]
+estimate_edited_nets 5_4_eco_hold
+
+# DRIVE REPAIR AFTER HOLD
+# The long-route and hold buffers are checked on their estimates. A resized
+# hold buffer is faster, and a moved one drives less, so hold is repaired
+# once more and that round's buffers are moved too.
+repair_design -slew_margin 10
+estimate_edited_nets 5_4_eco_hold_drv
+repair_hold
+incr hold_moved [move_hold_buffers]
+puts "eco: hold buffers moved to their loads: $hold_moved"
 estimate_edited_nets 5_4_eco_repaired
 set setup_after [sta::worst_slack_scene [sta::find_scene slow] max]
 puts "eco: slow setup wns [ps $setup_before] ps routed, [ps $setup_after] ps repaired"
