@@ -206,6 +206,7 @@ proc spanning_length {points} {
   return $total
 }
 
+set block [ord::get_db_block]
 set detours {}
 set clock_nets 0
 foreach net [$block getNets] {
