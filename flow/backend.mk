@@ -1,4 +1,4 @@
-.PHONY: cts global-route route eco final gds port-skew
+.PHONY: cts global-route route eco final gds port-skew clock-routes
 
 # BACK-END STAGES
 # RFU_TRIAL=1 caps timing repair, for trials on a placement far from closure.
@@ -34,8 +34,14 @@ $(CTS_DB): $(DESIGN_WORK)/cts.sha
 port-skew: $(CTS_DB)
 	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_1_port_skew.log checks/port_skew.tcl
 
+# Clock nets that the first global route takes round macros, and the port
+# registers timed on that route, in about 25 minutes. It fails on any port
+# register beyond the skew limit and writes no database.
+clock-routes: $(CTS_DB)
+	RFU_CLOCK_ROUTES=1 $(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_2_clock_routes.log flow/global_route.tcl
+
 $(DESIGN_WORK)/global_route.sha: $(CTS_DB) FORCE
-	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/cts.sha flow/global_route.tcl flow/scan.tcl checks/port_registers.tcl $(BACKEND_VIEWS)
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/cts.sha flow/global_route.tcl flow/clock_detours.tcl flow/scan.tcl checks/port_registers.tcl $(BACKEND_VIEWS)
 
 $(GLOBAL_ROUTE_DB): $(DESIGN_WORK)/global_route.sha
 	rm -f $@

@@ -46,8 +46,12 @@ split_clock_gates 16 tsplit
 # WIDE GATE GROUPS
 # Timing-driven placement spread a few groups over up to 109 um of half
 # perimeter, where the gate's wire alone breaks the 60 ps clock slew at TT
-# (an ICGx2 driving 6 pins over 91 um reached 106 ps). Such a group is halved
-# along its longer side until it spans at most 75 um, each half with a clone.
+# (an ICGx2 driving 6 pins over 91 um reached 106 ps). Half perimeter
+# understates a net of 16 pins: ICGx5 groups within 75 um of it had spanning
+# trees of 71 to 110 um and reached 60 to 90 ps at TT after the detailed
+# route. A group is therefore halved along its longer side until the spanning
+# tree of its pins and their centre, where the gate will stand, is at most
+# 50 um, each half with a clone.
 proc pin_span {pins} {
   set x_values {}
   set y_values {}
@@ -59,8 +63,40 @@ proc pin_span {pins} {
     + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
 }
 
+proc spanning_length {pins} {
+  set points [list [group_centre $pins]]
+  foreach pin $pins {
+    lappend points [lrange $pin 1 2]
+  }
+  set count [llength $points]
+  set distances [lrepeat $count 1e18]
+  set joined [lrepeat $count 0]
+  lset joined 0 1
+  set last 0
+  set total 0
+  for {set step 1} {$step < $count} {incr step} {
+    lassign [lindex $points $last] last_x last_y
+    set next -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $joined $index]} continue
+      lassign [lindex $points $index] x y
+      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      if {$distance < [lindex $distances $index]} {
+        lset distances $index $distance
+      }
+      if {$next < 0 || [lindex $distances $index] < [lindex $distances $next]} {
+        set next $index
+      }
+    }
+    lset joined $next 1
+    set total [expr {$total + [lindex $distances $next]}]
+    set last $next
+  }
+  return $total
+}
+
 proc split_wide_group {pins span} {
-  if {[llength $pins] < 2 || [pin_span $pins] <= $span} {
+  if {[llength $pins] < 2 || [spanning_length $pins] <= $span} {
     return [list $pins]
   }
   set groups {}
@@ -87,7 +123,7 @@ proc gated_pins {gate} {
   return $pins
 }
 
-set wide_span [dbu 75.0]
+set wide_span [dbu 50.0]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -98,7 +134,7 @@ set wide_clones 0
 foreach entry [lsort -index 0 $gates] {
   lassign $entry gate_name gate
   set pins [gated_pins $gate]
-  if {![llength $pins] || [pin_span $pins] <= $wide_span} continue
+  if {![llength $pins] || [spanning_length $pins] <= $wide_span} continue
   set groups [split_wide_group $pins $wide_span]
   set gated_net [[$gate findITerm GCLK] getNet]
   for {set index 1} {$index < [llength $groups]} {incr index} {
@@ -124,6 +160,107 @@ foreach entry [lsort -index 0 $gates] {
   }
 }
 puts "Clones for wide gate groups: $wide_clones"
+
+# MACRO CROSSINGS
+# Over a macro only M5 to M7 are free. The split at placement cuts a group at
+# a macro only where each side keeps 4 pins, so 1 to 3 registers could stay
+# across a macro from their gate, and the router took such nets round it:
+# after the detailed route, five of them reached 63 to 159 ps of clock slew at
+# TT. A load is across a macro from a point when both L-shaped paths between
+# them run over a macro.
+set crossing_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend crossing_boxes [list [expr {[$box xMin] + [dbu 0.5]}] [expr {[$box yMin] + [dbu 0.5]}] \
+      [expr {[$box xMax] - [dbu 0.5]}] [expr {[$box yMax] - [dbu 0.5]}]]
+  }
+}
+
+proc path_blocked {x1 y1 x2 y2} {
+  global crossing_boxes
+  foreach box $crossing_boxes {
+    lassign $box low_x low_y high_x high_y
+    if {$y1 == $y2} {
+      if {$y1 > $low_y && $y1 < $high_y && max($x1, $x2) > $low_x && min($x1, $x2) < $high_x} {
+        return 1
+      }
+    } elseif {$x1 > $low_x && $x1 < $high_x && max($y1, $y2) > $low_y && min($y1, $y2) < $high_y} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc across_macro {x1 y1 x2 y2} {
+  return [expr {([path_blocked $x1 $y1 $x2 $y1] || [path_blocked $x2 $y1 $x2 $y2])
+    && ([path_blocked $x1 $y1 $x1 $y2] || [path_blocked $x1 $y2 $x2 $y2])}]
+}
+
+# Pins {iterm x y name} fall into groups that no macro divides, each grown
+# from the first free pin in name order.
+proc side_groups {pins} {
+  set free [lsort -dictionary -index 3 $pins]
+  set groups {}
+  while {[llength $free]} {
+    lassign [lindex $free 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach pin $free {
+      lassign $pin iterm x y
+      if {[across_macro $seed_x $seed_y $x $y]} {
+        lappend rest $pin
+      } else {
+        lappend group $pin
+      }
+    }
+    lappend groups $group
+    set free $rest
+  }
+  return $groups
+}
+
+# A gate group with registers on both sides of a macro gets a clone on each
+# further side, however few registers lie there. The largest group keeps the
+# gate.
+set side_clones 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [list [$inst getName] $inst]
+  }
+}
+foreach entry [lsort -index 0 $gates] {
+  lassign $entry gate_name gate
+  set pins [gated_pins $gate]
+  if {[llength $pins] < 2} continue
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [side_groups $pins]]
+  if {[llength $groups] == 1} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_side$index]
+    foreach pin_name {CLK ENA SE} {
+      set net [[$gate findITerm $pin_name] getNet]
+      if {$net ne "NULL"} {
+        [$clone findITerm $pin_name] connect $net
+      }
+    }
+    set clone_net [odb::dbNet_create $block ${gate_name}_side${index}_gclk]
+    $clone_net setSigType [$gated_net getSigType]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach pin [lindex $groups $index] {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [group_centre [lindex $groups $index]] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr side_clones
+  }
+}
+puts "Clones for gate groups across a macro: $side_clones"
+
 
 # The enable nets now reach up to 32 gates each (a slew of 860 ps at the slow
 # corner), so they are repaired before the tree is built.
@@ -366,6 +503,44 @@ foreach entry $sram_clock_pins {
     [um [expr {int(min($best_distance, 1e12))}]]]
 }
 
+# LONE GATES
+# A gate that the builder leaves in a cluster of its own hangs on a branch net
+# beside a dozen leaf buffers, one buffer ahead of the other gates and up to
+# 33 um down a wire that is loaded like a trunk. With the clones above, three
+# such gates reached 60 to 80 ps of clock slew at TT. Each gets a buffer of its
+# own beside it, fed from the same net, so that it is clocked at the leaf
+# level.
+set lone_buffer_master [[ord::get_db] findMaster $clock_buffer]
+set lone_gates 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate [$inst getMaster]]} continue
+  set clock_iterm [$inst findITerm CLK]
+  set net [$clock_iterm getNet]
+  if {$net eq "NULL"} continue
+  set feeds_buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [[$iterm getInst] getMaster]]} {
+      set feeds_buffers 1
+      break
+    }
+  }
+  if {!$feeds_buffers} continue
+  set name clkbuf_gate_$lone_gates
+  set buffer [odb::dbInst_create $block $lone_buffer_master $name]
+  set gate_net [odb::dbNet_create $block ${name}_clk]
+  $gate_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $gate_net
+  $clock_iterm disconnect
+  $clock_iterm connect $gate_net
+  lassign [$clock_iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName] on [$net getName] takes $name"
+  incr lone_gates
+}
+puts "Buffers for lone gates: $lone_gates"
+
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 set func_sdc $sdc_file
@@ -438,6 +613,132 @@ set arrivals [register_arrivals clk slow]
 set target [mean [dict values $arrivals]]
 set offsets [gated_offsets $arrivals $target]
 report_gate_offsets "after the tree" $offsets
+
+# TREE BALANCE
+# The tree builder takes the gates as sinks of a tree of their own and hangs
+# the ungated registers on a second tree under the same port, which it delays
+# by whole buffers to match. Its match rests on its own delay estimate and can
+# be off by a buffer, about 46 ps at the slow corner, once gates are added or
+# removed. The mean arrival under each root buffer of the port net is
+# therefore measured here, and each earlier tree gets delay buffers ahead of
+# its root, each sized by the delay it adds at the root's output.
+#
+# A buffer is kept only where it at least halves the difference. One that took
+# a 13 ps difference to -10 ps moved the latest ungated leaves at the north
+# edge past the port skew limit.
+proc port_branch {net} {
+  set branch {}
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return $branch
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate [$inst getMaster]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer [$inst getMaster]]} {
+      set branch $inst
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return $branch
+    }
+  }
+}
+
+proc branch_arrivals {arrivals} {
+  global block
+  set branch_of [dict create]
+  set times [dict create]
+  dict for {inst_name time} $arrivals {
+    set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+    set net_name [$net getName]
+    if {![dict exists $branch_of $net_name]} {
+      set branch [port_branch $net]
+      dict set branch_of $net_name [expr {$branch eq "" ? "port" : [$branch getName]}]
+    }
+    dict lappend times [dict get $branch_of $net_name] $time
+  }
+  return $times
+}
+
+proc report_branches {label times} {
+  set parts {}
+  dict for {branch values} $times {
+    lappend parts [format "%s %d registers at %.1f ps" $branch [llength $values] [mean $values]]
+  }
+  puts "tree balance $label: [join $parts {, }]"
+}
+
+proc output_arrival {inst} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [$inst getName]/Y]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrival clk slow]]
+}
+
+set tree_tolerance 10.0
+set tree_buffer_limit 4
+set tree_buffer_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_buffers 0
+set branch_times [branch_arrivals $arrivals]
+report_branches "after the tree" $branch_times
+set latest {}
+dict for {branch values} $branch_times {
+  if {$latest eq "" || [mean $values] > $latest} {
+    set latest [mean $values]
+  }
+}
+dict for {branch values} $branch_times {
+  if {$branch eq "port"} continue
+  set root [$block findInst $branch]
+  set remaining [expr {$latest - [mean $values]}]
+  while {$remaining > $tree_tolerance && $tree_buffers < $tree_buffer_limit} {
+    set before [output_arrival $root]
+    set input [$root findITerm A]
+    set feed [$input getNet]
+    set name clkbuf_balance_$tree_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_buffer_masters 0]] $name]
+    set delayed_net [odb::dbNet_create $block ${name}_clk]
+    $delayed_net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $delayed_net
+    $input connect $delayed_net
+    lassign [$root getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set best {}
+    set best_error [expr {$remaining / 2}]
+    foreach master_name $tree_buffer_masters {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set added [expr {[output_arrival $root] - $before}]
+      if {abs($remaining - $added) <= $best_error} {
+        set best $master_name
+        set best_error [expr {abs($remaining - $added)}]
+        set best_added $added
+      }
+    }
+    if {$best eq ""} {
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed_net
+      estimate_parasitics -placement
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    puts [format "tree balance: %s (%s) ahead of %s adds %.1f ps of %.1f" $name $best [$root getName] $best_added $remaining]
+    set remaining [expr {$remaining - $best_added}]
+    set root $buffer
+    incr tree_buffers
+  }
+}
+set arrivals [register_arrivals clk slow]
+report_branches "after $tree_buffers delay buffers" [branch_arrivals $arrivals]
+set target [mean [dict values $arrivals]]
+report_gate_offsets "after the tree balance" [gated_offsets $arrivals $target]
 
 set balance_tolerance 15.0
 set balance_reach [dbu 25.0]
