@@ -255,3 +255,19 @@ slew on the extraction, and two of those nets had 67 and 103 loads, so the
 buffer itself became the weak driver. It is to size the buffer by the load
 it takes over, and the stage is to run ``repair_design`` again after hold
 repair. Neither is done yet.
+
+Drop on the ECO route
+---------------------
+
+``signoff run signoff/rfu.toml --only ir -j 4`` was run afterwards on the
+same finished database (26 min), from a checkout whose build folder held it:
+
+::
+
+  PASS  ir           2 of 2 items passed, 1581 s
+  drop/VDD  1.6525 % (at most 2), 10.4 mV at u_encode.u_vid_bank1.u_macro (281.332, 158.448)
+  drop/VSS  1.5179 % (at most 2), 9.56 mV at clkbuf_sram_9 (90.072, 162.54)
+
+``checks/sensor_drop.py`` on its results gives 0.493% on the sensor's VDD and
+0.492% on its VSS against 1%. These are the figures of the route before the
+ECO stage, so the ECO's 380 new cells moved the drop by less than 0.01%.

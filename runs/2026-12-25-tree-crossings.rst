@@ -79,6 +79,124 @@ them (``clknet_6_34__leaf_clk_regs`` 168.7 um of guides against 76.9 um).
 ``clknet_4_10__leaf_clk`` and ``clknet_4_11__leaf_clk`` (1.5 times their
 Steiner length) fall under the threshold of the spanning tree.
 
-The grid of commit a6b0bc5 frees 132 M6 tracks in each stack column over the
-macros, where the old grid's off-track pads closed four tracks a stack. Its
-global route shows whether the clock nets still detour.
+Global route on the new grid
+----------------------------
+
+The global route stage of commit 348fb21 ran on the tree of the grid of
+commit a6b0bc5 (the tree is the same as at commit c8d91d0, 8 threads,
+2 h 15 min). It stopped at its last step, the detour list, on a variable that
+the list used before it was set (fixed in commit 6119cfc), so it wrote no
+database. Its figures, SS setup and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the stage
+     - Grid of commit a6b0bc5
+     - Grid before it (commit 0b8d28b)
+   * - first route
+     - -171.6 ps / -33.2 ns, hold -43.8 ps
+     - -150.7 ps / -30.1 ns, hold -19.9 ps
+   * - after repair, unrouted
+     - -91.7 ps / -4.52 ns, hold 0.0
+     - -16.4 ps / -0.25 ns, hold 0.0
+   * - after the full route
+     - -309.3 ps / -10.9 ns, hold -12.4 ps
+     - -271.1 ps / -9.66 ns, hold 0.0
+   * - second setup round, routed
+     - -167.1 ps / -6.13 ns, hold -23.6 ps
+     - -150.1 ps / -4.51 ns, hold -14.3 ps
+   * - slew repair, routed (new step)
+     - -141.9 ps / -5.57 ns, hold 0.0 (FF -17.9 ps)
+     - not run
+   * - slew misses at the end
+     - 337 (392 before the slew step)
+     - 403
+
+No route overflowed, and the stage found no antenna violation. The
+worst path after the second round is the one that the ECO stage met after the
+detailed route: a hold buffer beside its driver (``hold31086``, HB4xp67)
+drives 24.9 fF into the output staging macro's write data register, 324 ps.
+Enable paths of the ``_157072`` clock gates are next (-91.7 ps before the
+route), where the gate is clocked 120 ps before the launching register.
+
+To see the clock routes without the 2 hours of repair, the detour list was run
+in scratch on the stage's first route alone (the same commands up to the
+first route, 8 threads, 25 minutes):
+
+::
+
+  clock detours: 7 of 2558 clock nets
+  clock detour: _157048__split8_tsplit1_gclk  guides 149.9 um, spanning tree 55.7 um
+  clock detour: clknet_6_34__leaf_clk_regs    guides 148.8 um, spanning tree 77.4 um
+  clock detour: _157048__split10_gclk         guides 116.8 um, spanning tree 59.2 um
+  clock detour: _156991__split11_tsplit1_gclk guides 115.7 um, spanning tree 45.9 um
+  clock detour: clknet_0_clk_regs             guides 108.9 um, spanning tree 70.2 um
+  clock detour: _157048__split8_tsplit0_gclk  guides 104.9 um, spanning tree 50.0 um
+  clock detour: _156989__split7_gclk          guides  92.3 um, spanning tree 38.5 um
+  port registers on global routes: 307 beyond 41.65 ps of the mean arrival 378.3 ps at slow, worst +70.8 ps
+
+So the new grid alone does not keep the clock nets off the detours, and the
+first global route already gives about as many port registers beyond the limit
+as the detailed route of the old grid did (315). This short run is now
+``make clock-routes``: the global route stage with ``RFU_CLOCK_ROUTES=1``
+stops after its first route, lists the detours, times the port registers and
+fails on any beyond the limit.
+
+Gate groups at the tree stage
+-----------------------------
+
+The gate side of the first trial was kept and the tree-net copies dropped,
+after the clock paths showed that the copies caused its spread. Four changes
+went into the tree stage, tried in five scratch trials (4 threads each) and
+then run as the flow's own stage (make cts THREADS=8):
+
+- Wide groups are halved while the spanning tree of their pins and the gate's
+  place exceeds 50 um, in place of 75 um of half perimeter. The four wide
+  groups over 60 ps at TT after the last detailed route had spanning trees of
+  71 to 110 um and passed the old rule. 147 clones on this placement.
+- Each side of a macro that holds registers of a gate group gets a clone of
+  the gate, however few registers lie there. 36 clones.
+- A gate that the builder leaves alone on a branch net, beside a dozen leaf
+  buffers, gets a BUFx12 of its own (3 gates, 60 to 80 ps at TT without it).
+- A tree balance step compares the mean arrival under each root buffer of the
+  port net and delays the earlier tree, keeping a buffer only if it at least
+  halves the difference. It added none here (430.7 against 421.8 ps). In a
+  session with one gate-tree level forced it took a 45.7 ps difference to
+  2.6 ps with two buffers.
+
+The 38 gate clones of the first trial did not unbalance the trees by
+themselves: with them alone, gated registers came 11.6 ps after ungated ones.
+The "minimum of 5 buffers" of the earlier tree was one gate hung on a level-4
+net, which the lone-gate buffer now covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage (SS, repair estimate)
+     - Commit c8d91d0
+     - This tree
+   * - gate sinks
+     - 1,638
+     - 1,820
+   * - gated registers about the mean
+     - -43.6 to +35.7 ps
+     - -36.0 to +31.5 ps
+   * - port registers beyond 41.65 ps (``make port-skew``)
+     - 5
+     - 0
+   * - clock pins over 60 ps at TT
+     - 3 (60.6 ps)
+     - 0 (49.0 ps)
+   * - setup WNS / TNS
+     - -32.8 ps / -0.94 ns
+     - -19.5 ps / -0.41 ns
+   * - hold WNS SS, FF
+     - -26.4 ps, -67.4 ps
+     - -40.2 ps, -67.2 ps
+
+The mean arrival rose from 406 to 443 ps, because the builder placed the gate
+tree's root 113 um from the clock pin in place of 77 um. Hold at SS is worse
+on scan hops between the two trees, which later stages repair. The tree nets
+that cross the output staging macro (``clknet_6_34__leaf_clk_regs``) are not
+changed by any of this.

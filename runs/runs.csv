@@ -53,3 +53,9 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-25-eco2-repair,6cedc56,ECO second repair (scratch),-18.1,-0.18,0.0,,,,,repair only on the finished ECO database; 22 slew misses; 12 long-route buffers; 31 hold buffers; repair_design after hold repair found 1 slew miss and changed no figure; not routed
 2026-12-25-place-grid-m6,a6b0bc5,detailed placement,-71.3,-0.21,,,,,,stack V5 and V6 on M6 tracks without M6 fill; same placement figures as on the grid of c8d91d0; not routed
 2026-12-25-signoff-eco,6cedc56,sign-off (stopped),-102.8,-5.63,met,,2,31251,124562,make signoff THREADS=12 on the build folder; stopped after 2 h 25 min in the func SS timing audit with no verdict; passed bench equiv gatesim (22 of 22) drc power placement grid crossings; failed slack (setup 301 endpoints) and electrical (171 slew and 1 capacitance at SS); lvs only on a stale pending row; routing antenna ir clocks sdc not reported
+2026-12-25-ir-eco,6cedc56,ir (ECO route),,,,,,,,signoff run --only ir on the finished database of the ECO route: VDD 1.65% VSS 1.52% against 2%; sensor 0.493% and 0.492% per rail (checks/sensor_drop.py)
+2026-12-25-cts-crossings,348fb21,clock tree (trial),-29.6,-1.75,-67.4,,,,,gate clones at macros and tree-net copies fed one level up; mean arrival 462.5 ps; 252 port registers beyond 41.65 ps; dropped; runs/2026-12-25-tree-crossings.rst
+2026-12-25-cts-grid-m6,348fb21,clock tree,-32.8,-0.94,-67.4,,,,,tree stage of commit c8d91d0 on the placement of the grid of a6b0bc5; same figures as on the old grid
+2026-12-25-grt-grid-m6,348fb21,global route (failed at its end),-141.9,-5.57,-17.9,0,,,,stopped at the detour list with no database; -309.3 ps after the first repair's route; -167.1 ps after the second round; slew step took 392 misses to 337; 2 h 15 min at 8 threads
+2026-12-25-clock-routes-grid-m6,6119cfc,first global route (scratch),-171.6,-33.2,-43.8,0,,,,detour list on the first route of the same stage: 7 clock nets detoured; 307 port registers beyond 41.65 ps (worst +70.8 ps)
+2026-12-25-cts-gate-groups,6e574ef,clock tree,-19.5,-0.41,-67.2,,,,,wide groups by spanning tree over 50 um (147 clones); gate clones across macros (36); lone gates buffered (3); tree balance added none; 0 port registers beyond 41.65 ps; 0 clock pins over 60 ps at TT (worst 49.0); hold -40.2 ps SS
