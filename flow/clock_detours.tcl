@@ -76,12 +76,15 @@ set arrivals [register_arrivals clk slow]
 set skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
 set register_mean [mean [dict values $arrivals]]
 set port_registers_beyond 0
+set beyond_nets [dict create]
 set worst_offset 0.0
 dict for {inst_name edges} $port_edges {
   if {![dict exists $arrivals $inst_name]} continue
   set offset [expr {[dict get $arrivals $inst_name] - $register_mean}]
   if {abs($offset) > $skew_limit} {
     incr port_registers_beyond
+    set clock_net [[[$block findInst $inst_name] findITerm CLK] getNet]
+    dict lappend beyond_nets [$clock_net getName] $offset
   }
   if {abs($offset) > abs($worst_offset)} {
     set worst_offset $offset
@@ -89,3 +92,10 @@ dict for {inst_name edges} $port_edges {
 }
 puts [format "port registers on global routes: %d beyond %.2f ps of the mean arrival %.1f ps at slow, worst %+.1f ps" \
   $port_registers_beyond $skew_limit $register_mean $worst_offset]
+set net_counts {}
+dict for {net_name offsets} $beyond_nets {
+  lappend net_counts [list $net_name [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+foreach entry [lrange [lsort -integer -decreasing -index 1 $net_counts] 0 19] {
+  puts [format "port registers beyond on %-40s %4d from %+.1f to %+.1f ps" {*}$entry]
+}

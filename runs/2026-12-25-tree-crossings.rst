@@ -200,3 +200,30 @@ tree's root 113 um from the clock pin in place of 77 um. Hold at SS is worse
 on scan hops between the two trees, which later stages repair. The tree nets
 that cross the output staging macro (``clknet_6_34__leaf_clk_regs``) are not
 changed by any of this.
+
+``make clock-routes`` on this tree (8 threads, 25 minutes) fails::
+
+  clock detours: 2 of 2803 clock nets
+  clock detour: clknet_6_34__leaf_clk_regs  guides 148.8 um, spanning tree 77.4 um
+  clock detour: clknet_1_1_0_clk            guides  71.8 um, spanning tree 42.9 um
+  port registers on global routes: 264 beyond 41.65 ps of the mean arrival 387.1 ps at slow, worst +77.5 ps
+  port registers beyond on _156989__split17_gclk   16 from +66.9 to +68.5 ps
+  port registers beyond on _156988__split10_gclk   15 from +69.5 to +70.9 ps
+  port registers beyond on _080298_                 9 from +77.3 to +77.5 ps
+  port registers beyond on clknet_leaf_444_clk_regs 9 from +50.6 to +51.0 ps
+
+The gate groups no longer detour. Most of the 264 are whole groups of the
+``_156988`` and ``_156989`` gates (16 registers each, +64 to +71 ps) and the
+leaves ``clknet_leaf_444`` to ``447_clk_regs``, which lie behind the two
+detoured nets or under the level-1 net. Which upstream net carries the delay
+was not read before this record was written. The same check on the tree of
+commit c8d91d0 over the old grid failed as well (9 detours, 259 beyond, exit
+status 1).
+
+A useful-skew step for gate enables was tried on the tree of commit c8d91d0
+as a full stage in scratch (4 threads): after a first setup repair, each gate
+enable still failing by 5 ps or more gets a BUFx4 ahead of the gate's clock
+pin where the registers behind it have the launch slack and hold stays
+repairable. Setup at the stage went from -32.8 ps / -0.94 ns to -5.1 ps /
+-0.06 ns with 18 buffers, hold and port skew unchanged. It sits on branch
+``useful-skew`` and is not yet merged with the gate-group change above.

@@ -59,3 +59,4 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-25-grt-grid-m6,348fb21,global route (failed at its end),-141.9,-5.57,-17.9,0,,,,stopped at the detour list with no database; -309.3 ps after the first repair's route; -167.1 ps after the second round; slew step took 392 misses to 337; 2 h 15 min at 8 threads
 2026-12-25-clock-routes-grid-m6,6119cfc,first global route (scratch),-171.6,-33.2,-43.8,0,,,,detour list on the first route of the same stage: 7 clock nets detoured; 307 port registers beyond 41.65 ps (worst +70.8 ps)
 2026-12-25-cts-gate-groups,6e574ef,clock tree,-19.5,-0.41,-67.2,,,,,wide groups by spanning tree over 50 um (147 clones); gate clones across macros (36); lone gates buffered (3); tree balance added none; 0 port registers beyond 41.65 ps; 0 clock pins over 60 ps at TT (worst 49.0); hold -40.2 ps SS
+2026-12-25-clock-routes-gate-groups,6e574ef,first global route (make clock-routes),-137.3,-22.2,-46.5,0,,,,failed: 2 clock nets detoured (clknet_6_34__leaf_clk_regs and clknet_1_1_0_clk); 264 port registers beyond 41.65 ps (worst +77.5 ps) mostly whole _156988/_156989 gate groups

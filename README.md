@@ -36,6 +36,11 @@ Routing, antenna, ir, clocks, sdc, constrained and exceptions had not been
 reported, and `make signoff` did not reach its own steps, which were then
 run on the finished database. Every miss is listed in `signoff/pending`.
 
+Since that run the ECO stage (commit d6943e6), the clock tree stage and the
+global route stage (commit 6e574ef) have changed. Their figures below come
+from the clock tree stage and from scratch repairs and global routes; none of
+the changes has been through a detailed route yet.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | steady-state cycles per block | at most 5.00 | 4.95 | sign-off run, bench run `workload` |
@@ -49,16 +54,16 @@ run on the finished database. Every miss is listed in `signoff/pending`.
 | outline | 1.6:1, 52,202 to 52,203 um2 | 1.600 (core 283.392 x 177.120 um, die 287.712 x 181.440 um, 52,202 um2) | floorplan at commit 4dbbe31, unchanged since |
 | lane centroid from the sensor centre | within 5 um in x and y | +0.03 um, +0.27 um; 98.7% or more of each lane's cells in its region; no cell in the keep-out; no signal on M1 to M5 over the sensor | `checks/sensor_placement.py --routed` on the finished database of the sign-off run |
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -71.3 ps (TNS -0.21 ns) after legalisation | placement of commit c8d91d0; the same on the grid of a6b0bc5 |
-| setup WNS after the clock tree, SS | 0 at sign-off | -32.8 ps (TNS -0.94 ns) | clock tree stage of commit c8d91d0 |
-| global route overflow | 0 | 0 after each of the stage's three routes | global route stage at commit 0b8d28b |
+| setup WNS after the clock tree, SS | 0 at sign-off | -19.5 ps (TNS -0.41 ns), hold -40.2 ps SS and -67.2 ps FF before later repair | clock tree stage of commit 6e574ef on the grid of a6b0bc5, 8 threads |
+| global route overflow | 0 | 0 after each of the stage's four routes; the stage ended at -141.9 ps (TNS -5.57 ns) and stopped before writing its database | global route stage at commit 348fb21 on the grid of a6b0bc5 |
 | setup WNS, SS | 0 | -102.8 ps (301 of 54,120 endpoints, TNS -5.63 ns) | sign-off run |
 | hold WNS, SS and FF, both modes | 0 | met | sign-off run |
 | router violations | 0 | 2 (M6 spacing against VDD and VSS fill shapes of the macro stacks), no short; 0 antenna violations; 1,357,453 um | ECO stage of commit 6cedc56, 12 threads, 1 h 38 min |
 | SLVT share | at most 28% | 1.51% of 124,562 cells | `checks/slvt_share.py` on the same database |
-| static IR drop per rail | at most 2% | 1.65% VDD (10.4 mV), 1.52% VSS (9.6 mV); not reported on the ECO route | `signoff run --only routing,antenna,ir` on the route of commit 049306d, before the ECO stage |
-| static IR drop at the sensor | at most 1% per rail | 0.494% VDD, 0.492% VSS | `checks/sensor_drop.py` on that run |
+| static IR drop per rail | at most 2% | 1.65% VDD (10.4 mV), 1.52% VSS (9.6 mV) | `signoff run --only ir` on the finished database of the sign-off run (ECO route, commit 6cedc56) |
+| static IR drop at the sensor | at most 1% per rail | 0.493% VDD, 0.492% VSS | `checks/sensor_drop.py` on that run |
 | slew and capacitance | Liberty and SDC limits | 171 slew misses at SS (99 at TT, 110 at FF), 1 capacitance miss (23.43 fF against 23.04 fF) | sign-off run (`electrical`) |
-| port registers within 5% of the mean clock arrival, clock slew at TT | 41.65 ps, 60 ps | 315 port registers beyond at SS (280 at FF) and 37 clock pins over 60 ps; 5 beyond and 3 slew pins at the clock tree stage | scratch timing of the route stage's database (commit 049306d) with its extraction; `checks/port_skew.tcl` on the clock tree of commit c8d91d0 |
+| port registers within 5% of the mean clock arrival, clock slew at TT | 41.65 ps, 60 ps | 0 beyond and 0 clock pins over 60 ps (worst 49.0 ps) at the clock tree stage; 264 beyond (worst +77.5 ps) on the first global route, where `clknet_6_34__leaf_clk_regs` and `clknet_1_1_0_clk` detour; 315 beyond and 37 slew pins after the last detailed route | `make port-skew` and `make clock-routes` on the tree of commit 6e574ef; scratch timing of the route of commit 049306d |
 | scan shift on the final netlist | 17 chains | 17 of 17 chains, 25,440 scan flops | `checks/scan_shift.py` on the final netlist of the sign-off run |
 | dynamic power at SS | reported | 128.1 mW, the sum of the run's instance power table | sign-off run (`power`) |
 | four-state simulation | no control output unknown after reset | pass, 400 cycles after reset | `checks/four_state.py` at commit 7eb6def |
@@ -73,10 +78,8 @@ run on the finished database. Every miss is listed in `signoff/pending`.
   that it edits is estimated and the others keep their extraction. Hold is
   met at SS and FF in both modes after the route, from -43.0 ps at FF on the
   route before it.
-- Power grid: `ir` passes on the route of the grid derived from the measured
-  current (commit 049306d, before the ECO stage), at 1.65% on VDD and 1.52%
-  on VSS against 2%, and the sensor sees 0.49% a rail. It was not reported
-  on the ECO route.
+- Power grid: `ir` passes on the ECO route of commit 6cedc56, at 1.65% on
+  VDD and 1.52% on VSS against 2%, and the sensor sees 0.49% a rail.
 - LVS: no short is left on the ECO route. The pending row for shorts was
   stale in the sign-off run and has been removed.
 - Lanes and sensor: the four lanes are placed in regions round the sensor,
@@ -84,32 +87,38 @@ run on the finished database. Every miss is listed in `signoff/pending`.
 
 ## Open
 
-- Setup at SS (-102.8 ps). The route lost 75.5 ps against the ECO stage's
-  estimate of -27.3 ps. The worst paths run through hold buffers placed
-  beside their drivers that then drive wires round the output staging macro
-  (`hold32920`, 23.4 fF, 547 ps of slew).
-- Slew and capacitance: 143 of the 171 slew misses at SS sit behind two
-  long-route buffers of the ECO stage (BUFx4f on nets of 67 and 103 loads),
-  and the capacitance miss is `hold32920` above. The stage is to size the
-  long-route buffer by its load and run `repair_design` after hold repair,
-  which a scratch repair on this database showed to be harmless.
-- Port skew and clock slew after the route: 315 port registers lie beyond
-  41.65 ps at SS on the route stage's extraction, against 5 at the clock
-  tree stage. Six clock nets were detoured round the output staging macro at global route and make
-  every port register miss. Feeding the channel east of that macro from its
-  north end, cutting tree nets and gate groups at macros, and a check of
-  clock-net detours after global route are the next tree changes.
-- Router violations: 2 on M6 at off-track stack fill. Commit a6b0bc5 puts
-  every stack's V5 and V6 on an M6 track and removes the fill, freeing 132
-  tracks in each column over the vertex buffer banks. It was checked on the
-  grid database and passes CI, but has not been routed. It needs the flow to
-  be run again from the grid, so every figure above comes from the grid
-  before it.
+- Setup at SS (-102.8 ps in the sign-off run). The worst paths ran through
+  hold buffers placed beside their drivers that then drove wires round the
+  output staging macro (`hold32920`, 23.4 fF, 547 ps of slew). The ECO stage
+  now moves such hold buffers beside their loads, sizes its long-route
+  buffers for the extracted load and splits high-fanout nets into load
+  groups. On the route of commit 6cedc56 its repair estimate is -27.8 ps with
+  no drive miss (repair only, not routed). What is left there is
+  the enables of the `_157072` clock gates, whose gates are clocked about
+  120 ps before the registers that launch into them, and the running minimum
+  and maximum of the gather. The global route stage has the same hold-buffer pattern
+  (`hold31086`, 324 ps) and does not move its hold buffers yet.
+- Slew and capacitance: 171 slew misses and 1 capacitance miss in the
+  sign-off run, of the classes that the ECO change above targets; 337 slew
+  misses remain at the end of the global route stage on its estimate.
+- Port skew after the route. The tree stage now passes its own check, but
+  the first global route still takes `clknet_6_34__leaf_clk_regs` round the
+  output staging macro and detours `clknet_1_1_0_clk`, and times 264 port
+  registers beyond the limit, so `make clock-routes` fails on the committed
+  tree. A copy of the tree buffer beside the channel's registers, fed from the
+  nearest net one level up, cost up to 110 ps of feed wire at the tree stage
+  and was dropped (`runs/2026-12-25-tree-crossings.rst`).
+- Router violations: 2 on M6 at off-track stack fill in the sign-off run.
+  Commit a6b0bc5 puts every stack's V5 and V6 on an M6 track; its global
+  routes have no overflow, but it has not been routed in detail.
 - `make signoff` has not run from a clean checkout, so release 1.0 is not
   made, and the hand-off views and notes still carry figures of the first
   sign-off run.
 - Setup after the legaliser (-71.3 ps against -37.8 ps on the earlier grid)
   is not read.
+- The clock tree stage of commit 6e574ef leaves hold at -40.2 ps at SS on
+  scan hops between the gated and ungated trees (-26.4 ps before), for the
+  global route stage to repair.
 - One mutant survives (bit 26 of a lane's shift, reached only by step
   exponents of 233 and above, which no legal input gives).
 - The locked limits give `cells = 100000` where the requirements say about
@@ -147,7 +156,11 @@ views. `make signoff` rebuilds everything and runs `signoff run
 signoff/rfu.toml` with the project's own checks: the scan shift simulation
 (`checks/scan_shift.py`), the four-state simulation, the drop at the sensor's
 pins, the sensor placement on the routed database, the port skew at the
-clock tree stage, the outline and utilisation, and the SLVT share. Build
+clock tree stage, the outline and utilisation, and the SLVT share.
+`make clock-routes` runs the global route stage's first route alone on the
+clock tree stage's database (about 25 minutes), lists the clock nets that
+detour and fails if any port register lies beyond the skew limit there, so a
+tree can be judged before the two hours of repair and global routing. Build
 output goes to `build/`. Each back-end figure above names its run, and each
 run record gives the thread count it used, since a run repeats exactly only
 at a fixed count.
