@@ -124,8 +124,9 @@ the changes has been through a detailed route yet.
 - The locked limits give `cells = 100000` where the requirements say about
   50,000. The design (101,872 synthesised cells) lies inside the lock.
 
-CI (`make ci`) passed on a fresh clone of commit a6b0bc5 (7 steps, about
-31 minutes at 3 threads, beside the sign-off run).
+CI (`make ci`) passed on a fresh clone of commit 1e206dc (7 of 7 steps, about
+29 minutes at 3 threads). The commit after it changed only the README, the
+pending list, the records and the clock-route report, which CI does not run.
 
 ## Documents
 
