@@ -125,7 +125,7 @@ the changes has been through a detailed route yet.
   50,000. The design (101,872 synthesised cells) lies inside the lock.
 
 CI (`make ci`) passed on a fresh clone of commit 1e206dc (7 of 7 steps, about
-29 minutes at 3 threads). The commit after it changed only the README, the
+29 minutes at 3 threads). The commits after it changed only the README, the
 pending list, the records and the clock-route report, which CI does not run.
 
 ## Documents
