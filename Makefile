@@ -74,7 +74,7 @@ include flow/pnr.mk
 all: place
 
 # OWN CHECKS
-.PHONY: ci four-state slvt model-check
+.PHONY: ci four-state slvt model-check rate
 ci:
 	THREADS=$(THREADS) bash flow/ci.sh
 
@@ -83,6 +83,13 @@ model-check:
 
 four-state:
 	$(PYTHON) checks/four_state.py
+
+# The plan's one-in-eight split workload, the read window with every block
+# coarsened and the write back-pressure cases run on their own, outside the
+# sign-off bench runs, so that their misses do not keep the gate-level runs and
+# mutants from judging the others.
+rate:
+	$(PYTHON) checks/rate.py --threads $(THREADS)
 
 slvt:
 	$(PYTHON) checks/slvt_share.py build/rfu/6_final.def

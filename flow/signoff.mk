@@ -45,6 +45,7 @@ signoff: gds
 	  || echo "signoff run: $$(tail -n 1 $(DESIGN_WORK)/logs/signoff.log)" >> $(SIGNOFF_FAILED)
 	$(PYTHON) checks/scan_shift.py $(DESIGN_WORK)/6_final.v --top rfu --build $(DESIGN_WORK)/scan_shift || echo "scan shift" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory four-state || echo "four-state" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory rate || echo "rate" >> $(SIGNOFF_FAILED)
 	$(PYTHON) checks/sensor_drop.py $(SIGNOFF_OUT)/ir $(FINAL_DB) || echo "sensor drop" >> $(SIGNOFF_FAILED)
 	$(PYTHON) checks/outline.py $(FINAL_DB) $(SYNTH_NETLIST) || echo "outline and utilisation" >> $(SIGNOFF_FAILED)
 	$(PYTHON) checks/slvt_share.py $(DESIGN_WORK)/6_final.def || echo "SLVT share" >> $(SIGNOFF_FAILED)

@@ -606,6 +606,16 @@ def overflow():
         result = run.add(image, job_registers(base[0], base[1], len(kinds), base[2], base[3],
                                               overflow_next, overflow_limit, precision))
         assert [o.split for o in result.outcomes] == [False, True, False]
+
+    # slot 65,534 is the last, whatever the limit
+    kinds = ["split"] * 6
+    for overflow_limit in (0x10000, 0x1FFFF):
+        image = overflow_blocks(rng, kinds, base, precision)
+        result = run.add(image, job_registers(base[0], base[1], len(kinds), base[2], base[3],
+                                              65534, overflow_limit, precision))
+        assert [o.split for o in result.outcomes] == [True] + [False] * 5
+        assert result.registers.read(m.OVERFLOW_NEXT) == 65535
+        assert result.registers.read(m.STATUS) & m.STATUS_OVERFLOW_FULL
     return run
 
 
@@ -639,10 +649,160 @@ def small():
     return run
 
 
+def recovery():
+    # every block splits into a slot of its own, from slot 100 on
+    run = Run("recovery")
+    rng = random.Random(8008)
+    precision = 8
+    count = 40
+    base = (0x01300000, 0x01400000, 0x01500000, 0x01600000)
+    image = {}
+    for i in range(count):
+        while True:
+            block = make_block(rng, grid_triangles(), 16, 0x100 + i, 0, 1)
+            spans = fit_spans(rng, precision)
+            spans[rng.randrange(3)] = 8.0
+            positions = patch(rng, 16, spans)
+            if trial(block, positions, precision).split:
+                break
+        place(image, base[0], base[1], i, block, positions, rng)
+    result = run.add(image, job_registers(base[0], base[1], count, base[2], base[3],
+                                          100, 0x8000, precision))
+    assert all(o.split for o in result.outcomes)
+    assert result.registers.read(m.OVERFLOW_NEXT) == 100 + count
+    return run
+
+
+def window():
+    # blocks of 1 to 16 vertices for a slow L1
+    run = Run("window")
+    rng = random.Random(9009)
+    precision = 10
+    count = 140
+    base = (0x00010000, 0x00020000, 0x00030000, 0x00040000)
+    image = {}
+    for i in range(count):
+        vcount = rng.randint(1, 16)
+        if vcount == 16:
+            triangles = grid_triangles()
+        else:
+            triangles = random_triangles(rng, vcount, rng.randint(1, 16))
+        block = make_block(rng, triangles, vcount, 0x30 + i // 8, i % 8, 8)
+        positions = patch(rng, vcount, fit_spans(rng, precision))
+        place(image, base[0], base[1], i, block, positions, rng)
+    run.add(image, job_registers(base[0], base[1], count, base[2], base[3], 0, 1024, precision))
+    return run
+
+
+# RATE WORKLOADS
+
+def half_triangles():
+    # half A names vertices 0-7 and half B vertices 8-15
+    first = [(j, (j + 1) % 8, (j + 2) % 8) for j in range(8)]
+    return first + [tuple(k + 8 for k in t) for t in first]
+
+
+def halves(rng, spans_a, spans_b, shift):
+    # half B lies beside half A, moved by shift, with spans and shift as fractions of the centre
+    centre = [rng.choice([-1, 1]) * rng.uniform(4.0, 100.0) for _ in range(3)]
+    positions = []
+    for k in range(16):
+        spans, moved = (spans_a, [0.0] * 3) if k < 8 else (spans_b, shift)
+        u = [(k % 8) / 7.0, rng.random(), rng.random()]
+        positions.append(tuple(f32(c + abs(c) * (s * v + d))
+                               for c, s, v, d in zip(centre, spans, u, moved)))
+    return positions
+
+
+def coarsening(outcome, positions, precision):
+    # coarsening steps of each written slot, overflow slot first
+    steps = []
+    for slot in outcome.slots:
+        exps = m.step_exponents(m.box_of(positions, slot.members), precision)
+        steps.append(slot.frame.exps[0] - exps[0])
+    return steps
+
+
+def half_spans(rng, precision, steps, axis):
+    # about 2^(16 + steps) grid steps on one axis when steps > 0
+    spans = fit_spans(rng, precision)
+    if steps:
+        spans[axis] = 2.0 ** (steps - 8 + precision + rng.uniform(-0.4, 0.4))
+    return spans
+
+
+def rate_block(rng, steps, precision, index):
+    # steps is None for a block that fits whole, else (kA, kB) of a split block
+    while True:
+        block = make_block(rng, half_triangles(), 16, 0x40 + index // 8, index % 8, 8)
+        if steps is None:
+            positions = patch(rng, 16, fit_spans(rng, precision))
+        else:
+            axis = rng.randrange(3)
+            shift = [0.0] * 3
+            shift[rng.randrange(3)] = rng.uniform(2.0, 8.0) * 2.0 ** (precision - 12)
+            positions = halves(rng, half_spans(rng, precision, steps[0], axis),
+                               half_spans(rng, precision, steps[1], axis), shift)
+        outcome = trial(block, positions, precision)
+        if steps is None and not outcome.split and not outcome.coarse_slots():
+            return block, positions
+        if steps is not None and outcome.split and \
+                coarsening(outcome, positions, precision) == [steps[1], steps[0]]:
+            return block, positions
+
+
+def rate_job(run, rng, plan):
+    precision = 2
+    base = (0x00100000, 0x00200000, 0x00300000, 0x00400000)
+    image = {}
+    for i, steps in enumerate(plan):
+        block, positions = rate_block(rng, steps, precision, i)
+        place(image, base[0], base[1], i, block, positions, rng)
+    result = run.add(image, job_registers(base[0], base[1], len(plan), base[2], base[3],
+                                          0, 1024, precision))
+    assert [o.split for o in result.outcomes] == [steps is not None for steps in plan]
+
+
+def coarse_job(run, rng, count):
+    # every block coarsens and, with no overflow slot, is written whole
+    precision = 0
+    base = (0x00100000, 0x00200000, 0x00300000, 0x00400000)
+    image = {}
+    for i in range(count):
+        while True:
+            vcount = rng.randint(12, 16)
+            block = make_block(rng, random_triangles(rng, vcount, rng.randint(8, 16)), vcount,
+                               0x40 + i // 8, i % 8, 8)
+            positions = patch(rng, vcount, [2.0 ** rng.uniform(-13.0, -10.5) for _ in range(3)])
+            outcome = m.encode_block(block, positions, precision, {"next": 0, "limit": 0}, 0, 0)
+            if 1 <= coarsening(outcome, positions, precision)[0] <= 4:
+                break
+        place(image, base[0], base[1], i, block, positions, rng)
+    result = run.add(image, job_registers(base[0], base[1], count, base[2], base[3],
+                                          0, 0, precision))
+    assert all(o.coarse_slots() == 1 and not o.split for o in result.outcomes)
+
+
+def rate():
+    # one block in four split, one in eight with kA + kB of 1 to 4, every block
+    # coarsened, and no split at all
+    run = Run("rate")
+    rng = random.Random(1010)
+    count = 480
+    rate_job(run, rng, [(0, 0) if i % 4 == 3 else None for i in range(count)])
+    pairs = [(a, total - a) for total in range(1, 5) for a in range(total + 1)]
+    rate_job(run, rng, [pairs[(i // 8) % len(pairs)] if i % 8 == 7 else None
+                        for i in range(count)])
+    coarse_job(run, rng, 160)
+    rate_job(run, rng, [None] * count)
+    return run
+
+
 # MAIN
 
 def main():
-    runs = [workload(), random_run(), frames(), strip(), nodes(), overflow(), small()]
+    runs = [workload(), random_run(), frames(), strip(), nodes(), overflow(), small(),
+            recovery(), window(), rate()]
     os.makedirs(CASES, exist_ok=True)
     for run in runs:
         shutil.rmtree(os.path.join(CASES, run.name), ignore_errors=True)
@@ -657,7 +817,7 @@ def main():
         print("%-9s jobs %d " % (run.name, len(run.jobs)) +
               " ".join("%s %d," % item for item in figures.items()).rstrip(","))
     print("total bytes %d" % total)
-    assert total < 3 * 1024 * 1024
+    assert total < 4 * 1024 * 1024
 
 
 if __name__ == "__main__":

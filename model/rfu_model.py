@@ -10,6 +10,7 @@ MAX_VERTICES = 16
 MAX_TRIANGLES = 16
 OPEN_NODES = 16
 NODE_CHILDREN = 8
+OVERFLOW_SLOTS = 0xFFFF
 COUNTER_MAX = (1 << 24) - 1
 UNIT_ID = 0x52465531
 
@@ -333,10 +334,10 @@ def encode_block(block, positions, precision, overflow, own_address, overflow_ba
         if block.linked:
             split = True
             link = block.link
-        elif overflow["next"] < overflow["limit"]:
+        elif overflow["next"] < min(overflow["limit"], OVERFLOW_SLOTS):
             split = True
             link = overflow["next"]
-            overflow["next"] = (overflow["next"] + 1) & 0xFFFF
+            overflow["next"] += 1
         else:
             overflow_full = True
 

@@ -198,6 +198,19 @@ def test_split_takes_last_overflow_slot():
     assert regs.read(m.NODES_WRITTEN) == 1 and len(result.nodes) == 1
 
 
+def test_overflow_next_stops_at_65535():
+    wide = [(f32(1024.0 + 68 * k), f32(1500.0 + k), f32(1024.0 + 1023 * (k == 8) - 1000 * (k == 9)))
+            for k in range(16)]
+    for limit in (0x10000, 0x1FFFF):
+        blocks = [grid_block(child=n, children=3) for n in range(3)]
+        result = single_job(blocks, [wide] * 3, PRECISION=13, OVERFLOW_NEXT=65534,
+                            OVERFLOW_LIMIT=limit)
+        assert [o.split for o in result.outcomes] == [True, False, False]
+        assert result.outcomes[0].slots[0].address == 0x4000 + 2 * 65534
+        assert result.registers.read(m.OVERFLOW_NEXT) == 65535
+        assert result.registers.read(m.STATUS) & m.STATUS_OVERFLOW_FULL
+
+
 # MAIN
 
 if __name__ == "__main__":

@@ -31,6 +31,8 @@ module rfu_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int MAX_IN_FLIGHT = 640;
   localparam int READS_PER_BLOCK = 5;
+  localparam int VBUF_SLOTS = 32;
+  localparam real CONVERSION_NS = 200.0;  // 20 sens_clk cycles of the sensor model
 
   // CLOCKS AND RESETS
   real period_ns;
@@ -127,6 +129,21 @@ module rfu_tb;
     end
   endfunction
 
+  // A check that can fail for many blocks or points shows its first three
+  // failures and counts the rest.
+  int misses;
+
+  function automatic void miss(string message);
+    misses++;
+    if (misses <= 3)
+      fail(message);
+  endfunction
+
+  function automatic void misses_total(string what);
+    if (misses > 3)
+      fail($sformatf("%s: %0d failures in all, the first three shown", what, misses));
+  endfunction
+
   task automatic finish_run();
     if (errors == 0)
       $display("BENCH PASS");
@@ -165,6 +182,12 @@ module rfu_tb;
   bit ready_state [4];
   int ready_run [4];
   int req_force;                          // -1 follows ready_pct, else drives rd_req_ready
+  int wr_force;                           // -1 follows the pattern, else drives wr_ready
+  int write_period;                       // wr_ready 1 for write_on cycles of every write_period
+  int write_on;
+  longint write_phase;
+  int offer_period;                       // returns offered in offer_on cycles of every offer_period
+  int offer_on;
   bit garble_idle;                        // random data on inputs that are not valid
 
   function automatic bit ready_draw(int port);
@@ -178,6 +201,26 @@ module rfu_tb;
     return ready_state[port];
   endfunction
 
+  function automatic bit write_draw();
+    if (wr_force >= 0)
+      return wr_force[0];
+    if (write_period > 0)
+      return (cycle - write_phase) % write_period < write_on;
+    return ready_draw(1);
+  endfunction
+
+  function automatic bit offer_draw();
+    if (offer_period > 0)
+      return cycle % offer_period < offer_on;
+    return ready_draw(3);
+  endfunction
+
+  task automatic periodic_off();
+    wr_force = -1;
+    write_period = 0;
+    offer_period = 0;
+  endtask
+
   task automatic all_ready(int latency);
     for (int port = 0; port < 4; port++)
       ready_pct[port] = 100;
@@ -186,6 +229,7 @@ module rfu_tb;
     cfg_gap_max = 0;
     cfg_hold_max = 0;
     l1_latency = latency;
+    periodic_off();
   endtask
 
   task automatic random_ready(int req_pct, int wr_pct, int node_pct, int offer_pct, bit bursty, int latency);
@@ -198,6 +242,7 @@ module rfu_tb;
     cfg_gap_max = 4;
     cfg_hold_max = 3;
     l1_latency = latency;
+    periodic_off();
   endtask
 
   // SAMPLES
@@ -235,6 +280,7 @@ module rfu_tb;
     bit [31:0] addr;
     bit [511:0] data;
     longint due;
+    longint block;                        // block of the job, else -1
   } read_t;
 
   bit [511:0] l1_image [bit [31:0]];
@@ -242,6 +288,8 @@ module rfu_tb;
   int l1_latency;
   bit l1_offered;
   int l1_outstanding;
+  int l1_peak;                            // most lines in flight in the current job
+  bit l1_over;
   int l1_discarded;
   longint l1_accepts [$];                 // edges of accepted requests, logged by the reset runs
 
@@ -257,6 +305,7 @@ module rfu_tb;
     int which;
     item.addr = addr;
     item.due = cycle + l1_latency;
+    item.block = job_active ? job_reads / READS_PER_BLOCK : -1;
     if (l1_image.exists(addr))
       item.data = l1_image[addr];
     else begin
@@ -266,8 +315,13 @@ module rfu_tb;
     l1_queue.push_back(item);
     l1_outstanding++;
     l1_accepts.push_back(cycle);
-    if (l1_outstanding > MAX_IN_FLIGHT)
-      fail($sformatf("%0d read lines in flight, above %0d", l1_outstanding, MAX_IN_FLIGHT));
+    if (l1_outstanding > l1_peak)
+      l1_peak = l1_outstanding;
+    if (l1_outstanding > MAX_IN_FLIGHT && !l1_over) begin
+      l1_over = 1;
+      fail($sformatf("%0d read lines in flight (accepted and not yet taken back), above %0d", l1_outstanding,
+                     MAX_IN_FLIGHT));
+    end
     if (!job_active)
       return;
 
@@ -294,13 +348,18 @@ module rfu_tb;
   endfunction
 
   function automatic void l1_taken();
+    read_t item;
     if (l1_queue.size() == 0) begin
       fail("a read return was taken with none offered");
       return;
     end
-    void'(l1_queue.pop_front());
+    item = l1_queue.pop_front();
     l1_outstanding--;
     l1_offered = 0;
+    if (job_active && item.block >= 0 && !vbuf_block.exists(item.block)) begin
+      vbuf_block[item.block] = 1;
+      vbuf_blocks++;
+    end
   endfunction
 
   // The L1 discards the return of every request accepted before rst_n rises.
@@ -315,7 +374,7 @@ module rfu_tb;
   function automatic void l1_offer();
     if (l1_offered)
       return;
-    if (l1_queue.size() > 0 && l1_queue[0].due <= cycle && ready_draw(3)) begin
+    if (l1_queue.size() > 0 && l1_queue[0].due <= cycle && offer_draw()) begin
       rd_rsp_valid = 1'b1;
       rd_rsp_data = l1_queue[0].data;
       l1_offered = 1;
@@ -352,6 +411,14 @@ module rfu_tb;
   longint stream_rank [int];              // rank of the last line taken in each sequence
   longint done_block [MAX_WR];            // block whose own slot ends with this entry, else -1
   longint block_done [];                  // completion edge of each block, for the throughput figure
+  longint own_slots_done;                 // blocks whose own slot's last line has been written
+
+  // Blocks that may hold a vertex-buffer slot, as seen from the ports: from the
+  // first of their lines taken until the last line of their own slot is written.
+  bit vbuf_block [longint];
+  int vbuf_blocks;
+  bit vbuf_watch;
+  longint vbuf_faults;
 
   function automatic void show_difference(string port, int index, bit [543:0] expected, bit [31:0] addr, bit [511:0] data);
     int shown;
@@ -368,9 +435,20 @@ module rfu_tb;
   function automatic void wr_transfer(bit [31:0] addr, bit [511:0] data);
     int entry;
     int stream;
+    longint slot;
+    bit line;
     wr_index++;
+    if (memory_writes)
+      memory_write(addr, data);
+    if (recovery_pass) begin
+      recovery_write(addr, data);
+      return;
+    end
     if (!wr_entry.exists(addr)) begin
-      fail($sformatf("write port: line %08h is not expected in %s", addr, job_name));
+      if (overflow_line(addr, slot, line))
+        fail($sformatf("write port: line %08h (overflow slot %0d) is not expected in %s", addr, slot, job_name));
+      else
+        fail($sformatf("write port: line %08h is not expected in %s", addr, job_name));
       return;
     end
     entry = wr_entry[addr];
@@ -389,8 +467,18 @@ module rfu_tb;
         fail($sformatf("write port: line %08h of split block %0d follows a later line of that block", addr, stream - 1));
     end
     stream_rank[stream] = wr_rank[entry];
-    if (done_block[entry] >= 0 && block_done.size() > 0)
-      block_done[done_block[entry]] = cycle;
+    if (done_block[entry] >= 0)
+      block_written(done_block[entry]);
+  endfunction
+
+  function automatic void block_written(longint block);
+    own_slots_done++;
+    if (block_done.size() > 0)
+      block_done[block] = cycle;
+    if (vbuf_block.exists(block) && vbuf_block[block]) begin
+      vbuf_block[block] = 0;
+      vbuf_blocks--;
+    end
   endfunction
 
   function automatic void node_transfer(bit [31:0] addr, bit [511:0] data);
@@ -525,6 +613,45 @@ module rfu_tb;
       done_block[last_own[block]] = block;
   endfunction
 
+  // RECOVERY CHECKS
+  // Writes land in the L1 image, so a restarted job reads what the first run
+  // wrote. Every slot that a written own slot links is noted with its block.
+  bit memory_writes;
+  bit recovery_pass;                      // writes are judged by slot, not by the job's plan
+  longint slot_block [longint];           // block that links each overflow slot
+  bit restart_lines [bit [31:0]];         // lines written since the restart
+  longint saved_next;                     // OVERFLOW_NEXT as software set it for the mesh
+
+  function automatic void memory_write(bit [31:0] addr, bit [511:0] data);
+    longint block;
+    longint slot;
+    bit line;
+    l1_image[addr] = data;
+    if (!own_line(addr, block, line) || line || !data[182])
+      return;
+    slot = longint'(data[180:165]);
+    if (slot_block.exists(slot) && slot_block[slot] != block)
+      miss($sformatf("overflow slot %0d handed out twice, to blocks %0d and %0d", slot, slot_block[slot], block));
+    else if (!slot_block.exists(slot) && slot < saved_next)
+      miss($sformatf("overflow slot %0d handed out to block %0d, below the OVERFLOW_NEXT of %0d set for the mesh",
+                     slot, block, saved_next));
+    slot_block[slot] = block;
+  endfunction
+
+  function automatic void recovery_write(bit [31:0] addr, bit [511:0] data);
+    longint block;
+    longint slot;
+    bit line;
+    if (restart_lines.exists(addr))
+      miss($sformatf("write port: line %08h written twice after the restart", addr));
+    restart_lines[addr] = 1;
+    if (own_line(addr, block, line)) begin
+      if (wr_entry.exists(addr) && done_block[wr_entry[addr]] >= 0)
+        block_written(block);
+    end else if (!overflow_line(addr, slot, line))
+      miss($sformatf("write port: line %08h after the restart is in no block slot and no overflow slot", addr));
+  endfunction
+
   // Read port use over the current job, printed with the throughput figure
   longint port_cycles;
   longint no_request_cycles;
@@ -536,6 +663,14 @@ module rfu_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     #(MODEL_NS);
+
+    // A return may wait only while every vertex-buffer slot can be in use.
+    if (vbuf_watch && job_active && s_rd_rsp_valid && !s_rd_rsp_ready && vbuf_blocks < VBUF_SLOTS) begin
+      vbuf_faults++;
+      if (vbuf_faults == 1)
+        fail($sformatf("rd_rsp_ready is 0 with a return offered while at most %0d blocks hold vertex-buffer slots",
+                       vbuf_blocks));
+    end
 
     // Outputs are judged only once the power-up reset has acted.
     if (cycle > 3) begin
@@ -572,7 +707,7 @@ module rfu_tb;
 
     l1_offer();
     rd_req_ready = req_force >= 0 ? req_force[0] : ready_draw(0);
-    wr_ready = ready_draw(1);
+    wr_ready = write_draw();
     node_ready = ready_draw(2);
     bus_in = random_bus();
   end
@@ -840,9 +975,11 @@ module rfu_tb;
       l1_image[file_lines[i][543:512]] = file_lines[i][511:0];
   endtask
 
-  task automatic start_job();
+  // A restart after a core reset leaves OVERFLOW_NEXT as the unit kept it.
+  task automatic start_job(bit keep_overflow_next = 0);
     for (int i = 0; i < n_regs; i++)
-      reg_program(file_regs[i][37:32], file_regs[i][31:0]);
+      if (!(keep_overflow_next && file_regs[i][37:32] == OVERFLOW_NEXT))
+        reg_program(file_regs[i][37:32], file_regs[i][31:0]);
 
     job_block_base = shadow[BLOCK_BASE];
     job_position_base = shadow[POSITION_BASE];
@@ -860,8 +997,14 @@ module rfu_tb;
     port_cycles = 0;
     no_request_cycles = 0;
     held_return_cycles = 0;
+    own_slots_done = 0;
+    vbuf_block.delete();
+    vbuf_blocks = 0;
+    l1_peak = l1_outstanding;
+    l1_over = 0;
     reg_write(CTRL, 32'h1);
     job_started = cycle;
+    write_phase = cycle;
   endtask
 
   task automatic run_empty_job();
@@ -922,7 +1065,9 @@ module rfu_tb;
                        file_checks[i][31:0]));
     end
 
-    if (measure_blocks)
+    if (measure_blocks && rate_figure != "")
+      measure_share_rate(rate_figure);
+    else if (measure_blocks)
       measure_rate();
   endtask
 
@@ -971,6 +1116,44 @@ module rfu_tb;
              port_cycles, no_request_cycles, held_return_cycles);
     if (cycles_per_block > 5.0)
       fail($sformatf("%0.2f cycles per block, above 5.00", cycles_per_block));
+  endtask
+
+  // The rate of a specified workload is taken between the blocks at a quarter
+  // and seven eighths of the job. Under a periodic wr_ready the interval is cut
+  // to whole periods and the blocks completed inside it are counted, because
+  // completions bunch into the cycles in which the port is ready.
+  string rate_figure;
+
+  task automatic measure_share_rate(string figure);
+    longint first;
+    longint last;
+    longint start;
+    longint stop;
+    longint blocks;
+    real rate;
+    first = job_block_count / 4;
+    last = 7 * job_block_count / 8;
+    start = block_done[first];
+    stop = block_done[last];
+    blocks = last - first;
+    if (write_period > 0) begin
+      start -= (start - write_phase) % write_period;
+      stop = start + write_period * ((stop - start) / write_period);
+      blocks = 0;
+      foreach (block_done[block])
+        if (block_done[block] >= start && block_done[block] < stop)
+          blocks++;
+    end
+    if (blocks < 64) begin
+      fail($sformatf("%s: %0d blocks between cycles %0d and %0d, too few for a rate", job_name, blocks, start, stop));
+      return;
+    end
+    rate = real'(stop - start) / real'(blocks);
+    $display("FIGURE %s %0.2f", figure, rate);
+    $display("%0d blocks in cycles %0d to %0d; over %0d cycles of the job: %0d without a read request, %0d with a return held by rd_rsp_ready",
+             blocks, start, stop, port_cycles, no_request_cycles, held_return_cycles);
+    if (rate > 5.0)
+      fail($sformatf("%s: %0.2f cycles per block, above 5.00", figure, rate));
   endtask
 
   // SENSOR
@@ -1025,6 +1208,12 @@ module rfu_tb;
     all_ready(300);
     measure_blocks = 1;
     run_case("workload");
+
+    // One block in four split
+    all_ready(40);
+    rate_figure = "cycles_per_block_split4";
+    run_job(job_dir("rate", 0));
+    rate_figure = "";
     measure_blocks = 0;
   endtask
 
@@ -1064,6 +1253,16 @@ module rfu_tb;
         wait_cycles(300);
       end
     join
+
+    // Read window behind a slow L1 that offers returns in two cycles of every 32
+    for (int latency = 700; latency <= 1000; latency += 300) begin
+      all_ready(latency);
+      offer_period = 32;
+      offer_on = 2;
+      run_case("window");
+      $display("L1 latency %0d: at most %0d read lines in flight", latency, l1_peak);
+    end
+    periodic_off();
   endtask
 
   // Core reset in mid-job. The L1 accepts a request in one chosen cycle of the
@@ -1147,6 +1346,110 @@ module rfu_tb;
       reg_write(SENSOR_CTRL, 32'h1);
       sensor_wait(4.0 * sensor_ns + 2000.0, $sformatf("measurement after a core reset %0d sens_clk cycles into the last", k));
     end
+
+    run_recovery("recovery");
+  endtask
+
+  // Core reset once 6 to 15 blocks have written their own slots, then the
+  // restart that software makes: every job register written again except
+  // OVERFLOW_NEXT, which the unit keeps through the reset. Every block splits,
+  // so each one that was not written before the reset takes a new slot.
+  task automatic run_recovery(string name);
+    bit [31:0] value;
+    longint highest;
+    longint unlinked;
+    misses = 0;
+    for (int point = 6; point <= 15; point++) begin
+      all_ready(5);
+      load_job(job_dir(name, 0));
+      slot_block.delete();
+      memory_writes = 1;
+      start_job();
+      saved_next = longint'(shadow[OVERFLOW_NEXT][15:0]);
+      while (own_slots_done < point && cycle - job_started < 20000)
+        next_cycle();
+      core_reset(CORE_RESET_CYCLES);
+      job_active = 0;
+
+      // OVERFLOW_NEXT kept
+      highest = saved_next - 1;
+      foreach (slot_block[slot])
+        if (slot > highest)
+          highest = slot;
+      reg_read(OVERFLOW_NEXT, value);
+      if (value <= highest || value > saved_next + job_block_count)
+        miss($sformatf("OVERFLOW_NEXT reads %0d after a core reset %0d blocks into the job, with slots up to %0d linked",
+                       value, point, highest));
+
+      // Restart
+      unlinked = 0;
+      for (longint block = 0; block < job_block_count; block++)
+        if (!l1_image[job_block_base + 32'(2 * block)][181])
+          unlinked++;
+      restart_lines.delete();
+      recovery_pass = 1;
+      start_job(1);
+      finish_recovery(longint'(value) + unlinked);
+      recovery_pass = 0;
+      memory_writes = 0;
+      $display("reset after %0d own slots: OVERFLOW_NEXT read %0d, %0d blocks restarted without a link", point, value,
+               unlinked);
+    end
+    misses_total("recovery after a core reset");
+  endtask
+
+  task automatic finish_recovery(longint expected_next);
+    bit [31:0] value;
+    bit [31:0] addr;
+    bit [31:0] original;
+    bit [31:0] moved;
+    bit [511:0] expected;
+    bit [511:0] link_field;
+    longint slot;
+    wait_idle(20000 + 400 * job_block_count);
+    job_active = 0;
+    if (node_index < n_node)
+      miss($sformatf("node port: %0d of %0d lines after the restart", node_index, n_node));
+    if (job_reads != READS_PER_BLOCK * job_block_count)
+      miss($sformatf("%0d read requests for %0d blocks after the restart", job_reads, job_block_count));
+
+    // Own slots as the model wrote them but for LINK, and each linked slot
+    // holding that block's second half
+    link_field = 512'(16'hFFFF) << 165;
+    for (longint block = 0; block < job_block_count; block++) begin
+      addr = job_block_base + 32'(2 * block);
+      expected = exp_wr[wr_entry[addr]][511:0];
+      slot = longint'(l1_image[addr][180:165]);
+      original = job_overflow_base + 32'(2 * expected[180:165]);
+      moved = job_overflow_base + 32'(2 * slot);
+      if (!restart_lines.exists(addr))
+        miss($sformatf("block %0d: own slot not written after the restart", block));
+      else if (((l1_image[addr] ^ expected) & ~link_field) != 0)
+        miss($sformatf("block %0d: own slot line 0 differs from the model's beyond LINK", block));
+      else if (wr_entry.exists(addr + 1) && l1_image[addr + 1] != exp_wr[wr_entry[addr + 1]][511:0])
+        miss($sformatf("block %0d: own slot line 1 differs from the model's", block));
+      else if (expected[182])
+        for (int line = 0; line < 2; line++)
+          if (wr_entry.exists(original + line) && (!l1_image.exists(moved + line) ||
+              l1_image[moved + line] != exp_wr[wr_entry[original + line]][511:0])) begin
+            miss($sformatf("block %0d links overflow slot %0d, whose line %0d does not hold the block's second half",
+                           block, slot, line));
+            break;
+          end
+    end
+
+    // Registers as the model has them, except OVERFLOW_NEXT
+    for (int i = 0; i < n_checks; i++) begin
+      if (file_checks[i][37:32] == OVERFLOW_NEXT)
+        continue;
+      reg_read(file_checks[i][37:32], value);
+      if (value != file_checks[i][31:0])
+        miss($sformatf("after the restart: register %02h reads %08h, expected %08h", file_checks[i][37:32], value,
+                       file_checks[i][31:0]));
+    end
+    reg_read(OVERFLOW_NEXT, value);
+    if (value != expected_next)
+      miss($sformatf("OVERFLOW_NEXT reads %0d at the end of the restarted job, expected %0d", value, expected_next));
   endtask
 
   // Sensor-domain reset at its minimum length, started in each sens_clk cycle
@@ -1186,6 +1489,43 @@ module rfu_tb;
       end
     join
     skip_sensor_checks = 0;
+
+    all_ready(20);
+    misses = 0;
+    sensor_after_core_reset(0);
+    sensor_after_core_reset(8);
+    misses_total("measurement after a core reset");
+  endtask
+
+  // A core reset at its minimum length as a conversion is ending, swept over
+  // seven sens_clk periods in 40 points, and a new request a set number of
+  // cycles after rst_n rises. A conversion takes 20 sens_clk cycles, so a code
+  // that arrives sooner after its request belongs to the old one.
+  task automatic sensor_after_core_reset(int gap);
+    real start;
+    real requested;
+    real elapsed;
+    int stale;
+    stale = 0;
+    for (int point = 0; point < 40; point++) begin
+      start = $realtime;
+      reg_write(SENSOR_CTRL, 32'h1);
+      #(start + sensor_ns - 50.0 + 1.75 * point - $realtime);
+      next_cycle();
+      core_reset(CORE_RESET_CYCLES);
+      wait_cycles(gap);
+      requested = $realtime;
+      reg_write(SENSOR_CTRL, 32'h1);
+      sensor_wait(4.0 * sensor_ns + 2000.0, $sformatf("request %0d cycles after a core reset, point %0d", gap, point));
+      elapsed = $realtime - requested;
+      if (elapsed < CONVERSION_NS) begin
+        stale++;
+        miss($sformatf("SENSOR_CODE arrived %0.1f ns after a request %0d cycles after a core reset (point %0d), sooner than a conversion",
+                       elapsed, gap, point));
+      end
+    end
+    $display("request %0d cycles after a core reset: %0d of 40 points took the code of a request before the reset", gap,
+             stale);
   endtask
 
   // Both resets together at their minimum lengths, started in each sens_clk
@@ -1235,12 +1575,100 @@ module rfu_tb;
     end
   endtask
 
+  // Rate of the specified split shares, the read window with every block
+  // coarsened, and the rate under write back-pressure.
+  task automatic run_rate();
+    watchdog_cycles = 200000;
+    measure_blocks = 1;
+
+    // One block in eight split, with coarsened halves
+    all_ready(600);
+    rate_figure = "cycles_per_block_split8";
+    run_job(job_dir("rate", 1));
+
+    // Every block coarsened and written whole
+    all_ready(10);
+    measure_blocks = 0;
+    vbuf_watch = 1;
+    vbuf_faults = 0;
+    run_job(job_dir("rate", 2));
+    vbuf_watch = 0;
+    $display("%0d cycles with a return held while fewer than %0d blocks held vertex-buffer slots", vbuf_faults,
+             VBUF_SLOTS);
+
+    // wr_ready 40 cycles on and 40 off
+    all_ready(40);
+    measure_blocks = 1;
+    write_period = 80;
+    write_on = 40;
+    rate_figure = "cycles_per_block_write_gaps";
+    run_job(job_dir("rate", 3));
+
+    // One wr_ready stall in a steady run
+    all_ready(40);
+    measure_blocks = 0;
+    rate_figure = "";
+    load_job(job_dir("rate", 3));
+    start_job();
+    fork
+      finish_job();
+      write_stall(200);
+    join
+  endtask
+
+  // A stall of the write port in a steady run. At two lines in five cycles a
+  // stall of 200 cycles leaves more than STALL_DRAIN lines parked, and parked
+  // lines leave at one a cycle once wr_ready is 1.
+  localparam int STALL_DRAIN = 32;
+
+  task automatic write_stall(int length);
+    int gap;
+    int held;
+    int taken;
+    string counts;
+    while (own_slots_done < job_block_count / 3 && cycle - job_started < 20000)
+      next_cycle();
+    wr_force = 0;
+    wait_cycles(length);
+    wr_force = 1;
+    next_cycle();
+
+    // Edges from the first with wr_ready at 1
+    gap = -1;
+    held = 0;
+    taken = 0;
+    counts = "";
+    for (int i = 0; i < length; i++) begin
+      next_cycle();
+      if (s_wr_valid && s_wr_ready)
+        taken++;
+      else if (gap < 0)
+        gap = i;
+      if (s_rd_rsp_valid && !s_rd_rsp_ready)
+        held++;
+      if (i % 50 == 49) begin
+        counts = {counts, $sformatf(" %0d", taken)};
+        taken = 0;
+      end
+    end
+    wr_force = -1;
+    $display("after a %0d-cycle wr_ready stall: lines in each 50 cycles%s, first cycle without a line %0d, %0d cycles with a return held",
+             length, counts, gap, held);
+    if (gap >= 0 && gap < STALL_DRAIN)
+      fail($sformatf("no line written in cycle %0d after a %0d-cycle wr_ready stall, with lines still parked", gap,
+                     length));
+    if (held > STALL_DRAIN)
+      fail($sformatf("rd_rsp_ready is 0 with a return offered in %0d of the %0d cycles after a wr_ready stall", held,
+                     length));
+  endtask
+
   task automatic regs_map();
     bit [31:0] written [64];
 
-    // Reset values, including unmapped addresses
+    // Reset values, including unmapped addresses. OVERFLOW_NEXT has none.
     for (int addr = 0; addr < 64; addr++)
-      reg_expect(6'(addr), reset_value(6'(addr)), "reset value");
+      if (addr != OVERFLOW_NEXT)
+        reg_expect(6'(addr), reset_value(6'(addr)), "reset value");
 
     // Read and write
     for (int addr = BLOCK_BASE; addr <= PRECISION; addr++) begin
@@ -1268,10 +1696,13 @@ module rfu_tb;
     if (l1_accepts.size() != 0)
       fail("read requests without a job");
 
-    // Reset with the bus running, then the reset values again
+    // Reset with the bus running, then the reset values again and OVERFLOW_NEXT as written
     core_reset(40);
     for (int addr = 0; addr < 64; addr++)
-      reg_expect(6'(addr), reset_value(6'(addr)), "reset value after a core reset");
+      if (addr == OVERFLOW_NEXT)
+        reg_expect(6'(addr), written[addr] & reg_mask(6'(addr)), "OVERFLOW_NEXT after a core reset");
+      else
+        reg_expect(6'(addr), reset_value(6'(addr)), "reset value after a core reset");
   endtask
 
   // STATUS bits are cleared one at a time, only where the next job of the
@@ -1384,6 +1815,22 @@ module rfu_tb;
   // START
   initial begin
     req_force = -1;
+    wr_force = -1;
+    write_period = 0;
+    write_on = 0;
+    write_phase = 0;
+    offer_period = 0;
+    offer_on = 0;
+    l1_peak = 0;
+    l1_over = 0;
+    own_slots_done = 0;
+    vbuf_blocks = 0;
+    vbuf_watch = 0;
+    vbuf_faults = 0;
+    memory_writes = 0;
+    recovery_pass = 0;
+    saved_next = 0;
+    misses = 0;
     for (int port = 0; port < 4; port++) begin
       ready_pct[port] = 100;
       ready_state[port] = 0;
@@ -1468,6 +1915,7 @@ module rfu_tb;
       "reset_sens": run_reset_sens();
       "reset_both": run_reset_both("small");
       "regs": run_regs();
+      "rate": run_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
