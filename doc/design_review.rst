@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any unit was written,
 from three sides: ordinary traffic, limits with errors and mode changes, and
 budgets. Each row is a case that was worked by hand and showed a fault, with
 the fix that the plan and the specification now carry and the test or run
-that covers it. A second reading of the plan added rows S1 to S3, and rows P1
-and P2 came from writing the specification.
+that covers it. A second reading of the plan added rows S1 to S3, rows P1
+and P2 came from writing the specification, and rows V1 to V6 came from runs
+of the RTL against the specification after its first layout.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ and P2 came from writing the specification.
      - Holding a vertex-buffer slot from request to lane read allows 32 blocks
        in flight, about 10 cycles a block at a 300-cycle round trip.
      - serious
-     - Requests are limited by the 128 record slots (640 lines). Vertex-buffer
+     - Requests are limited to 640 lines in flight (128 blocks). Vertex-buffer
        rows are taken on arrival.
      - bench run ``workload`` at 300 cycles of latency
    * - R3
@@ -112,8 +113,8 @@ and P2 came from writing the specification.
        cleared its link.
      - serious
      - A block keeps ``LINK`` for life with a separate ``SPLIT`` bit.
-       ``OVERFLOW_NEXT`` is a readable and writable register that software
-       saves and restores across resets and meshes.
+       ``OVERFLOW_NEXT`` is a readable and writable register that keeps its
+       value through a core reset and that software restores across meshes.
      - bench run ``frames``
    * - S3
      - Requests accepted in the synchroniser delay after ``rst_n`` falls return
@@ -136,11 +137,56 @@ and P2 came from writing the specification.
      - The specification computes the extent on the grid of the larger
        coordinate and tries two exponents, so every child box fits 8 bits.
      - model self-check; bench run ``nodes``
+   * - V1
+     - From ``OVERFLOW_NEXT`` 65534 with ``OVERFLOW_LIMIT`` 0x10000 the count
+       wrapped, and slots 0 to 3 were handed out again.
+     - serious
+     - Slot 65,535 is never handed out and the count stops there.
+     - bench run ``overflow``
+   * - V2
+     - A core reset in mid-job cleared ``OVERFLOW_NEXT`` while the slots that
+       the job had linked stayed in memory.
+     - serious
+     - ``OVERFLOW_NEXT`` keeps its value through a core reset.
+     - bench runs ``reset_core`` and ``regs``
+   * - V3
+     - A core reset shorter than a ``sens_clk`` period could go unseen by the
+       sensor side, which then acknowledged the old conversion to the next
+       request.
+     - serious
+     - A core reset sets a flush that the sensor side echoes before the core
+       raises a request.
+     - bench run ``reset_sens``
+   * - V4
+     - A block's record credit returned with its position lines still out,
+       so 643 lines could be in flight.
+     - moderate
+     - The fetcher counts lines in flight and starts a block only with room
+       for its five.
+     - bench run ``ready``
+   * - V5
+     - Split blocks cost a lane cycle each, and split decisions take 6 + 2k
+       cycles for k coarsening steps, so the plan's split workloads ran at
+       5.25 and 5.35 cycles a block.
+     - serious
+     - Passes take the lanes as the last row is read, which meets the rate
+       with one block in four split. One in eight with coarsened halves
+       stays at 5.30, which needs faster decisions than the core has room
+       for.
+     - bench run ``workload``; ``make rate``
+   * - V6
+     - Under write back-pressure, parked lines left at one every six cycles
+       and arriving lines stopped behind them.
+     - serious
+     - Lines take three rows and are read back at one every three cycles,
+       the most that the staging pair moves. Five cycles a block under
+       back-pressure cannot be met with that pair.
+     - ``make rate``
 
 Cases worked that showed no fault: the position lines into four vertex-buffer
 rows, memory use per block in the steady state, the node line format, the
 exponent, width and offset rule across zero, the bus stations through reset,
-the sensor handshake under each reset, ``wr_ready`` and ``rd_req_ready`` held
-low, ``shift`` mode with the clock gates, macro areas and the outline, pin
+the sensor handshake under a sensor-domain reset, ``rd_req_ready`` held low,
+``shift`` mode with the clock gates, macro areas and the outline, pin
 counts on every edge, bus tracks over the macros, port and register budgets,
 the SLVT share and the size check.

@@ -1,7 +1,7 @@
 Integration of rfu
 ==================
 
-``rfu`` is one flat hard block in ASAP7, 287.712 by 181.440 um, with its core
+``rfu`` is one flat hard block in ASAP7, 289.008 by 180.630 um, with its core
 clock ``clk`` at 833 ps, the sensor clock ``sens_clk`` at 10 ns, 16 SRAM
 macros, the thermal and droop sensor and the two stations of the cluster's
 return bus. Signals use M1 to M7, and the block's own supply straps use M8 and
@@ -10,8 +10,10 @@ gives what the chip needs to place, time, feed and test the block.
 
 The block is not signed off. Every figure below comes from the first full
 sign-off run, layout of commit 7316fc4 (detailed route without the ECO stage),
-and the hand-off views of that run. Each table names where its figures come
-from, so that it can be refreshed from the next run. Timing through the SRAMs
+and the hand-off views of that run. That layout had a die of 287.712 by
+181.440 um, so its east and north edge positions and pin positions will move
+in the next layout. Each table names where its figures come from, so that it
+can be refreshed from the next run. Timing through the SRAMs
 rests on their typical-only models and carries a 10% derate, so it is an
 estimate.
 
@@ -258,9 +260,9 @@ clock and is then used synchronously.
      - Alone, it
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - clears the core: registers, the job, the read window, parked lines,
-       open nodes and the core side of the sensor handshake. The sensor side
-       finishes its handshake and returns to idle.
+     - clears the core: registers other than ``OVERFLOW_NEXT``, the job, the
+       read window, parked lines, open nodes and the core side of the sensor
+       handshake. The sensor side finishes its handshake and returns to idle.
    * - ``sens_rst_n``
      - 4 ``sens_clk`` cycles
      - clears the sensor side of the handshake and the sensor's request. The

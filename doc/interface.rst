@@ -7,7 +7,7 @@ programs a job through the register port and starts it. For each block of the
 job the unit reads the block's two 64-byte lines and its three lines of new
 positions, re-encodes the block against a new frame, writes it back in place
 and folds its box into the parent node. Every address on the memory ports is a
-64-byte line address.
+64-byte line address, and addresses are computed modulo 2\ :sup:`32`.
 
 This document gives what is seen at the ports and registers. The plan gives the
 floorplan, clocking and derivations.
@@ -121,8 +121,9 @@ Read ordering and the L1 contract
 
 - Returns come back in the order of the requests, one 512-bit line for each
   request. The unit matches them by order alone.
-- The unit issues the five requests of a block back to back and holds at most
-  640 lines (128 blocks) in flight.
+- The unit issues the five requests of a block back to back, in any order, and
+  holds at most 640 lines (128 blocks) in flight. A line is in flight from the
+  cycle in which its request is accepted until its return is taken.
 - The L1 discards the return of every request that it accepted before
   ``rst_n`` rises at the end of a reset. This includes requests accepted while
   ``rst_n`` is already 0, since the unit's request register is cleared only
@@ -140,7 +141,8 @@ performs the access once and raises ``cfg_ack``, with ``cfg_rdata`` valid for
 a read, while ``cfg_req`` stays 1. The requester then lowers ``cfg_req``, and
 the unit lowers ``cfg_ack``. ``cfg_req`` may rise again in the cycle after
 ``cfg_ack`` is seen low. ``cfg_rdata`` is 0 while ``cfg_ack`` is 0, and for a
-write. ``cfg_ack`` rises two to four cycles after ``cfg_req``.
+write. ``cfg_ack`` rises two to four cycles after ``cfg_req`` rises and falls
+two to four cycles after ``cfg_req`` falls.
 
 Bus stations
 ~~~~~~~~~~~~
@@ -173,8 +175,8 @@ listed is ignored and a read returns 0. Bits not named read 0.
      - R, W1C
      - 0
      - bit 0 ``BUSY``; bit 1 ``NODE_DROPPED``; bit 2 ``NODE_UNWRITTEN``;
-       bit 3 ``PRECISION_LOST``; bit 4 ``OVERFLOW_FULL``. Writing 1 to bits 1
-       to 4 clears them.
+       bit 3 ``PRECISION_LOST``; bit 4 ``OVERFLOW_FULL``. Bits 1 to 4 hold
+       until they are written with 1 or reset, and a job start leaves them.
    * - 0x02
      - ``BLOCK_BASE``
      - RW
@@ -203,13 +205,14 @@ listed is ignored and a read returns 0. Bits not named read 0.
    * - 0x07
      - ``OVERFLOW_NEXT``
      - RW
-     - 0
+     - none
      - next free overflow slot (bits 15:0)
    * - 0x08
      - ``OVERFLOW_LIMIT``
      - RW
      - 0
-     - number of overflow slots (bits 16:0, at most 65,535 are usable)
+     - number of overflow slots (bits 16:0). Only slots 0 to 65,534 are
+       handed out, so at most 65,535 are usable.
    * - 0x09
      - ``PRECISION``
      - RW
@@ -257,18 +260,26 @@ listed is ignored and a read returns 0. Bits not named read 0.
      - unit identifier
 
 Counters at 0x0A to 0x0E are cleared when a job starts and saturate at
-2\ :sup:`24` - 1.
+2\ :sup:`24` - 1. While a job runs, the counters and ``OVERFLOW_NEXT`` never go
+back, and all of them are exact once ``BUSY`` reads 0. ``SPLIT_COUNT``,
+``PRECISION_COUNT`` and ``OVERFLOW_NEXT`` may count a block, or its slots, at any
+time from the return of its last line to its last write.
 
 Writes during a job
 ~~~~~~~~~~~~~~~~~~~
 
 While ``BUSY`` is 1, writes to ``CTRL`` and to 0x02 to 0x09 are acknowledged
 and ignored. The job uses the values held when it started. ``OVERFLOW_NEXT``
-advances as the job allocates slots and may be read at any time. Software
-saves ``OVERFLOW_NEXT`` after a job and writes it back after a reset or when it
-changes meshes, so that slots already linked are never handed out again.
+advances as the job allocates slots and may be read at any time.
 
-A job with ``BLOCK_COUNT`` of 0 sets ``BUSY`` for a few cycles and writes
+``OVERFLOW_NEXT`` has no reset and is unknown at power-up. A core reset, even
+in mid-job, leaves it at or past every slot that a block links in memory, so
+no linked slot is handed out again. A slot taken by a block that the reset cut
+short may be left unused. Software writes ``OVERFLOW_NEXT`` before a mesh's
+first job and when it changes meshes, restoring the value that it saved when
+it last left that mesh. It does not write ``OVERFLOW_NEXT`` after a core reset.
+
+A job with ``BLOCK_COUNT`` of 0 sets ``BUSY`` for at most 64 cycles and writes
 nothing.
 
 Sensor requests
@@ -276,18 +287,32 @@ Sensor requests
 
 Writing 1 to ``SENSOR_CTRL`` bit 0 while a measurement is pending is ignored.
 When the measurement completes, ``SENSOR_CODE`` takes the new code, bit 31 is
-set, and the pending bit clears. The code crosses to ``clk`` as held data behind
-a four-phase request and acknowledge, each synchronised by two flip-flops.
+set, and the pending bit clears. The code comes from a conversion that began
+after the request was written, also when either domain was reset in between.
+The code crosses to ``clk`` as held data behind a four-phase request and
+acknowledge, each synchronised by two flip-flops.
 
 A reset of the sensor domain alone restarts a pending measurement, which then
-completes normally. A reset of the core alone drops the request. The sensor
-side then lowers its acknowledge and returns to idle, and the core raises no
-new request until it sees that acknowledge low.
+completes normally.
+
+A reset of the core drops the request and sets a flush, which crosses to
+``sens_clk`` through two flip-flops. While the sensor side sees the flush, it
+holds ``meas_req`` and its acknowledge at 0, which abandons any conversion, and
+it answers with a flush acknowledge through two more flip-flops. The core
+clears the flush when that acknowledge arrives and raises no request until it
+has seen it fall again. A measurement written in that time stays pending, and
+its request is raised at most 8 ``sens_clk`` cycles and 8 ``clk`` cycles after
+``rst_n`` rises, or after ``sens_rst_n`` rises if the sensor domain leaves
+reset later. The flush does not depend on the length of ``rst_n`` or on the
+ratio of the two clocks. While ``sens_clk`` is stopped the core works
+normally, and a measurement stays pending until ``sens_clk`` runs again.
 
 The sensor ``td_sensor`` samples ``meas_req`` on ``sens_clk``. While it is 1,
 the sensor raises ``code_valid`` after its conversion time, with ``code``
 stable, and holds both until ``meas_req`` falls. It lowers ``code_valid`` in
-the cycle after it sees ``meas_req`` at 0.
+the cycle after it sees ``meas_req`` at 0. A conversion that ``meas_req``
+leaves before ``code_valid`` rises is abandoned, and the next rise of
+``meas_req`` starts a new one.
 
 Number encoding
 ---------------
@@ -383,8 +408,10 @@ Input blocks must hold vertex indices below ``VCOUNT``, and counts within their
 ranges. The unit reads only the header's topology fields (``VCOUNT``,
 ``TCOUNT``, ``PARENT``, ``CHILD``, ``CHILDREN``, ``LINK``, ``LINKED``), the vertex
 IDs and the triangles. The old frame and offsets are not read. Blocks outside
-these ranges produce undefined slot contents, but the unit still writes the
-same lines and keeps its rate.
+these ranges produce undefined slot contents. Such a block writes line 0 of its
+own slot, line 1 as its contents need and, if it splits, its overflow slot,
+each line once and in the order of a legal block, and no other line on the
+write port. It takes up to 48 cycles.
 
 Positions
 ~~~~~~~~~
@@ -414,7 +441,8 @@ The unit applies these steps to each block, in block order.
 2. The step exponent of an axis is
    ``e = max(bmax, 24) - 23 + PRECISION``, where ``bmax`` is the larger
    exponent field of ``lo`` and ``hi``. The rounding error is then at most
-   ``2^(PRECISION - 1)`` units in the last place of the largest coordinate.
+   half a step, ``2^(e - 128)``, which is ``2^(PRECISION - 1)`` units in the
+   last place of the largest coordinate when ``bmax`` is 24 or more.
 3. The origin index is ``qlo = q(lo, e)`` and the largest offset
    ``d = q(hi, e) - qlo``. The width is ``max(10, bits(d))``, where ``bits(0) = 0``.
    The origin is ``qlo`` on grid ``e``. The offset of a vertex is
@@ -436,9 +464,9 @@ slot's size. If it fits, it is written unsplit. If it does not fit and
   counts the whole topology. Half B goes to an overflow slot. Each half is
   encoded by steps 1 to 5 on its own vertex set.
 - The overflow slot is ``LINK`` if ``LINKED`` is 1. Otherwise it is
-  ``OVERFLOW_NEXT``, provided that is below ``OVERFLOW_LIMIT``; the block then
-  takes it, with ``LINK`` set to it and ``LINKED`` set, and ``OVERFLOW_NEXT``
-  advances by one.
+  ``OVERFLOW_NEXT``, provided that is below ``OVERFLOW_LIMIT`` and below
+  65,535. The block then takes it, with ``LINK`` set to it and ``LINKED`` set,
+  and ``OVERFLOW_NEXT`` advances by one.
 - With ``LINKED`` 0 and no slot left, the block is not split. It is written
   whole by step 5, with ``SPLIT`` 0, and ``OVERFLOW_FULL`` is set in
   ``STATUS``.
@@ -507,8 +535,8 @@ Open nodes
 ~~~~~~~~~~
 
 A node is opened by the first leaf that names it and is written when the
-number of leaves it has received reaches the ``CHILDREN`` field of the leaf
-just received. The node's child count field is that ``CHILDREN``. The
+number of leaves it has received reaches or exceeds the ``CHILDREN`` field of
+the leaf just received. The node's child count field is that ``CHILDREN``. The
 unit keeps at most 16 open nodes. A leaf that names a 17th node drops the
 oldest open node unwritten, counts it in ``NODES_DROPPED`` and sets
 ``NODE_DROPPED``. Nodes still open when the job's last leaf has been
@@ -523,9 +551,10 @@ Job
 
 Writing ``START`` with ``BUSY`` 0 latches the job registers and sets ``BUSY``.
 The unit reads blocks 0 to ``BLOCK_COUNT - 1`` in order and writes each. ``BUSY``
-clears after the last line of the job has been handed to the write and node
-ports and the open nodes have been dropped. ``BLOCKS_DONE`` counts a block when
-its own slot's last line is transferred.
+clears once the open nodes have been dropped and every line of the job has
+been transferred on the write and node ports, at most 64 cycles after the last
+of those lines. ``BLOCKS_DONE`` counts a block when its own slot's last line is
+transferred.
 
 Resets
 ------
@@ -541,19 +570,25 @@ of its own clock and then used synchronously.
      - Clears
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - all core state: registers, the job, the read window, parked lines, open
-       nodes, the core side of the sensor handshake
+     - all core state except ``OVERFLOW_NEXT``: registers, the job, the read
+       window, parked lines, open nodes, the core side of the sensor
+       handshake. It sets the sensor flush, which clears the sensor side after
+       ``rst_n`` rises.
    * - ``sens_rst_n``
      - 4 ``sens_clk`` cycles
      - the sensor side of the handshake and the sensor's request
 
-After ``rst_n`` rises the core takes up to 4 ``clk`` cycles to leave reset, and
-an access to the register port in that time is answered once reset has ended.
+After ``rst_n`` rises the core takes up to 4 ``clk`` cycles to leave reset. A
+register request raised while ``rst_n`` is 0, or in those cycles, is answered
+once reset has ended. A request raised in the cycle in which ``rst_n`` falls
+may in addition be acknowledged for one cycle at the second ``clk`` edge after
+the fall.
 ``rd_req_valid``, ``wr_valid``, ``node_valid``, ``cfg_ack`` and ``rd_rsp_ready``
 are 0 from the third ``clk`` edge after ``rst_n`` falls until the job or
 access that follows reset. Memory contents are not cleared, and a write that
 was parked when reset came is lost.
 
 A reset of the sensor domain alone leaves the core running. A reset of the core
-alone leaves the sensor domain to finish its handshake and return to idle. The
-bus stations are not reset.
+alone returns the sensor side to idle through the flush (see Sensor requests),
+so the minimum length of ``rst_n`` needs no ``sens_clk`` cycles. The bus
+stations are not reset.

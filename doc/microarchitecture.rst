@@ -103,6 +103,10 @@ its domain's synchroniser. Widths are those of the streams below.
      - ``d``, ``q`` (parameter ``WIDTH``), no reset
    * - ``rfu_sync``
      - ``d``, ``q`` (parameter ``WIDTH``), no reset
+   * - ``rfu_grid_index``
+     - ``value[31:0]``, ``exponent[7:0]``, ``mode[1:0]`` (0 for ``q``, 1 for
+       ``qf``, 2 for ``qc``, 3 unused), ``index[25:0]``, no clock. It is not
+       instantiated in ``rfu``.
    * - ``td_sensor``
      - ``ref_clk``, ``meas_req``, ``code[9:0]``, ``code_valid``; supplies
        ``VDD`` and ``VSS`` in its LEF only
@@ -235,10 +239,13 @@ The four banks move 128 bits a cycle, so parking or fetching a block takes at
 most eight cycles, which only split blocks pay. Routing every block's topology
 through these 32-bit memories would need 704 bits of port traffic a block,
 more than five cycles of the four ports together, which is why they serve only
-the split path. The split engine takes the lanes when no unsplit block is ready
-for them or when the queue is full, and runs a parked block's overflow pass and
-then its own pass without a break. Decisions stall only while the queue is full
-or the previous split block is still being parked.
+the split path. The split engine takes the lanes when no unsplit pass is
+waiting to be read, or when the queue is full. It already takes them in the
+cycle that reads the last waiting row, so the lanes do not idle, unless an
+unsplit block's frame is one cycle from its decision. It yields to an unsplit
+block whose frame is decided in the same cycle, and runs a parked block's
+overflow pass and then its own pass without a break. Decisions stall only while
+the queue is full or the previous split block is still being parked.
 
 Topology (``u_encode`` to ``u_writer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,6 +271,10 @@ in row order, after its slot header. Vertex ``4r + j`` is at ``48j``, with the
 x offset in bits 15:0, y in 31:16 and z in 47:32 of its field, zero above its
 width. Vertices outside ``slot_mask`` carry any value.
 
+The lanes cannot stall. A row that finds the output register still offered
+is dropped with the rows behind it, and they are read again from the vertex
+buffer.
+
 Leaf box (``u_encode`` to ``u_refit``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -279,6 +290,34 @@ Sensor (``u_cfg`` to ``u_sensor_if``)
 ``sensor_seen``. ``u_sensor_if`` drives ``meas_req`` of ``u_sensor`` and reads
 its ``code[9:0]`` and ``code_valid`` in the ``sens_clk`` domain.
 
+Output staging
+--------------
+
+``u_writer.u_stage`` (``rfu_line_stage``) owns the write port. A packed line
+goes straight into the output register when the port is free and nothing is
+staged. Otherwise it waits in the skid entry, and while the port is held it is
+parked in the staging pair ``u_writer.u_stage_bank0`` and ``_bank1``, whose
+two 128-bit words form one 256-bit row. Line ``n`` of the ring takes rows
+``3n`` (data bits 255:0), ``3n + 1`` (data bits 511:256) and ``3n + 2``
+(address in bits 31:0, block-end flag in bit 32) for ``n`` from 0 to 84. A
+line that can go straight to the port before its third row is written leaves
+its rows unused.
+
+Read-back has priority over parking, and no read starts while the port is
+held. The three rows of a line are read in consecutive cycles and land in their
+parts of the output register, and ``wr_valid`` rises with the address row. The
+next line's first row is read as the current line's first row lands, so it
+lands when the current line is presented. If the port holds that line, the row
+is dropped (``replay``) with the two rows behind it, ``read_base`` steps back
+one line and the line is read again once the port is free. A line counts
+against the 85 until its first row is taken, because a replay reads it again.
+The port counts as staged while a line is parked or a row is in flight, so that
+no line overtakes a parked one.
+
+The data selects of the output register come from flip-flops. ``wr_ready``
+reaches its load enables and, through the read, replay and parking decisions,
+the staging port's enables and address select.
+
 Resets and clocks
 -----------------
 
@@ -289,8 +328,9 @@ has a ``WIDTH`` parameter and no reset, and its first stage feeds only its
 second. The handshake of ``u_sensor_if`` uses it as well.
 
 Datapath registers may go without reset where no control output depends on
-their value after reset. The scan ports stand in the RTL with ``scan_out``
-tied to 0. Chains are inserted after placement.
+their value after reset. ``u_cfg.overflow_next`` also has no reset, so that a
+core reset keeps the overflow slots already handed out. The scan ports stand
+in the RTL with ``scan_out`` tied to 0. Chains are inserted after placement.
 
 Rate
 ----

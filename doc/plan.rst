@@ -48,21 +48,40 @@ cycles and one decision cycle for each coarsening step ``c``, so a split share
 ``s`` is carried at five cycles a block while ``4 (1 - s) + (8 + c) s <= 5``,
 that is ``s <= 1 / (4 + c)``. We specify the rate for a split share of one
 block in eight with up to four coarsening steps, or one in four with none. The
-sustained workload of the testbench splits exactly one block in eight.
+sustained workload of the testbench splits exactly one block in eight, and its
+workload run also checks one block in four split with none.
 
-With ``LANES`` set to 2 a block takes eight lane cycles, and with 3 it takes
-six, so the rate becomes eight or six cycles a block. ``LANES`` is set at the
-trial synthesis to the count whose placed size lies nearest 50,000 cells.
+The lane count is not the only limit. A split block's decision tries its two
+halves in turn, one frame a cycle, so it takes about 6 + 2k cycles for k
+coarsening steps on one half, and the input buffer stages one record, so
+decisions cannot run ahead to make this up. The RTL meets five cycles a block
+with one block in four split and no coarsening (5.00), but with one in eight
+and up to four steps it runs at 5.30 (``make rate``).
+
+With ``LANES`` set to 2 or 3 the lanes take two cycles for each row of four
+vertices, so a block takes eight lane cycles and the rate of blocks that are not
+split becomes eight cycles a block. ``LANES`` is set at the trial synthesis to
+the count whose placed size lies nearest 50,000 cells.
+
+The write port's two lines in five cycles assume that ``wr_ready`` stays high.
+Lines that the port refuses are parked in the output staging, which moves far
+less than a line a cycle, so write back-pressure costs rate, as derived under
+Output staging.
 
 Read window
 ~~~~~~~~~~~
 
-The fetcher issues a block's five requests while one of the 128 record slots
-of the input buffer is free, so up to 640 lines are in flight. At five cycles
-a block this covers 640 cycles of return latency, above the L1's round trip of
-about 600 cycles under load. Returns are taken in order. Position lines need a
-vertex-buffer slot, and ``rd_rsp_ready`` falls only while all 32 slots are in
-use.
+The fetcher starts a block's five requests only while one of the 128 record
+slots of the input buffer is free and at most 635 lines are in flight, so no
+more than 640 lines are ever in flight. A line is counted from its request
+until the cycle after its return is taken. At five cycles a block the window
+covers about 640 cycles of return latency, above the L1's round trip of about
+600 cycles under load. Returns are taken in order. Position lines need a
+vertex-buffer slot, and ``rd_rsp_ready`` falls while all 32 slots are in use.
+It also falls while the gather waits for the encoder, which takes one box
+ahead of its decisions. A block that coarsens takes 4 + k decision cycles for
+k steps, so when every block coarsens the read port runs at the decision rate
+and ``rd_rsp_ready`` falls with as few as five slots in use.
 
 Block fit limits
 ----------------
@@ -141,7 +160,7 @@ figure through them is an estimate that carries a 10% derate.
    * - output staging
      - ``fakeram_256x128``
      - 2
-     - 128 lines
+     - 85 lines of three 256-bit rows
      - lines parked while ``wr_ready`` is 0
    * - partial nodes
      - ``fakeram7_64x256``
@@ -153,6 +172,39 @@ A fakeram macro's clock-to-output is 218 ps, or 240 ps with the derate. Every
 wrapper registers both the macro's inputs and its read data, so no macro pin
 shares a cycle with pipeline logic. A read returns in the third cycle after it
 is presented.
+
+Output staging
+~~~~~~~~~~~~~~
+
+The staging pair is addressed as one memory of 256 rows of 256 bits, with one
+read or one write a cycle. A parked line is 545 bits (the data, the 32-bit
+address and the block-end flag), so it takes three rows and the pair holds 85
+lines. A line starts to park only while the write port is held, and it parks
+at one row a cycle, or one line every three cycles. A new line goes behind the
+parked lines, so lines leave in the order in which they were packed.
+
+Parked lines are read back at one line every three cycles, which is all that
+the pair can move. The rows land straight in the output register. A line's
+first row is read while the line ahead of it is still landing, so that it
+lands in the first cycle in which that line can be taken. If ``wr_ready`` is 0
+in that cycle, the rows in flight are dropped and the line is read again once
+the port takes the held line. The first line read after a hold therefore
+reaches the port six cycles after the held line leaves.
+
+At the rate a line arrives every 2.5 cycles. The output register and the skid
+entry hold two lines, so the rate absorbs a write stall of five cycles. In a
+longer stall lines park more slowly than they arrive, and the lanes stop part
+of the time. A stall of ``S`` cycles parks about ``S / 3`` lines, whose
+read-back takes about ``S`` more cycles in which no new line moves. The lanes
+then catch up at four cycles a block on blocks already fetched, so a job loses
+about ``S`` cycles in all.
+
+The port's spare rate does not help here. With ``wr_ready`` high for half of
+the time, the port must carry 0.8 lines a cycle while it is ready, and every
+line parked while it was low comes from the pair at one in three cycles.
+Draining parked lines at one a cycle while new lines park behind them needs
+staging that stores and reads back 1.4 lines a cycle, about 760 bits, three
+times what the pair moves.
 
 Clocks, resets and modes
 ------------------------
@@ -302,10 +354,11 @@ The outline is a rectangle of 1.6 to 1 with the long edges north and south, at
 1,556 um2 and the sensor at 140 um2). The architecture estimated 5,500 um2 of
 standard cells, which would give a core of 232 by 145 um. The synthesised
 netlist holds about 14,100 um2 of standard cells instead (about 101,500
-cells, a quarter of them flip-flops), so the core is 283.392 by 177.120 um and
-the die 287.712 by 181.440 um (52,202 um2), at 52.5% utilisation and a ratio
-of 1.600. These figures come from the netlist frozen with the RTL and are fixed
-in the floorplan script.
+cells, a quarter of them flip-flops). The die is 289.008 by 180.630 um
+(52,203.5 um2), a ratio of 1.600, and the core inside its 2.16 um margin is
+284.688 by 176.310 um, 659 macro-grid steps by 653 rows, at 52.5% utilisation.
+These figures come from the netlist frozen with the RTL and are fixed in the
+floorplan script.
 
 Data flows from north to south. Read returns enter at the north edge beside
 the input buffer and the vertex buffer. The lanes sit below the vertex buffer

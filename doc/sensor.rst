@@ -183,10 +183,15 @@ The core raises a four-phase request, the sensor side answers with an
 acknowledge, and each passes a two-flop synchroniser of the receiving clock.
 The sensor side holds the 10-bit code in ``u_sensor_if.code_held`` from
 before its acknowledge rises until the core drops its request, so the code
-crosses as qualified data. The SDC bounds each crossing path by one ``clk``
-period (833 ps, ``set_max_delay -ignore_clock_latency``) and removes its hold
-check. The sign-off ``crossings`` check found 14 crossings (2 for the resets,
-2 for the synchronisers, 10 for the held code) and none without an entry.
+crosses as qualified data. A second pair of synchronisers carries the flush
+that a core reset sets (``core_flush``) and the sensor side's answer
+(``sens_flush_ack``). The SDC bounds each crossing path by one ``clk`` period
+(833 ps, ``set_max_delay -ignore_clock_latency``) and removes its hold check.
+On the layout of commit 7316fc4, which has no flush, the sign-off
+``crossings`` check found 14 crossings (2 for the resets, 2 for the
+synchronisers, 10 for the held code) and none without an entry. The flush
+synchronisers are listed in the sign-off configuration but have not yet been
+through that check.
 
 .. list-table:: Crossing paths (first sign-off run, layout of commit 7316fc4)
    :header-rows: 1
@@ -211,8 +216,17 @@ path into that flop is the scan path into its scan input (685.9 ps at SS).
 The minimum reset lengths follow from the synchronisers. ``rst_n`` must stay
 low for 8 ``clk`` cycles and ``sens_rst_n`` for 4 ``sens_clk`` cycles. A reset
 of the sensor domain alone restarts a pending measurement, which then completes
-normally. A reset of the core alone drops the request, and the core raises no
-new one until it sees the acknowledge low.
+normally.
+
+A core reset at its minimum length is shorter than one ``sens_clk`` period, so
+the sensor side may not see the request fall. The core reset therefore sets
+``core_flush``, which holds ``meas_req`` and ``sens_ack`` at 0 on the sensor
+side until ``sens_flush_ack`` answers it, and the core raises its next request
+only after that answer has fallen again. The first conversion after a core
+reset then belongs to the new request, whatever the length of the reset and
+the ratio of the clocks. The wait that this adds is bounded in the interface
+specification, section Sensor requests. With ``sens_clk`` stopped a
+measurement stays pending while the core works normally.
 
 Views
 -----
@@ -245,8 +259,9 @@ figure in this note that depends on the sensor is an estimate.
      - synthesis and the ``equiv`` check, which keep it as a black box
    * - behavioural model, ``views/models/td_sensor.sv``
      - the handshake of the interface specification, with a conversion time
-       of 20 ``ref_clk`` cycles and a code that counts completed
-       measurements
+       of 20 ``ref_clk`` cycles and a code that is 0 for the first
+       measurement completed after power-up and rises by one with each later
+       one
      - the bench on the RTL and on both netlists (``gatesim``, 22 of 22
        runs) and the ``macros`` model check
 

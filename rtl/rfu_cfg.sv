@@ -105,10 +105,12 @@ module rfu_cfg
     end
   end
 
+  // Slot allocation
+  // overflow_next has no reset, so that the slots linked before a core reset
+  // in mid-job are not handed out again. The encoder never takes slot 65,535,
+  // so the count stops there.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      overflow_next <= '0;
-    end else if (overflow_take) begin
+    if (overflow_take) begin
       overflow_next <= overflow_next + 16'd1;
     end else if (idle_write && (addr_q == REG_OVERFLOW_NEXT)) begin
       overflow_next <= wdata_q[15:0];

@@ -132,6 +132,32 @@ module rfu_encode_ctl
     end
   endfunction
 
+  // Size term of one axis, the vertex count times its width code
+  function automatic logic [7:0] term_of(input logic [2:0] code, input logic [4:0] count, input logic [7:0] multiple [3]);
+    case (code)
+      3'd1: term_of = {3'd0, count};
+      3'd2: term_of = {2'd0, count, 1'b0};
+      3'd3: term_of = multiple[0];
+      3'd4: term_of = {1'd0, count, 2'b00};
+      3'd5: term_of = multiple[1];
+      3'd6: term_of = multiple[2];
+      default: term_of = 8'd0;
+    endcase
+  endfunction
+
+  // 511 minus what a limit leaves after one term, clamped to 0 to 512
+  function automatic logic [9:0] room_of(input logic [11:0] limit, input logic [7:0] term);
+    logic [12:0] left;
+    left = {limit[11], limit} - {5'd0, term};
+    if (left[12]) begin
+      room_of = 10'd512;
+    end else if (left[11:9] != 3'd0) begin
+      room_of = 10'd0;
+    end else begin
+      room_of = {1'b0, ~left[8:0]};
+    end
+  endfunction
+
   // Slot header of a frame. The topology fields are given for an own slot and zero otherwise.
   function automatic logic [HEADER_BITS-1:0] header_of(
     input logic [FRAME_BITS-1:0] frame,
@@ -191,7 +217,7 @@ module rfu_encode_ctl
   logic [16:0]            next_link_low;
   logic [31:0]            next_link_addr;   // line 0 of overflow slot OVERFLOW_NEXT
   logic [31:0]            overflow_addr;    // line 0 of the block's overflow slot
-  logic                   overflow_available;   // OVERFLOW_NEXT is below OVERFLOW_LIMIT
+  logic                   overflow_available;   // OVERFLOW_NEXT is below OVERFLOW_LIMIT and 65,535
 
   assign block_vcount = block_record[R_VCOUNT +: 5];
   assign block_tcount = block_record[R_TCOUNT +: 5];
@@ -275,7 +301,7 @@ module rfu_encode_ctl
     record_link_addr <= {overflow_base[31:16] + {15'd0, record_link_low[16]} + {15'd0, block_record[R_LINK + 15]}, record_link_low[15:0]};
     next_link_low <= {1'b0, overflow_base[15:0]} + {1'b0, overflow_next[14:0], 1'b0};
     next_link_addr <= {overflow_base[31:16] + {15'd0, next_link_low[16]} + {15'd0, overflow_next[15]}, next_link_low[15:0]};
-    overflow_available <= ({1'b0, overflow_next} < overflow_limit);
+    overflow_available <= ({1'b0, overflow_next} < overflow_limit) && (overflow_next != 16'hFFFF);
   end
 
   // ===========================================================================
@@ -327,6 +353,7 @@ module rfu_encode_ctl
   logic [4:0]     e1_distance [6];
 
   logic           e2_valid;
+  logic           e2_whole;         // a whole-block frame is in stage 2
   logic           e2_parity;
   logic [1:0]     e2_set;
   logic [4:0]     e2_k;
@@ -343,7 +370,7 @@ module rfu_encode_ctl
   logic [2:0]     e2_over;
   logic [4:0]     e2_count;
   logic [7:0]     e2_multiple [3];
-  logic [11:0]    e2_limit;
+  logic [9:0]     e2_room [7];      // per z code, 511 - (limit - z term), within 0 to 512
   logic [2:0]     e2_code [3];      // width minus 10 per axis
 
   logic           e3_live;          // the result counts, see RESULTS
@@ -424,10 +451,13 @@ module rfu_encode_ctl
 
   // Before the whole block's first result is known, the halves of a block
   // that may split, or the coarser frames of one that cannot, are tried
-  // ahead. A whole frame sent back by a replay is issued first.
-  assign want_whole = (block_mode != MODE_SPLIT) && !resolved[SET_WHOLE] && !issue_count[SET_WHOLE][5] && ((block_mode == MODE_WHOLE) || block_single || (issue_count[SET_WHOLE] == 6'd0));
-  assign want_a = (block_mode != MODE_WHOLE) && !block_single && !resolved[SET_A] && !issue_count[SET_A][5];
-  assign want_b = (block_mode != MODE_WHOLE) && !block_single && !resolved[SET_B] && !issue_count[SET_B][5];
+  // ahead. A whole frame sent back by a replay is issued first. The halves
+  // follow the mode once it is known, because OVERFLOW_NEXT can change
+  // while a block is decided. A half stops as its frame fits in stage 3,
+  // a cycle before it counts as resolved, so the other half gets that slot.
+  assign want_whole = (block_mode != MODE_SPLIT) && !resolved[SET_WHOLE] && !issue_count[SET_WHOLE][5] && ((block_mode == MODE_WHOLE) || !can_split || (issue_count[SET_WHOLE] == 6'd0));
+  assign want_a = ((block_mode == MODE_SPLIT) || ((block_mode == MODE_PROBE) && can_split)) && !resolved[SET_A] && !issue_count[SET_A][5] && !(result_fit && e3_set == SET_A);
+  assign want_b = ((block_mode == MODE_SPLIT) || ((block_mode == MODE_PROBE) && can_split)) && !resolved[SET_B] && !issue_count[SET_B][5] && !(result_fit && e3_set == SET_B);
 
   always_comb begin
     issue_any = 1'b1;
@@ -624,10 +654,12 @@ module rfu_encode_ctl
       issue_valid <= 1'b0;
       e1_valid <= 1'b0;
       e2_valid <= 1'b0;
+      e2_whole <= 1'b0;
     end else begin
       issue_valid <= accept || issue_next;
       e1_valid <= issue_valid;
       e2_valid <= e1_valid;
+      e2_whole <= e1_valid && (e1_set == SET_WHOLE);
     end
   end
 
@@ -779,39 +811,58 @@ module rfu_encode_ctl
     end
   end
 
+  // Room for the x and y terms
+  // The z term is taken off the limit here for each of its codes, so stage 3
+  // adds only two selected terms to the selected room. A room above 511 can
+  // never be reached by x + y and is clamped, and a negative one becomes 512,
+  // which no sum passes.
+  logic [4:0]     set_count;
+  logic [7:0]     set_multiple [3];
+  logic [11:0]    set_limit;
+
+  always_comb begin
+    case (e1_set)
+      SET_A: begin
+        set_count = count_a;
+        set_multiple = multiple_a;
+        set_limit = limit_a;
+      end
+      SET_B: begin
+        set_count = count_b;
+        set_multiple = multiple_b;
+        set_limit = limit_b;
+      end
+      default: begin
+        set_count = block_vcount;
+        set_multiple = multiple_whole;
+        set_limit = limit_whole;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    for (int code = 0; code < 7; code++) begin
+      e2_room[code] <= room_of(set_limit, term_of(3'(code), set_count, set_multiple));
+    end
+  end
+
   always_ff @(posedge clk) begin
     e2_parity <= e1_parity;
     e2_set <= e1_set;
     e2_k <= e1_k;
     e2_exponent <= e1_exponent;
-    case (e1_set)
-      SET_A: begin
-        e2_count <= count_a;
-        e2_limit <= limit_a;
-      end
-      SET_B: begin
-        e2_count <= count_b;
-        e2_limit <= limit_b;
-      end
-      default: begin
-        e2_count <= block_vcount;
-        e2_limit <= limit_whole;
-      end
-    endcase
-    for (int multiple = 0; multiple < 3; multiple++) begin
-      case (e1_set)
-        SET_A: e2_multiple[multiple] <= multiple_a[multiple];
-        SET_B: e2_multiple[multiple] <= multiple_b[multiple];
-        default: e2_multiple[multiple] <= multiple_whole[multiple];
-      endcase
-    end
+    e2_count <= set_count;
+    e2_multiple <= set_multiple;
   end
 
   // Stage 3: widths, the fit test and the grid values
   logic [8:0]     size_code;
-  logic [7:0]     size_term [3];
+  logic [7:0]     size_term [2];
+  logic [9:0]     size_room;
+  logic [9:0]     fit_sum;
+  logic [9:0]     fit_carry;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [12:0]    size_margin;      // size - limit - 1, only its sign is used
+  logic [9:0]     fit_total;        // x + y + room, only bit 9 is used
   /* verilator lint_on UNUSEDSIGNAL */
   logic           size_fits;
   logic [31:0]    grid_value [6];
@@ -819,22 +870,25 @@ module rfu_encode_ctl
 
   for (genvar axis = 0; axis < 3; axis++) begin : gen_code
     assign size_code[3*axis +: 3] = e2_code[axis];
-
-    always_comb begin
-      case (size_code[3*axis +: 3])
-        3'd1: size_term[axis] = {3'd0, e2_count};
-        3'd2: size_term[axis] = {2'd0, e2_count, 1'b0};
-        3'd3: size_term[axis] = e2_multiple[0];
-        3'd4: size_term[axis] = {1'd0, e2_count, 2'b00};
-        3'd5: size_term[axis] = e2_multiple[1];
-        3'd6: size_term[axis] = e2_multiple[2];
-        default: size_term[axis] = 8'd0;
-      endcase
-    end
   end
 
-  assign size_margin = {5'd0, size_term[0]} + {5'd0, size_term[1]} + {5'd0, size_term[2]} + {~e2_limit[11], ~e2_limit};
-  assign size_fits = !(|e2_over) && size_margin[12];
+  assign size_term[0] = term_of(e2_code[0], e2_count, e2_multiple);
+  assign size_term[1] = term_of(e2_code[1], e2_count, e2_multiple);
+
+  always_comb begin
+    case (e2_code[2])
+      3'd7: size_room = e2_room[0];
+      default: size_room = e2_room[e2_code[2]];
+    endcase
+  end
+
+  // Fit test
+  // The set fits when x + y + room stays below 512. The three are reduced in
+  // carry-save form, so one short carry chain follows the selects.
+  assign fit_sum = {2'd0, size_term[0]} ^ {2'd0, size_term[1]} ^ size_room;
+  assign fit_carry = {1'b0, (size_term[0] & size_term[1]) | (size_term[0] & size_room[7:0]) | (size_term[1] & size_room[7:0]), 1'b0};
+  assign fit_total = fit_sum + fit_carry;
+  assign size_fits = !(|e2_over) && !fit_total[9];
 
   for (genvar value_index = 0; value_index < 6; value_index++) begin : gen_value
     rfu_grid_value u_value (
@@ -1222,6 +1276,9 @@ module rfu_encode_ctl
   logic [2:0]            headers_used;
   logic                  ring_free_two;
   logic                  ring_pending;   // a pass has rows left to read
+  logic                  ring_last_pass; // exactly one pass has rows left to read
+  logic                  ring_draining;  // its last row is read now
+  logic                  issue_pause;    // second beat of a row, no read
   logic                  slot_take;      // a header goes to the writer
   logic                  row_done;       // the last row of a pass is in the output register
 
@@ -1260,8 +1317,11 @@ module rfu_encode_ctl
 
   // The split engine takes the lanes once every pass before it has been
   // read, or at once while the queue is full, unless a whole block's frame
-  // is ready for them in the same cycle.
-  assign insert = stage_full && ring_free_two && topo_free && (!ring_pending || queue_full) && !(result_fit && e3_set == SET_WHOLE);
+  // is ready for them in the same cycle. It may also take them in the cycle
+  // that reads the last row, so the lanes do not idle, unless a whole frame
+  // is in stage 2, which would then wait behind both passes.
+  assign ring_draining = ring_last_pass && (issue_row == 2'd3) && !issue_pause;
+  assign insert = stage_full && ring_free_two && topo_free && (!ring_pending || (ring_draining && !e2_whole) || queue_full) && !(result_fit && e3_set == SET_WHOLE);
 
   // Stage buffer fields
   logic [FRAME_BITS-1:0] stage_frame_b;
@@ -1386,12 +1446,13 @@ module rfu_encode_ctl
   // with every row behind it, and reading restarts from it, so the vertex
   // buffer serves as the skid buffer. A pass keeps its lane entry, and its
   // vertex-buffer slot, until its last row is in the output register.
-  logic           issue_pause;
   logic           issue_row_now;
   logic           loss;
   logic [2:0]     tag_valid;       // read issued one, two, three cycles ago
   logic [2:0]     tag_pos [3];
   logic [1:0]     tag_row [3];
+
+  logic [2:0]     issue_pos_next;
 
   assign issue_row_now = ring_pending && !issue_pause;
   assign vbuf_rd_en = issue_row_now;
@@ -1424,7 +1485,7 @@ module rfu_encode_ctl
       issue_pause <= 1'b0;
       tag_valid <= 3'd0;
     end else if (loss) begin
-      issue_pos <= stage_pos[2];
+      issue_pos <= issue_pos_next;
       issue_row <= stage_row[2];
       issue_pause <= 1'b0;
       tag_valid <= 3'd0;
@@ -1433,10 +1494,26 @@ module rfu_encode_ctl
       tag_valid <= {tag_valid[1:0], issue_row_now};
       if (issue_row_now) begin
         issue_row <= issue_row + 2'd1;
-        if (issue_row == 2'd3) begin
-          issue_pos <= issue_pos + 3'd1;
-        end
+        issue_pos <= issue_pos_next;
       end
+    end
+  end
+
+  always_comb begin
+    if (loss) begin
+      issue_pos_next = stage_pos[2];
+    end else if (issue_row_now && issue_row == 2'd3) begin
+      issue_pos_next = issue_pos + 3'd1;
+    end else begin
+      issue_pos_next = issue_pos;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_last_pass <= 1'b0;
+    end else begin
+      ring_last_pass <= (alloc_pos_next - issue_pos_next == 3'd1);
     end
   end
 

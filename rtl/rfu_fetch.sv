@@ -41,6 +41,7 @@ module rfu_fetch
   logic [ADDR_BITS-1:0] position_addr;
   logic [7:0]           records_used;   // input buffer records held by blocks
   logic                 record_release;
+  logic                 window_open;    // room for a block's five lines in the read window
   logic                 request_skid_valid;
   logic [ADDR_BITS-1:0] request_skid_addr;
   logic                 generate_fire;
@@ -51,7 +52,7 @@ module rfu_fetch
 
   assign generate_block_line = ~request_line[2] & ~request_line[1];
   assign generate_last_line = request_line[2];
-  assign generate_fire = job_active & ~request_skid_valid & (request_line != 3'd0 | ~records_used[7]);
+  assign generate_fire = job_active & ~request_skid_valid & (request_line != 3'd0 | (~records_used[7] & window_open));
   assign generate_addr = generate_block_line ? block_addr : position_addr;
 
   always_ff @(posedge clk) begin
@@ -87,7 +88,7 @@ module rfu_fetch
 
   // Record credits
   // A block takes its record when its first line is requested and gives it back
-  // once both rows have been read out, which bounds the reads in flight.
+  // once both rows have been read out, so the input buffer never overflows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       records_used <= 8'd0;
@@ -170,6 +171,29 @@ module rfu_fetch
     end
     if (line_free) begin
       line_data <= skid_valid ? skid_data : rd_rsp_data;
+    end
+  end
+
+  // Read window
+  // A line is counted from its request until the cycle after its return is
+  // taken, so the count never falls below the lines in flight at the port. A
+  // block starts only with at most 635 lines counted, which keeps the window
+  // within 640 lines.
+  logic       return_taken;
+  logic [9:0] lines_out;
+  logic [9:0] lines_next;
+
+  assign lines_next = lines_out + {9'd0, generate_fire} - {9'd0, return_taken};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_taken <= 1'b0;
+      lines_out <= 10'd0;
+      window_open <= 1'b1;
+    end else begin
+      return_taken <= response_fire;
+      lines_out <= lines_next;
+      window_open <= (lines_next <= 10'd635);
     end
   end
 

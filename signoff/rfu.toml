@@ -78,7 +78,7 @@ model = ["views/models/td_sensor.sv"]
 # and each bump is modelled as points on the M9 straps under its 16 um pad.
 # Rows lie at y = 10.728 + 40j um. VDD pads are centred at x = 9.432 + 40i
 # and VSS pads 20 um further east, so that a VDD pad and a VSS pad sit either
-# side of the sensor centre (139.432, 90.728) and each covers a strap of its
+# side of the sensor centre (140.056, 90.200) and each covers a strap of its
 # net that crosses the sensor. A pad feeds every strap of its net that lies
 # wholly under it, at y offsets of -6, -2, 2 and 6 um from the pad centre.
 # The lists below are written by flow/bump_points.py from the grid database
@@ -410,8 +410,8 @@ reason = "each reset enters its own domain through a two-flop synchroniser and i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sensor_if.core_req", "u_sensor_if.sens_ack"]
-reason = "four-phase measurement request and acknowledge between clk and sens_clk, each through two flip-flops"
+from = ["u_sensor_if.core_req", "u_sensor_if.sens_ack", "u_sensor_if.core_flush", "u_sensor_if.sens_flush_ack"]
+reason = "four-phase measurement request and acknowledge between clk and sens_clk, and the flush that a core reset sends to the sensor side with its acknowledge, each through two flip-flops"
 
 [[crossing]]
 scheme = "qualified"
