@@ -9,7 +9,8 @@ import sys
 UTILISATION_PERCENT = 52.0
 UTILISATION_TOLERANCE = 1.0
 ASPECT = 1.6
-ASPECT_TOLERANCE_PERCENT = 1.0
+# The die ratio, which chip integration sees, must round to 1.600.
+ASPECT_TOLERANCE = 0.0005
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
 
@@ -95,10 +96,8 @@ def main():
     print("die  %.3f x %.3f um, ratio %.4f" % (die_width, die_height, die_width / die_height))
     print("core %.3f x %.3f um, ratio %.4f" % (core_width, core_height, core_width / core_height))
     print("synthesised netlist: %d instances, %.1f um2, %.2f%% of the core" % (cells, area, utilisation))
-    for name, width, height in (("die", die_width, die_height), ("core", core_width, core_height)):
-        error = 100.0 * abs(width / height / ASPECT - 1.0)
-        if error > ASPECT_TOLERANCE_PERCENT:
-            failures.append("%s ratio %.4f is %.2f%% from %.1f:1" % (name, width / height, error, ASPECT))
+    if abs(die_width / die_height - ASPECT) > ASPECT_TOLERANCE:
+        failures.append("die ratio %.4f is not %.3f" % (die_width / die_height, ASPECT))
     if abs(utilisation - UTILISATION_PERCENT) > UTILISATION_TOLERANCE:
         failures.append("starting utilisation %.2f%% is not %.0f%% +- %.0f" %
                         (utilisation, UTILISATION_PERCENT, UTILISATION_TOLERANCE))
@@ -106,8 +105,8 @@ def main():
     # VERDICT
     if failures:
         fail("; ".join(failures))
-    print("OUTLINE PASS: ratio %.4f with the long edges north and south, starting utilisation %.2f%%" %
-          (core_width / core_height, utilisation))
+    print("OUTLINE PASS: die ratio %.4f with the long edges north and south, starting utilisation %.2f%%" %
+          (die_width / die_height, utilisation))
 
 
 if __name__ == "__main__":

@@ -22,7 +22,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UTILISATION = 52.0
 UTILISATION_TOLERANCE = 1.0
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+# The die ratio, which chip integration sees, must round to 1.600.
+ASPECT_TOLERANCE = 0.0005
 KEEPOUT = 4.0
 BUS_BAND = 55.0
 CORE_CHAINS = 16
@@ -85,10 +86,12 @@ def check_outline(block):
     utilisation = 100 * area / (width * height)
     check(abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
           f"floorplan utilisation {utilisation:.2f}% is not {UTILISATION}% +- {UTILISATION_TOLERANCE}")
-    check(abs(width / height / ASPECT - 1) <= ASPECT_TOLERANCE,
-          f"core {width:.3f} x {height:.3f} um is not {ASPECT}:1 within 1%")
-    print(f"outline: core {width:.3f} x {height:.3f} um, ratio {width / height:.4f}, "
-          f"utilisation at floorplan {utilisation:.2f}%")
+    die = box_of(block, block.getDieArea())
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    check(abs(die_width / die_height - ASPECT) <= ASPECT_TOLERANCE,
+          f"die {die_width:.3f} x {die_height:.3f} um has a ratio of {die_width / die_height:.4f}, not {ASPECT:.3f}")
+    print(f"outline: die {die_width:.3f} x {die_height:.3f} um, ratio {die_width / die_height:.4f}, "
+          f"core {width:.3f} x {height:.3f} um, utilisation at floorplan {utilisation:.2f}%")
 
 
 def check_sensor(block):

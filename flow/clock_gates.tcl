@@ -175,19 +175,29 @@ proc split_clock_gates {limit suffix} {
 # clock pin, so that placement and its repair time the enables as the tree
 # will. -80 ps is the delay of a gate driving its group at the slow corner
 # (the tree of commit 1e35ddd clocked the worst gate 113 ps before its
-# registers, an ICGx3 driving 16 pins).
-proc model_gate_latency {latency_ns} {
+# registers, an ICGx3 driving 16 pins). The value is in picoseconds, the time
+# unit that the constraints set, and is checked against it.
+proc model_gate_latency {latency_ps} {
+  if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+    error "the latency model expects picoseconds, the time unit is [sta::unit_scale time] s"
+  }
   set pins {}
+  set outputs {}
   foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_property $pin lib_pin_name] eq "CLK"} {
         lappend pins $pin
       }
     }
+    lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
   }
-  if {![llength $pins]} {
-    error "no clock gate clock pins found for the latency model"
+  if {![llength $pins] || [llength $outputs] != [llength $pins]} {
+    error "clock gate pins for the latency model: [llength $pins] clock, [llength $outputs] output"
   }
-  set_clock_latency $latency_ns $pins
-  puts "gate clock latency $latency_ns ns on [llength $pins] gate clock pins"
+
+  # An ideal latency on a pin also reaches every register behind it, so the
+  # gate outputs are set back to 0 and only the enable checks move.
+  set_clock_latency $latency_ps $pins
+  set_clock_latency 0 $outputs
+  puts "gate clock latency $latency_ps ps on [llength $pins] gate clock pins, 0 on their outputs"
 }

@@ -6,7 +6,7 @@ read_sdc $sdc_file
 # Pre-tree model of the gates' early clock, as in global placement
 source flow/clock_gates.tcl
 if {![env_or RFU_CI_PLACE 0]} {
-  model_gate_latency -0.08
+  model_gate_latency -80
 }
 set_parasitic_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -30,19 +30,24 @@ foreach vt $vt_tags {
 }
 global_connect
 
-# Setup repair at the slow corner with ideal clocks. Continuous integration
-# leaves it out: its placement is not timing-driven and gives no timing figure.
+# DETAILED PLACEMENT
+# Port buffers start at their pins, and the bus pins lie against macros and
+# the cut slits, up to 55 um from the nearest row: hence the wide search.
+detailed_placement -max_displacement {80 40}
+
+# Setup repair at the slow corner with ideal clocks, on legal positions.
+# Global placement leaves about 1,100 lane cells inside the sensor keep-out
+# and some port logic over the south-west macros, and legalising them after
+# the repair lost 87 ps on the placement of commit 22f6fbe. Continuous
+# integration leaves the repair out: its placement is not timing-driven and
+# gives no timing figure.
 if {![env_or RFU_CI_PLACE 0]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0 -verbose
   global_connect
   write_db $place_dir/3_4_repair.odb
+  detailed_placement -max_displacement {80 40}
 }
-
-# DETAILED PLACEMENT
-# Port buffers start at their pins, and the bus pins lie against macros and
-# the cut slits, up to 55 um from the nearest row: hence the wide search.
-detailed_placement -max_displacement {80 40}
 optimize_mirroring
 check_placement -verbose
 

@@ -6,12 +6,14 @@ link_design rfu
 
 # OUTLINE
 # The core was sized from the netlist frozen with the RTL: cells and macros at
-# 52% as initialize_floorplan counts them, 1.6 times as wide as tall, rounded
-# to the macro grid so that macros sit flush with every edge. It stays fixed
-# now, and a netlist that moves the utilisation by more than a point stops
-# here.
-set core_width 283.392
-set core_height 177.120
+# 52% as initialize_floorplan counts them, and a die (core and margins) 1.6
+# times as wide as tall. The width is a multiple of the macro grid and the
+# height a whole number of rows, so macros sit flush with the west, east and
+# south edges and 6 nm below the north edge, which is off the macro grid. It
+# stays fixed now, and a netlist that moves the utilisation by more than a
+# point stops here.
+set core_width 284.688
+set core_height 176.310
 set margin 2.16
 set grid_x 0.432
 

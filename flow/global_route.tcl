@@ -93,9 +93,20 @@ if {[env_or RFU_CLOCK_ROUTES 0]} {
 # REPAIR ROUNDS
 # Each round repairs inside an incremental route, legalises, and routes again
 # only the nets that changed, so the clock nets and every net that no edit
-# touched keep the routes of the first global route. Repair estimates the nets
-# that it edits from placement and keeps the global-route parasitics of all
-# others; every net is estimated from its global route after the round.
+# touched keep the routes of the first global route. Repair works on the
+# global-route parasitics, and every net is estimated from its global route
+# after the round.
+#
+# Until commit 22f6fbe the rounds set the parasitic source to placement.
+# Repair then estimated every net that it examined from placement, so it
+# missed nets whose global routes were slow. On the first layout of the
+# 1.6:1 die, a 145 um net into the encoder's fit test had 593 ps of slew on
+# its route and 179 ps on the placement estimate and was never buffered, and
+# the stage ended at -294.0 ps (TNS -22.9 ns), from -74.6 ps before its last
+# route. On that stage's database, repair_design on the global-route
+# parasitics inside an incremental route found 66 slew and 2 capacitance
+# violations, inserted 120 buffers and took the worst path from -260.9 to
+# -90.3 ps after routing the changed nets (-58.2 ps before).
 #
 # Until commit e711e47 the stage repaired outside an incremental route and
 # then routed every net again, three times. On the tree of commit 7d5a62a
@@ -117,7 +128,6 @@ if {[env_or RFU_CLOCK_ROUTES 0]} {
 proc repair_round {label body} {
   global report_dir legal_displacement congestion_iterations
   global_route -start_incremental
-  est::set_parasitics_src placement
   uplevel #0 $body
   detailed_placement -max_displacement $legal_displacement
   report_stage 5_2_grt_${label}_unrouted

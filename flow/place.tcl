@@ -77,7 +77,7 @@ if {[env_or RFU_CI_PLACE 0]} {
 } else {
   global_placement -density 0.6
   split_clock_gates 16 split
-  model_gate_latency -0.08
+  model_gate_latency -80
   global_placement -timing_driven -density 0.6
 }
 global_connect

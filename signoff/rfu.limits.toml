@@ -88,4 +88,4 @@ max = 5.0
 [[goal]]
 figure = "die_area_um2"
 min = 52202
-max = 52203
+max = 52204
