@@ -93,9 +93,14 @@ if {[env_or RFU_CLOCK_ROUTES 0]} {
 # REPAIR ROUNDS
 # Each round repairs inside an incremental route, legalises, and routes again
 # only the nets that changed, so the clock nets and every net that no edit
-# touched keep the routes of the first global route. Repair works on the
-# global-route parasitics, and every net is estimated from its global route
-# after the round.
+# touched keep the routes of the first global route. Slew and capacitance
+# repair works on the global-route parasitics, in a round of its own. Timing
+# repair then estimates the nets that it examines from placement. With both
+# in one incremental route, setup repair removed a buffer that repair_design
+# had just inserted and the router failed (GRT-0229, an edge usage of 65535
+# against 3400, on the global-route source; a crash in
+# GlobalRouter::removeNet on the placement source). Every net is estimated
+# from its global route after each round.
 #
 # Until commit 22f6fbe the rounds set the parasitic source to placement.
 # Repair then estimated every net that it examined from placement, so it
@@ -152,9 +157,12 @@ proc repair_hold {} {
 # this stage at commit 348fb21 (hold31086, HB4xp67, driving 24.9 fF of route,
 # 324 ps), so each one far from its loads moves beside them, as in the ECO.
 file delete $report_dir/5_2_grt_hold_moved.rpt
-repair_round repair {
+repair_round design {
   repair_design
-  report_stage 5_2_grt_repair_design
+}
+
+repair_round repair {
+  est::set_parasitics_src placement
   repair_both_corners grt
   puts "grt: hold buffers moved to their loads: [move_hold_buffers $report_dir/5_2_grt_hold_moved.rpt]"
 }
@@ -162,8 +170,11 @@ repair_round repair {
 # The nets that the first round made or edited were repaired on placement
 # estimates; the second round repairs them on their global routes.
 if {!$trial} {
-  repair_round second {
+  repair_round second_design {
     repair_design
+  }
+  repair_round second {
+    est::set_parasitics_src placement
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
     limit_slvt
     repair_hold
