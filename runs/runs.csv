@@ -61,13 +61,23 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-25-cts-gate-groups,6e574ef,clock tree,-19.5,-0.41,-67.2,,,,,wide groups by spanning tree over 50 um (147 clones); gate clones across macros (36); lone gates buffered (3); tree balance added none; 0 port registers beyond 41.65 ps; 0 clock pins over 60 ps at TT (worst 49.0); hold -40.2 ps SS
 2026-12-25-clock-routes-gate-groups,6e574ef,first global route (make clock-routes),-137.3,-22.2,-46.5,0,,,,failed: 2 clock nets detoured (clknet_6_34__leaf_clk_regs and clknet_1_1_0_clk); 264 port registers beyond 41.65 ps (worst +77.5 ps) mostly whole _156988/_156989 gate groups
 2026-12-25-cts-pockets-a,6cff245,clock tree,-10.0,-0.03,-67.2,,,,,pocket trees (5 pockets; trunk stages of 40 um; offsets -9.3 to +20.2 ps); useful skew 15 gates; 75 hold buffers moved (20 onto SRAM origins); make port-skew 9 port registers beyond (north edge); 0 clock pins over 60 ps at TT (worst 50.6)
-2026-12-25-clock-routes-pockets-a,6cff245,first global route (make clock-routes),-156.5,-32.9,-51.2,0,,,,failed: 86 port registers beyond 41.65 ps (worst +53.9 ps; was 264); 3 detours: the output staging pocket's trunk to its mouth buffer (moved by the tree builder into the channel), another trunk, clknet_0_clk_regs across the sensor
+2026-12-25-clock-routes-pockets-a,6cff245,first global route (make clock-routes),-156.5,-32.9,-51.2,0,,,,"failed: 86 port registers beyond 41.65 ps (worst +53.9 ps; was 264); 3 detours: the output staging pocket's trunk to its mouth buffer (moved by the tree builder into the channel), another trunk, clknet_0_clk_regs across the sensor"
 2026-12-25-cts-pockets-b,7d5a62a,clock tree,-8.5,-0.04,-67.2,,,,,mouth buffers back at the mouths; trunk stages of 80 um; pocket offsets -8.8 to +2.5 ps; useful skew 13 gates; 71 hold buffers moved onto their loads' pins; make port-skew 16 port registers beyond (north-edge u_fetch.skid_data up to +45.4 ps); 0 clock pins over 60 ps at TT (worst 50.6)
-2026-12-25-clock-routes-pockets-b,7d5a62a,first global route (make clock-routes),-162.0,-33.5,-53.4,0,,,,passed: 0 port registers beyond 41.65 ps (worst +33.7 ps, mean 391.3 ps); 1 detour (clknet_leaf_31_clk 92.3 against 41.3 um)
+2026-12-25-clock-routes-pockets-b,7d5a62a,first global route (make clock-routes),-162.0,-33.5,-53.4,0,,,,"passed: 0 port registers beyond 41.65 ps (worst +33.7 ps, mean 391.3 ps); 1 detour (clknet_leaf_31_clk 92.3 against 41.3 um)"
 2026-12-25-cts-late-leaves,8071b37,clock tree,-8.5,-0.04,-67.2,,,,,7 late leaves fed from one level higher (all from clknet_5_15_0_clk_regs); make port-skew 34 port registers beyond (north-edge u_fetch.skid_data up to +46.7 ps; 16 before); reverted in 6d61a5b
-2026-12-25-clock-routes-late-leaves,8071b37,first global route (make clock-routes),-244.6,-31.7,-53.7,0,,,,failed: 6 port registers beyond 41.65 ps (clknet_leaf_242_clk_regs, worst +43.4 ps); 4 detours (clknet_0_clk, the output staging pocket's first trunk net, clknet_0_clk_regs, _157028__split3_wide1_gclk)
+2026-12-25-clock-routes-late-leaves,8071b37,first global route (make clock-routes),-244.6,-31.7,-53.7,0,,,,"failed: 6 port registers beyond 41.65 ps (clknet_leaf_242_clk_regs, worst +43.4 ps); 4 detours (clknet_0_clk, the output staging pocket's first trunk net, clknet_0_clk_regs, _157028__split3_wide1_gclk)"
 2026-12-26-cts,e711e47,clock tree,-8.5,-0.04,-67.2,,,,,make cts THREADS=10 on the placement of a6b0bc5 (build folder laid anew): the tree of 7d5a62a again figure for figure; port check 16 beyond the all-register mean (u_fetch.skid_data up to +45.4 ps)
 2026-12-26-grt-full-routes,e711e47,global route,-194.7,-9.50,-43.7,0,,31102,,make global-route THREADS=8 (1 h 46 min): the fourth full route detoured clknet_0_clk round the sensor (149.3 against 71.5 um); 163 port registers beyond 41.65 ps on the global routes (worst +48.0 ps); hold -38.1 ps SS; the second round's setup repair removed 26 buffers (FF hold TNS -1.99 to -9.36 ns)
 2026-12-26-route,e711e47,detailed route,,,,,0,,,make route THREADS=12 on that global route (1 h 30 min; 1 h 19 min in the router; 26.0 GB peak): 0 violations after 12 passes; 0 antenna; 1371868 um; signoff --only routing passes but for the stale pending row; sensor placement PASS (+0.03 / +0.26 um)
 2026-12-26-grt-incremental-trial,e711e47,global route (scratch),-123.0,-10.4,0.0,0,,30952,,two repair rounds inside incremental routes on the tree of 7d5a62a (3 threads): clock routes kept (0 port registers beyond; worst +33.7 ps; 1 detour as on the first route); hold met at SS and FF; each round about 100 ps worse after its route than on its placement estimate
 2026-12-26-grt-incremental-stage,6a49bf8,global route (scratch),-123.0,-10.4,0.0,0,,30952,,the committed stage script run whole in a scratch folder (3 threads; 34.6 min): trial's figures repeated; no overflow read from either incremental route; 0 antenna; 255 slew and capacitance misses at the end (310 in the old stage)
+2026-12-26-place-die16-repair-first,117cbea,placement (scratch),-101.8,-0.78,,,,29288,,netlist of 22f6fbe on the 1.6:1 die; gate model -80 ps also reaching gated registers; setup repair before legalisation (-14.7 ps before it; 471 cells moved over 10 um); make place THREADS=8 37 min
+2026-12-26-place-legal-first,117cbea,placement (scratch),-21.9,-0.40,,,,29319,,netlist of 22f6fbe; gate model on gate clock pins only; legalise then repair then legalise (5.7 um at most); 6 threads
+2026-12-26-layoutA-place,117cbea,placement,-114.3,-0.12,,,,29262,101538,layout A (RTL of 117cbea without the fit rewrite); one endpoint u_encode.e3_fit; make place THREADS=8 31 min
+2026-12-26-layoutA-cts,117cbea,clock tree,-85.5,-1.32,-64.7,,,,,layout A; hold -21.2 ps SS; worst u_encode.e3_fit; make cts THREADS=8 30 min
+2026-12-26-layoutA-grt,117cbea,global route,-294.0,-22.9,0.0,0,,30906,,layout A with the rounds on placement estimates: first route -292.1 ps; rounds -72.4 and -74.6 ps unrouted; fit-test net of 145 um at 593 ps slew never buffered; 244 port registers beyond 41.65 ps; make global-route THREADS=8 21 min
+2026-12-26-grt-routed-source-trial,117cbea,global route (scratch),-90.3,-7.81,,,,,,repair_design on global-route parasitics inside an incremental route on layout A's stage end (no wire scale; -260.9 ps before): 66 slew and 2 capacitance violations; 120 buffers; 6 threads
+2026-12-26-layoutB-place,117cbea,placement,-0.08,-0.00,,,,29316,101957,layout B (RTL of 117cbea); repair ended at +0.15 ps before the second legalisation; make place THREADS=6 30 min
+2026-12-26-layoutB-cts,117cbea,clock tree,-3.5,-0.01,-65.8,,,,,layout B; hold -47.1 ps SS; make port-skew 21 port registers beyond the all-register mean (u_fetch.skid_data up to +46.2 ps) and no clock pin over 60 ps at TT; make cts THREADS=8 29 min
+2026-12-26-layoutB-grt-routed-source,117cbea,global route (stopped),-116.1,-41.0,,0,,30851,,layout B (stage script between 117cbea and a6f2061) with every repair of a round on routed parasitics: first route -195.5 ps; repair_design 586 buffers for 349 slew and 7 capacitance violations; setup repair stopped on GRT-0229 and with the placement source set after repair_design crashed in GlobalRouter::removeNet
+2026-12-26-layoutB-grt,a6f2061,global route,-57.6,-4.21,0.0,0,,30963,,layout B; slew and capacitance rounds on routed parasitics before each timing round; no overflow; 0 antenna; 1 clock net detoured; 0 port registers beyond (worst +39.7 ps); worst wr_ready into gate _157241 enables; make global-route THREADS=8 31 min
