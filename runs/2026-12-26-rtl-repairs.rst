@@ -45,7 +45,7 @@ Faults and mends
 Rate with splits
 ----------------
 
-Three passes were made at the issue's causes.
+Three passes were made at the causes found with counters in the RTL.
 
 1. A one-row skid at the slot packer's row intake, so that the lanes never
    drop and reread rows, and whole-frame tries ahead for blocks that cannot
