@@ -56,7 +56,8 @@ halves in turn, one frame a cycle, so it takes about 6 + 2k cycles for k
 coarsening steps on one half, and the input buffer stages one record, so
 decisions cannot run ahead to make this up. The RTL meets five cycles a block
 with one block in four split and no coarsening (5.00), but with one in eight
-and up to four steps it runs at 5.30 (``make rate``).
+and up to four steps it runs at 5.30 (``make rate``). The workload run holds
+that case to 5.30, so that a slower decision fails the bench.
 
 With ``LANES`` set to 2 or 3 the lanes take two cycles for each row of four
 vertices, so a block takes eight lane cycles and the rate of blocks that are not

@@ -1123,6 +1123,7 @@ module rfu_tb;
   // to whole periods and the blocks completed inside it are counted, because
   // completions bunch into the cycles in which the port is ready.
   string rate_figure;
+  real rate_limit = 5.0;                  // cycles a block that the figure may reach
 
   task automatic measure_share_rate(string figure);
     longint first;
@@ -1150,10 +1151,11 @@ module rfu_tb;
     end
     rate = real'(stop - start) / real'(blocks);
     $display("FIGURE %s %0.2f", figure, rate);
+    $display("%s: %0.4f cycles a block, limit %0.2f", figure, rate, rate_limit);
     $display("%0d blocks in cycles %0d to %0d; over %0d cycles of the job: %0d without a read request, %0d with a return held by rd_rsp_ready",
              blocks, start, stop, port_cycles, no_request_cycles, held_return_cycles);
-    if (rate > 5.0)
-      fail($sformatf("%s: %0.2f cycles per block, above 5.00", figure, rate));
+    if (rate > rate_limit)
+      fail($sformatf("%s: %0.2f cycles per block, above %0.2f", figure, rate, rate_limit));
   endtask
 
   // SENSOR
@@ -1213,6 +1215,16 @@ module rfu_tb;
     all_ready(40);
     rate_figure = "cycles_per_block_split4";
     run_job(job_dir("rate", 0));
+
+    // One block in eight split with coarsened halves. The plan's target of
+    // 5.00 is missed and checked in the rate run; here the case is held to the
+    // 5.30 that the plan gives for this RTL, so that a slower split decision
+    // fails the workload run.
+    all_ready(600);
+    rate_figure = "cycles_per_block_split8";
+    rate_limit = 5.30;
+    run_job(job_dir("rate", 1));
+    rate_limit = 5.0;
     rate_figure = "";
     measure_blocks = 0;
   endtask
