@@ -344,15 +344,21 @@ close $long_route_log
 puts "eco: buffers on long routes: $buffered, and $grouped before load groups"
 
 # ESTIMATES FOR EDITED NETS
-# Repair estimates each net that it edits with the placement source, and
-# leaves the extraction of every other net in place. As a second line, every
-# net whose pins differ from the routed database is estimated again after
-# each repair, and delays are computed again, since an estimate alone does
-# not invalidate them. A net estimated before the first repair command
-# crashed in computeAverageCutResistance, and read_spef would replace every
-# net's parasitics, estimates too, so the extraction is not read again.
+# Repair estimates from placement every net that it examines, and keeps that
+# estimate even where it changed nothing, so its own figures run ahead of the
+# route: on layout B it read -13.5 ps after setup repair, where the same
+# netlist routed gave -67.8 ps, with the worst paths through nets that repair
+# had only tried. After each repair the extraction is therefore read again,
+# which puts every net back on its routed parasitics, and only the nets whose
+# pins differ from the routed database are estimated from placement. Delays
+# are computed again, since an estimate alone does not invalidate them. A net
+# estimated before the first repair command crashed in
+# computeAverageCutResistance, so this runs only after one.
 proc estimate_edited_nets {stage} {
-  global pins_before report_dir
+  global pins_before report_dir corners build_dir
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_4_eco_routed.spef
+  }
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -366,7 +372,7 @@ proc estimate_edited_nets {stage} {
     incr count
   }
   sta::delays_invalid
-  puts "eco: $stage: nets with new pins, estimated: $count"
+  puts "eco: $stage: extraction read again, nets with new pins estimated: $count"
   report_parasitic_annotation -report_unannotated > $report_dir/${stage}_annotation.rpt
   report_stage $stage
 }
@@ -375,11 +381,17 @@ estimate_edited_nets 5_4_eco_drv_estimated
 
 # SETUP REPAIR
 # Buffer removal is barred, because it stopped the incremental global route
-# with GRT-0703.
-puts "eco: setup repair"
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
-limit_slvt
-estimate_edited_nets 5_4_eco_setup
+# with GRT-0703. Each round starts from the extraction, so a round repairs
+# the paths that the last one only appeared to mend. On the final database of
+# layout B (scratch, the round's figures after the extraction was read again)
+# three rounds gave -25.3, -39.2 and -25.3 ps against -67.8 ps, and TNS
+# -2.17, -2.71 and -0.78 ns against -9.43 ns.
+foreach round {1 2 3} {
+  puts "eco: setup repair, round $round"
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  limit_slvt
+  estimate_edited_nets 5_4_eco_setup$round
+}
 
 # HOLD REPAIR
 # Hold repair keeps the setup slack that it finds, so a fast-corner fix that
