@@ -31,7 +31,8 @@ $(VIEWS_DIR)/rfu_%.lib: $(VIEWS_DIR)/rfu.spef flow/views.tcl
 # SIGN-OFF
 # Every step runs, and each one that fails is listed. The target fails at the
 # end if any did. The command counts only when it gives SIGNOFF PASS, because
-# an open verdict is no sign-off.
+# an open verdict is no sign-off. The run writes its figures to
+# runs/signoff.csv (--record), the file that its record check reads.
 SIGNOFF_OUT := build/signoff/rfu
 SIGNOFF_FAILED := $(DESIGN_WORK)/signoff_failed.txt
 
@@ -40,7 +41,7 @@ signoff: gds
 	@rm -f $(SIGNOFF_FAILED)
 	@touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory views || echo "views" >> $(SIGNOFF_FAILED)
-	signoff run signoff/rfu.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(DESIGN_WORK)/logs/signoff.log
+	signoff run signoff/rfu.toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(DESIGN_WORK)/logs/signoff.log
 	@tail -n 1 $(DESIGN_WORK)/logs/signoff.log | grep -q '^SIGNOFF PASS' \
 	  || echo "signoff run: $$(tail -n 1 $(DESIGN_WORK)/logs/signoff.log)" >> $(SIGNOFF_FAILED)
 	$(PYTHON) checks/scan_shift.py $(DESIGN_WORK)/6_final.v --top rfu --build $(DESIGN_WORK)/scan_shift || echo "scan shift" >> $(SIGNOFF_FAILED)

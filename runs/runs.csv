@@ -81,3 +81,8 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-26-layoutB-cts,117cbea,clock tree,-3.5,-0.01,-65.8,,,,,layout B; hold -47.1 ps SS; make port-skew 21 port registers beyond the all-register mean (u_fetch.skid_data up to +46.2 ps) and no clock pin over 60 ps at TT; make cts THREADS=8 29 min
 2026-12-26-layoutB-grt-routed-source,117cbea,global route (stopped),-116.1,-41.0,,0,,30851,,layout B (stage script between 117cbea and a6f2061) with every repair of a round on routed parasitics: first route -195.5 ps; repair_design 586 buffers for 349 slew and 7 capacitance violations; setup repair stopped on GRT-0229 and with the placement source set after repair_design crashed in GlobalRouter::removeNet
 2026-12-26-layoutB-grt,a6f2061,global route,-57.6,-4.21,0.0,0,,30963,,layout B; slew and capacitance rounds on routed parasitics before each timing round; no overflow; 0 antenna; 1 clock net detoured; 0 port registers beyond (worst +39.7 ps); worst wr_ready into gate _157241 enables; make global-route THREADS=8 31 min
+2026-12-26-layoutB-route,ec815df,detailed route,-74.2,-7.37,-7.9,,0,,,layout B; extracted at the start of the ECO stage; 13 passes; 0 antenna; 1352415 um; make route THREADS=12 59 min in the router; peak 25.9 GB
+2026-12-26-layoutB-eco,ec815df,ECO and final,-67.8,-9.43,0.0,,0,31029,121859,layout B; ECO stage of a6f2061: -13.5 ps as its repair saw it; 63 long-route and load-group buffers; 57 hold buffers; full reroute 15 passes; make gds THREADS=12 1 h 5 min
+2026-12-26-layoutB-signoff,763939f,sign-off,-68.6,-9.51,2.4,,15,18848,121859,make signoff THREADS=12: SIGNOFF FAIL; drc M8.S.5 15 markers; clock slew 7 pins (108.9 ps); port skew 1 of 3403 at SS (+45.9 ps); 11 slew pins; IR 1.55%/1.44%; 161.3 mW; cell area without fill and taps
+2026-12-26-layoutB-drc-mend,a427859,final (scratch),,,,,0,,,final stage with M8 strap ends extended (33) on the ECO database of layout B; signoff run --only drc -j 2: 3 of 3 pass
+2026-12-26-layoutB-eco-extraction,56e90ad,ECO before route (by hand),-42.7,-0.39,0.0,,,,,layout B routed database; ECO stage reading the extraction again after each repair; three setup rounds -43.0/-50.8/-42.7 ps; 10 threads; second build folder

@@ -15,111 +15,114 @@ of commit 117cbea on the 1.6:1 die: the input buffer (north-west),
 partial nodes (south-west), vertex buffer (north), split queue (north-east)
 and output staging (south-east), the sensor with its keep-out (red), the four
 lane regions round it (orange) and the bus-station fences (green).
-`doc/layout_routed.png` shows the M4 to M7 wiring of the earlier layout (ECO
-route, commit 6cedc56, die 287.712 by 181.440 um).
+`doc/layout_routed.png` shows the M4 to M7 wiring of layout B after the ECO
+stage (`flow/gds_picture.py`, `make routed-picture`, on the GDS of the final
+stage of commit a427859).
 
 ## Status
 
 Not signed off, and release 1.0 has not been made.
 
-The RTL of commit 117cbea repairs six faults against the interface
-specification and the plan (`runs/2026-12-26-rtl-repairs.rst`): overflow slot
-65,535, `OVERFLOW_NEXT` kept through a core reset, a flush of the sensor
-handshake on a core reset, the 640-line read window, the rate with one block
-in four split and, in part, the rate under write back-pressure. The die is now
-1.6:1, and placement models the early gate clock as the plan says
-(`runs/2026-12-26-die-and-placement.rst`). A new layout of this RTL has been
-built through the global route stage (layout B of
-`runs/2026-12-26-first-layout-16.rst`); the detailed route, the ECO stage,
-fill and a sign-off run have not run on it. The figures of the earlier layout (RTL of ada6a3c, die 287.712 by
-181.440 um) are kept in the second table below as the last measured ones of
-those checks; they are not figures of this design.
+Layout B is the RTL of commit 117cbea on the 1.6:1 die
+(`runs/2026-12-26-first-layout-16.rst`), taken through the detailed route,
+the ECO stage and fill, and signed off by `make signoff THREADS=12` at commit
+763939f (`runs/2026-12-26-layout-b-signoff.rst`). The command gave SIGNOFF
+FAIL: 24 checks pass, and drc, clocks, electrical and record fail, with
+slack open. Since that run the final stage mends the M8 spacing miss (drc
+passes on the mended database) and the ECO stage judges each repair on the
+extraction; the ECO stage's new run has not been signed off.
 
-### This design (RTL and flow of commit 117cbea)
+### Layout B (RTL of commit 117cbea)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, `signoff run --only lock,design,bench,mutants,coverage -j 4` at commit 117cbea |
-| cycles per block, one block in four split, latency 40 | at most 5.00 | 5.00 | the same run (`workload`) |
-| cycles per block, one in eight split with coarsened halves, latency 600 | at most 5.00 | 5.30 (miss) | `make rate` at commit 117cbea |
-| read window | `rd_rsp_ready` falls only with 32 blocks in the vertex buffer | held 89 cycles with fewer (miss) | `make rate` |
-| cycles per block, `wr_ready` 40 on and 40 off | at most 5.00 | 10.33 (miss); parked lines leave at one every three cycles | `make rate` |
-| bench runs | all pass | 11 of 11 runs, 15 of 15 bench items | function run above |
-| mutants caught | 26 of 30, 14 of 20 in control | pass; 2 survivors (bit 26 of a lane's shift; `want_b`'s early stop inverted, which moves only the one-in-eight rate from 5.30 to 5.35) | function run above |
-| coverage | 90% lines and branches | pass, 7 of 7 items | function run above |
+| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, sign-off run of commit 763939f |
+| cycles per block, one block in four split, latency 40 | at most 5.00 | 5.00 | that run (`workload`) |
+| cycles per block, one in eight split with coarsened halves, latency 600 | at most 5.00 | 5.30 (miss; the workload run holds it to 5.30) | `make rate`, and `workload` in that run |
+| read window | `rd_rsp_ready` falls only with 32 blocks in the vertex buffer | held 89 cycles with fewer (miss) | `make rate` in that run |
+| cycles per block, `wr_ready` 40 on and 40 off | at most 5.00 | 10.33 (miss); parked lines leave at one every three cycles | `make rate` in that run |
+| bench runs, coverage | all pass; 90% lines and branches | 11 of 11 runs; 99.8% lines, 99.5% branches | sign-off run of commit 763939f |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (bit 26 of a lane's shift) | that run |
+| equivalence, gate-level simulation, crossings | pass | 6 of 6; 22 of 22 on the synthesised and final netlists; 5 of 5 | that run |
 | synthesised cells | 1.5 x 100,000 | 101,957 | `make synth` at commit 117cbea |
-| utilisation at floorplan | 52% +- 1 | 52.56% | floorplan of that run |
-| outline | 1.6:1, 52,202 to 52,204 um2 | die 289.008 x 180.630 um, 1.6000, 52,203.5 um2 | floorplan of that run |
-| setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -0.08 ps (TNS -0.00 ns) after legalisation, worst a gate enable | `make place THREADS=6` at commit 117cbea (layout B of `runs/2026-12-26-first-layout-16.rst`) |
-| setup and hold after the clock tree, SS and FF | 0 at sign-off | setup -3.5 ps (TNS -0.01 ns); hold -47.1 ps SS and -65.8 ps FF before later repair | `make cts THREADS=8` on that placement (29 min) |
-| global route | no overflow | none in any route; setup -57.6 ps (TNS -4.21 ns), hold met at SS and FF on the global routes; no antenna violation; 40 slew misses | `make global-route THREADS=8` at commit a6f2061 on that tree (31 min) |
-| detailed route | no violation | not run | |
-
-### Earlier layout (RTL of ada6a3c, die 287.712 x 181.440 um)
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| equivalence | pass | 6 of 6 items | sign-off run of commit 6cedc56 |
-| gate-level simulation | all runs pass | 22 of 22 on the synthesised and final netlists | that run |
-| lane centroid from the sensor centre | within 5 um in x and y | +0.03 um, +0.27 um; no cell in the keep-out; no signal on M1 to M5 over the sensor | `checks/sensor_placement.py --routed` on that run's finished database |
-| setup WNS, SS | 0 | -102.8 ps (301 of 54,120 endpoints, TNS -5.63 ns) | that run |
-| hold WNS, SS and FF, both modes | 0 | met | that run |
-| router violations | 0 | 0 after 12 passes, 0 antenna violations | detailed route at commit e711e47, old global route stage |
-| SLVT share | at most 28% | 1.51% of 124,562 cells | `checks/slvt_share.py` on that route |
-| static IR drop per rail | at most 2% | 1.65% VDD, 1.52% VSS | `signoff run --only ir`, sign-off run of commit 6cedc56 |
-| static IR drop at the sensor | at most 1% per rail | 0.493% VDD, 0.492% VSS | `checks/sensor_drop.py` on that run |
-| slew and capacitance | Liberty and SDC limits | 171 slew misses at SS, 1 capacitance miss | that run (`electrical`) |
-| port registers within 5% of the mean clock arrival | 41.65 ps | 901 of 3,397 beyond at SS on the route of commit e711e47; 0 beyond on the global routes of the stage of commit 6a49bf8; 16 beyond on the tree stage's estimate | `signoff run --only routing,clocks`; `make global-route`; `make port-skew` |
-| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py`, sign-off run of commit 6cedc56 |
-| dynamic power at SS | reported | 128.1 mW | that run (`power`) |
-| four-state simulation | no control output unknown after reset | pass, 400 cycles after reset | `checks/four_state.py` at commit 7eb6def |
+| outline | 1.6:1, 52,202 to 52,204 um2 | die 289.008 x 180.630 um, 1.6000, 52,203.5 um2 | `checks/outline.py` in that run |
+| setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -0.08 ps (TNS -0.00 ns) | `make place THREADS=6` at commit 117cbea |
+| global route | no overflow | none; setup -57.6 ps (TNS -4.21 ns) | `make global-route THREADS=8` at commit a6f2061 |
+| router violations | 0 | 0 after 13 passes; 0 after the ECO stage's route (15 passes); 0 antenna violations | `make route THREADS=12`, `make gds THREADS=12` at commit ec815df |
+| setup WNS, SS | 0 | -68.6 ps, 490 of 54,428 endpoints, TNS -9.51 ns (miss); -42.7 ps (TNS -0.39 ns) before the route of the changed ECO stage | sign-off run of commit 763939f; ECO stage of commit 56e90ad, by hand |
+| hold WNS, SS, TT and FF, both modes | 0 | met (+2.4 ps at FF) | sign-off run of commit 763939f |
+| slew and capacitance | Liberty and SDC limits | 11 slew misses at SS (worst 331.8 ps against 320 ps); no capacitance miss | that run (`electrical`) |
+| port registers within 5% of the mean clock arrival | 41.65 ps | 1 of 3,403 beyond at SS (+45.9 ps), none at TT and FF; 21 beyond on the tree stage's estimate | that run (`clocks`); `make port-skew` in that run |
+| clock slew at TT | 60 ps | 7 of 25,515 pins over, worst 108.9 ps (miss) | that run (`clocks`) |
+| kit rules | none broken | 15 M8.S.5 markers (miss); 3 of 3 items pass after the final stage's M8 mend | that run (`drc`); `signoff run --only drc` on the mended database |
+| LVS, routing, placement, macros, grid | pass | pass | that run |
+| static IR drop per rail | at most 2% | 1.55% VDD, 1.44% VSS | that run (`ir`) |
+| static IR drop at the sensor | at most 1% per rail | 0.611% VDD, 0.459% VSS | `checks/sensor_drop.py` in that run |
+| lane centroid from the sensor centre | within 5 um in x and y | -0.21 um, +0.50 um; no cell in the keep-out; no signal on M1 to M5 over the sensor | `checks/sensor_placement.py --routed` in that run |
+| SLVT share | at most 28% | 1.5% of 121,859 cells | `checks/slvt_share.py` in that run |
+| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` in that run |
+| dynamic power at SS | reported | 161.3 mW | that run (`power`) |
+| four-state simulation | no control output unknown after reset | did not run on the RTL (Icarus stops on the fit test's array arguments) | `checks/four_state.py` in that run |
+| sign-off record | figures within 2% of `runs/signoff.csv` | 4 figures off and 2 missing (miss): the file holds the earlier layout's run | that run (`record`) |
 
 ## Closed
 
-- Function of the repaired RTL: the 11 bench runs, mutants and coverage pass
-  (function run at commit 117cbea), and the reference model passes its
-  own tests. The four functional faults of the record above are mended, each
-  with a bench check that failed before.
+- Function of the repaired RTL: the 11 bench runs, mutants and coverage
+  pass, and the reference model passes its own tests. The four functional
+  faults of the RTL repair record are mended, each with a bench check that
+  failed before. The want_b mutant is now caught by the workload run.
 - Outline: the die is 1.6000:1, and `checks/outline.py` and the floorplan
-  check now hold the die, not the core, to it.
+  check hold the die, not the core, to it.
 - Placement model: the early gate clock is -80 ps on the gates' clock pins
   only, and detailed placement repairs on legal positions.
+- Layout B's route: no router violation, no antenna violation, LVS clean,
+  hold met at every corner, IR drop within its limits.
 
 ## Open
 
+- Setup: -68.6 ps at SS in the sign-off run. 180 of the 490 missing
+  endpoints are clock-gate enables, whose gates take their clock about
+  110 ps ahead of their registers; the worst is the input `wr_ready` into
+  the `_157242` gates. The ECO stage then in use repaired on estimates that
+  it made itself and left the worst paths as they were. It now reads the
+  extraction again after each repair and runs three setup rounds (-42.7 ps,
+  TNS -0.39 ns, before its route, worst the fit test). Its route and sign-off
+  are the next runs.
+- Clock slew: 7 pins over 60 ps at TT, behind gate `_157173__split15`
+  (ICGx2), whose net the ECO stage's full reroute made 84 um long.
+- Port skew: one port register (`u_writer.u_stage.parked[4]`) is 4.3 ps
+  beyond the limit at SS. The tree stage's own estimate (`make port-skew`)
+  still puts 21 north-edge skid registers beyond it, so that check of
+  `make signoff` fails.
+- Slew: 11 pins over 320 ps at SS, on routes that the ECO stage's full
+  reroute made longer.
+- Kit rules: the sign-off run failed M8.S.5 at the sensor keep-out. The final
+  stage now extends the 33 affected straps, and drc passes on that database
+  (111 of 551 windows, the command's draw). The grid stage still draws the
+  stubs.
+- Four-state simulation: Icarus Verilog cannot elaborate the fit test's
+  functions with unpacked-array arguments, so the RTL check no longer runs;
+  run on the final netlist (`--netlist`) it finds `scan_out` unknown in 408
+  cycles.
+- Sign-off record: `runs/signoff.csv` holds the earlier layout's figures.
+  `make signoff` now passes `--record`.
 - Rate: one block in eight split with coarsened halves runs at 5.30 cycles a
   block, because split decisions take about 6 + 2k cycles for k coarsening
   steps and the input buffer stages one record. The read-window rule fails
   with every block coarsened (decisions take 4 + k cycles). Three passes were
-  made (record above); the remaining fixes are changes of the architecture
-  that the fixed core has no room for.
+  made (RTL repair record); the remaining fixes are changes of the
+  architecture that the fixed core has no room for.
 - Write back-pressure: 10.33 cycles a block with `wr_ready` 40 cycles on and
   40 off, and parked lines leave at one every three cycles, not one a cycle.
   The staging pair that the requirements fix moves one 256-bit row a cycle and
   a parked line takes three, so the rule cannot be met with it. The plan gives
   the depth (85 lines) and the longest stall absorbed (five cycles).
-- One mutant survivor (`want_b`'s early stop) has no bench check that meets
-  its target and sees it; only `make rate` measures its effect.
-- The new layout has not been through the ECO stage, fill or sign-off; gate-level
-  simulation, equivalence and the clock-domain crossings (two new synchronisers
-  of the sensor flush) wait for its final netlist.
-- Port skew: on layout B the tree stage's own estimate (`make port-skew`)
-  puts 21 port registers beyond 41.65 ps of the all-register mean (17 of
-  the port mean), worst `u_fetch.skid_data[233]` at +46.2 ps, the same
-  north-edge skid class as on the earlier tree (16 beyond, +45.4 ps); no
-  clock pin is over 60 ps at TT (worst 50.7 ps). On the global routes at the
-  end of the global route stage no port register is beyond (worst +39.7 ps,
-  one clock net detoured). The detailed route decides it.
-- Setup: -57.6 ps (TNS -4.21 ns) at the end of the global route stage, worst
-  the input `wr_ready` into the enables of the `_157241` clock gates. The
-  stage's timing rounds still lose 60 to 90 ps to their routes, because the
-  nets that they edit are estimated from placement, and the ECO stage has
-  not run on this layout.
-- `make signoff` has not run from a clean checkout, so release 1.0 is not
-  made, and the hand-off views and the integration and sensor notes still
-  carry figures of the first sign-off run, whose die was smaller.
 - One mutant survives in a lane's shift (bit 26, reached only by step
   exponents of 233 and above, which no legal input gives).
+- The integration and sensor notes still carry figures of the first sign-off
+  run, whose die was smaller; the hand-off views of layout B are written by
+  `make signoff` but not refreshed in those notes.
+- `make signoff` has not run from a clean checkout.
 - The locked limits give `cells = 100000` where the requirements say about
   50,000. The design (101,957 synthesised cells) lies inside the lock.
 
