@@ -94,6 +94,48 @@ def cell_models(netlist, build):
     return models
 
 
+# RTL CONVERSION
+# Icarus Verilog cannot elaborate functions whose arguments are unpacked
+# arrays, which the encoder's fit test uses. The RTL is therefore elaborated
+# by Yosys (read_slang, then proc, which turns each process into registers and
+# multiplexers, and nothing else) and written out as plain Verilog, which
+# Icarus then simulates with the behavioural macro models. Yosys writes a
+# two-way multiplexer as ?:, which gives an unknown output where its select
+# is unknown and its inputs differ, where an if statement in the source would
+# take its else branch.
+
+def convert_rtl(sources, top, build, timeout):
+    if shutil.which("yosys") is None:
+        fail("yosys is not installed")
+    converted = os.path.join(build, "rfu_converted.v")
+    if os.path.exists(converted):
+        os.remove(converted)
+    script = []
+    for path in MACRO_MODELS:
+        script.append("read_verilog %s-lib %s" % ("-sv " if path.endswith(".sv") else "", path))
+    script.append("read_slang --top %s %s" % (top, " ".join(sources)))
+    script.append("proc")
+    script.append("opt_clean")
+    script.append("write_verilog -noattr %s" % converted)
+    script_path = os.path.join(build, "convert.ys")
+    with open(script_path, "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    print("convert: Yosys read_slang, proc, write_verilog")
+    try:
+        result = subprocess.run(["yosys", "-q", "-s", script_path], capture_output=True, text=True,
+                                timeout=timeout)
+    except subprocess.TimeoutExpired:
+        fail("yosys timed out after %d s" % timeout)
+    with open(os.path.join(build, "convert.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0 or not os.path.isfile(converted) or os.path.getsize(converted) == 0:
+        print("\n".join((result.stdout + result.stderr).splitlines()[-20:]))
+        fail("yosys exited with %d and wrote no %s" % (result.returncode, converted))
+    if top not in modules_in(converted):
+        fail("the converted RTL defines no module %s" % top)
+    return converted
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of rfu with Icarus Verilog.")
     parser.add_argument("--design", default="design.json")
@@ -162,6 +204,8 @@ def main():
 
     if arguments.netlist:
         sources = cell_models(arguments.netlist, arguments.build) + sources
+    else:
+        sources = [convert_rtl(sources, top, arguments.build, arguments.timeout)]
 
     # COMPILE
     image = os.path.join(arguments.build, "four_state.vvp")
