@@ -179,6 +179,12 @@ The project's own steps of ``make signoff`` on the same database:
        mean), ``u_fetch.skid_data[233]`` at +46.2 ps; no clock pin over
        60 ps at TT
 
+The four-state check now has Yosys elaborate the RTL (read_slang, proc,
+write_verilog) before Icarus simulates it (commit f50b887): PASS, 400 cycles
+after reset. With the reset value of ``cfg_ack`` replaced by its own value in
+a copy of ``rtl/rfu_cfg.sv`` (``--replace``), it fails with ``cfg_ack``
+unknown in 10 cycles.
+
 The clock slew misses sit behind gate ``_157173__split15`` (ICGx2), which
 drives six registers at (235 to 252, 95 to 108) um over 84.4 um of routed
 wire, about twice the span of its loads, after the ECO stage's full reroute.

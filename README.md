@@ -62,7 +62,7 @@ extraction; the ECO stage's new run has not been signed off.
 | SLVT share | at most 28% | 1.5% of 121,859 cells | `checks/slvt_share.py` in that run |
 | scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` in that run |
 | dynamic power at SS | reported | 161.3 mW | that run (`power`) |
-| four-state simulation | no control output unknown after reset | did not run on the RTL (Icarus stops on the fit test's array arguments) | `checks/four_state.py` in that run |
+| four-state simulation | no control output unknown after reset | pass, 400 cycles after reset, on the RTL as Yosys elaborates it (in the sign-off run it could not compile the RTL) | `checks/four_state.py` at commit f50b887 |
 | sign-off record | figures within 2% of `runs/signoff.csv` | 4 figures off and 2 missing (miss): the file holds the earlier layout's run | that run (`record`) |
 
 ## Closed
@@ -100,10 +100,6 @@ extraction; the ECO stage's new run has not been signed off.
   stage now extends the 33 affected straps, and drc passes on that database
   (111 of 551 windows, the command's draw). The grid stage still draws the
   stubs.
-- Four-state simulation: Icarus Verilog cannot elaborate the fit test's
-  functions with unpacked-array arguments, so the RTL check no longer runs;
-  run on the final netlist (`--netlist`) it finds `scan_out` unknown in 408
-  cycles.
 - Sign-off record: `runs/signoff.csv` holds the earlier layout's figures.
   `make signoff` now passes `--record`.
 - Rate: one block in eight split with coarsened halves runs at 5.30 cycles a
