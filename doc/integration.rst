@@ -8,14 +8,13 @@ return bus. Signals use M1 to M7, and the block's own supply straps use M8 and
 M9. The interface specification gives the function of every port. This note
 gives what the chip needs to place, time, feed and test the block.
 
-The block is not signed off. Every figure below comes from the first full
-sign-off run, layout of commit 7316fc4 (detailed route without the ECO stage),
-and the hand-off views of that run. That layout had a die of 287.712 by
-181.440 um, so its east and north edge positions and pin positions will move
-in the next layout. Each table names where its figures come from, so that it
-can be refreshed from the next run. Timing through the SRAMs
-rests on their typical-only models and carries a 10% derate, so it is an
-estimate.
+The block is not signed off. Every figure below comes from the sign-off run
+of commit 763939f, layout B (RTL of commit 117cbea, after the ECO stage), and
+from the hand-off views of that run. That run ended in SIGNOFF FAIL, so the
+layout and its pin positions can still change. Each table names where its
+figures come from, so that it can be refreshed from the next run. Timing
+through the SRAMs rests on their typical-only models and carries a 10% derate,
+so it is an estimate.
 
 Ports
 -----
@@ -28,8 +27,9 @@ arrival at the block's registers, with a ``BUFx4_ASAP7_75t_R`` driving every
 input and 4 fF on every output. Every minimum delay is 0. In ``shift`` every
 port has 4 ns of its 10 ns period outside.
 
-The pins and layers are read from the routed DEF, and the budgets from
-``constraints/func.sdc`` and the locked limits.
+The pins and layers are read from the routed DEF of the sign-off run of
+commit 763939f (layout B), and the budgets from ``constraints/func.sdc`` and
+the locked limits.
 
 .. list-table:: West edge (x = 0)
    :header-rows: 1
@@ -43,11 +43,11 @@ The pins and layers are read from the routed DEF, and the budgets from
    * - ``bus_in[551:0]``
      - in
      - 552
-     - M4 for bits 0 to 297, M6 for bits 298 to 551
-     - 63.276 to 118.160, in bit order (M6 from 92.944)
+     - M4 for bits 0 to 293, M6 for bits 294 to 551
+     - 62.844 to 117.776, in bit order (M6 from 92.176)
      - input 460 ps
 
-.. list-table:: East edge (x = 287.712)
+.. list-table:: East edge (x = 289.008)
    :header-rows: 1
 
    * - Port
@@ -59,11 +59,11 @@ The pins and layers are read from the routed DEF, and the budgets from
    * - ``bus_out[551:0]``
      - out
      - 552
-     - M6 for bits 0 to 253, M4 for bits 254 to 551
-     - 63.248 to 118.188, in bit order (M4 from 88.572)
+     - M6 for bits 0 to 257, M4 for bits 258 to 551
+     - 62.864 to 117.756, in bit order (M4 from 88.572)
      - output 420 ps
 
-.. list-table:: North edge (y = 181.440, all M5)
+.. list-table:: North edge (y = 180.630, all M5)
    :header-rows: 1
 
    * - Port
@@ -84,32 +84,32 @@ The pins and layers are read from the routed DEF, and the budgets from
    * - ``rd_req_addr[31:0]``
      - out
      - 32
-     - 53.868 to 63.612
+     - 53.916 to 63.708
      - output 330 ps
    * - ``rd_rsp_valid``
      - in
      - 1
-     - 63.948
+     - 63.996
      - input 375 ps
    * - ``rd_rsp_ready``
      - out
      - 1
-     - 64.236
+     - 64.332
      - output 330 ps
    * - ``rd_rsp_data[511:0]``
      - in
      - 512
-     - 64.572 to 225.612
+     - 64.668 to 226.908
      - input 375 ps
    * - ``clk``
      - in
      - 1
-     - 144.924
+     - 145.644
      - clock
    * - ``rst_n``
      - in
      - 1
-     - 145.260
+     - 145.932
      - asynchronous, 833 ps to its synchroniser
 
 .. list-table:: South edge (y = 0, all M5)
@@ -138,67 +138,67 @@ The pins and layers are read from the routed DEF, and the budgets from
    * - ``cfg_req``, ``cfg_we``
      - in
      - 1, 1
-     - 89.532, 90.732
+     - 89.532, 90.828
      - input 290 ps
    * - ``cfg_addr[5:0]``
      - in
      - 6
-     - 91.980 to 98.076
+     - 92.124 to 98.508
      - input 290 ps
    * - ``cfg_wdata[31:0]``
      - in
      - 32
-     - 99.324 to 137.244
+     - 99.756 to 139.356
      - input 290 ps
    * - ``cfg_ack``
      - out
      - 1
-     - 138.492
+     - 140.652
      - output 290 ps
    * - ``cfg_rdata[31:0]``
      - out
      - 32
-     - 139.692 to 177.660
+     - 141.948 to 181.548
      - output 290 ps
    * - ``scan_en``
      - in
      - 1
-     - 178.860
+     - 182.796
      - constant in each mode
    * - ``scan_in[16:0]``
      - in
      - 17
-     - 180.108 to 199.692
+     - 184.092 to 204.540
      - 290 ps (chains 0 to 15, ``clk``), 4 ns (chain 16, ``sens_clk``)
    * - ``scan_out[16:0]``
      - out
      - 17
-     - 200.892 to 220.476
+     - 205.788 to 226.236
      - as ``scan_in``
    * - ``sens_clk``
      - in
      - 1
-     - 221.724
+     - 227.532
      - clock
    * - ``sens_rst_n``
      - in
      - 1
-     - 222.924
+     - 228.780
      - asynchronous, 833 ps to its synchroniser
    * - ``wr_valid``, ``wr_ready``
      - out, in
      - 1, 1
-     - 225.612, 225.708
+     - 231.468, 231.612
      - 330 ps
    * - ``wr_addr[31:0]``
      - out
      - 32
-     - 225.804 to 229.212
+     - 231.708 to 234.828
      - output 330 ps
    * - ``wr_data[511:0]``
      - out
      - 512
-     - 229.308 to 285.516
+     - 234.924 to 286.812
      - output 330 ps
 
 Clocks
@@ -210,11 +210,11 @@ port registers below, because the port budgets count from that mean.
 
 We measured the insertion delay with OpenSTA, one corner a session, as the
 midpoint of the early and late clock arrival at the clock pin of every
-register that a port reaches (3,396 registers on ``clk``, 3 on ``sens_clk``).
+register that a port reaches (3,392 registers on ``clk``, 1 on ``sens_clk``).
 The sign-off ``clocks`` check gives the mean over every register of the
 clock, which the SDC uses as its reference.
 
-.. list-table:: Clock insertion delay (first sign-off run, layout of commit 7316fc4)
+.. list-table:: Clock insertion delay (sign-off run of commit 763939f, layout B)
    :header-rows: 1
 
    * - Clock, mode
@@ -222,29 +222,31 @@ clock, which the SDC uses as its reference.
      - Port registers, FF
      - All registers, SS / TT / FF (sign-off)
    * - ``clk``, ``func``
-     - 398.9 ps (362.0 to 461.5)
-     - 238.6 ps (213.9 to 294.1)
-     - 395.2 / 291.8 / 234.4 ps
+     - 395.2 ps (373.2 to 434.9)
+     - 236.7 ps (219.5 to 265.0)
+     - 389.0 / 287.2 / 231.3 ps
    * - ``sens_clk``, ``func``
-     - 177.8 ps (169.3 to 187.7)
-     - 109.8 ps (103.1 to 116.5)
-     - 180.6 / 136.3 / 111.7 ps
+     - 144.7 ps
+     - 92.2 ps
+     - 148.3 / 112.6 / 93.1 ps
    * - ``clk``, ``shift``
      - not measured
      - not measured
-     - 395.2 / 291.8 / 234.4 ps
+     - 389.0 / 287.2 / 231.3 ps
    * - ``sens_clk``, ``shift``
      - not measured
      - not measured
-     - 180.6 / 136.3 / 111.7 ps
+     - 148.3 / 112.6 / 93.1 ps
 
 The two modes share the tree, and sign-off gives the same means in both. Our
-own ``shift`` sessions lost the clock arrival at about half of the port
+own ``shift`` sessions found a clock arrival at only 1,747 of the 3,392 port
 registers once ``scan_en`` was set to 1, so their port-register means were not
-used. The ``clocks`` check fails at SS: 277 of 3,395 port registers lie more
-than 41.65 ps (5% of the period) from the mean, worst
-``u_writer.stage_rdata[129]`` at +66.3 ps. The clock tree at the ports is
-being rebuilt for this.
+used. The ``clocks`` check fails on port skew at SS, where 1 of the 3,403
+port registers that it counts lies more than 41.65 ps (5% of the period) from
+the mean (``u_writer.u_stage.parked[4]`` at +45.9 ps). At TT and FF the worst port
+registers lie at +35.5 and +33.8 ps, within the limit. The same check finds 7
+clock pins over the 60 ps slew limit at TT, worst
+``u_encode.hdr_addr[0][1]`` at 108.9 ps.
 
 Resets
 ------
@@ -279,25 +281,28 @@ Return bus
 ``bus_out`` in cycle n equals ``bus_in`` in cycle n - 2, through two stations
 of 552 flops on ``clk`` with no reset. The west station (``bus_middle``) is
 held in a fence from x = 53.104 to 59.584 um and the east station
-(``bus_out`` flops) in one from x = 219.312 to 225.792 um, both from y = 63.22
-to 118.22 um. The bus keeps flowing while either domain is in reset, and its
+(``bus_out`` flops) in one from x = 220.608 to 227.088 um, both from y = 62.815
+to 117.815 um. The bus keeps flowing while either domain is in reset, and its
 first two cycles after power-up are unknown.
 
-.. list-table:: Bus segments, ``func`` (first sign-off run, layout of commit 7316fc4)
+We timed the segments with OpenSTA on the final database and SPEF, one corner
+a session, as for the insertion delay above.
+
+.. list-table:: Bus segments, ``func`` (sign-off run of commit 763939f, layout B)
    :header-rows: 1
 
    * - Segment
      - Setup slack, SS
      - Hold slack, FF
    * - ``bus_in`` to west station (460 ps outside)
-     - 60.6 ps
-     - 13.3 ps
+     - 63.8 ps
+     - 13.1 ps
    * - west to east station
-     - 380.1 ps
-     - 68.7 ps
+     - 420.0 ps
+     - 60.0 ps
    * - east station to ``bus_out`` (420 ps outside)
-     - 3.0 ps
-     - 77.8 ps
+     - 11.8 ps
+     - 83.3 ps
 
 Scan
 ----
@@ -307,38 +312,38 @@ Chains 0 to 15 run on ``clk`` and chain 16 on ``sens_clk``, so no chain mixes
 clocks. Shift runs at 100 MHz (10 ns on both clocks), with ``scan_en`` at 1.
 ``scan_en`` also opens every clock gate.
 
-.. list-table:: Chains (``checks/scan_shift.py`` on the final netlist of the first sign-off run)
+.. list-table:: Chains (``checks/scan_shift.py`` on the final netlist of the sign-off run of commit 763939f, layout B)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
      - Polarity, ``scan_in`` to ``scan_out``
-   * - 0, 5, 10
+   * - 0, 2, 4, 6, 8, 10, 12, 14
      - ``clk``
-     - 1,588
-     - non-inverting
-   * - 1 to 4, 6 to 9, 11 to 15
-     - ``clk``
-     - 1,589
+     - 1,593
      - inverting
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - ``clk``
+     - 1,594
+     - non-inverting
    * - 16
      - ``sens_clk``
-     - 16
-     - non-inverting
+     - 19
+     - inverting
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The 25,437 flops take
-1,589 shift cycles to load.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The 25,515 flops take
+1,594 shift cycles to load.
 
-``scan_en`` reaches 26,360 endpoints (every scan flop and clock gate) through a
-buffer tree. We timed it in ``shift`` from the port with the case analysis
-lifted. At SS it reaches the farthest scan flop (``u_encode.block_box[513]``)
-1.053 ns after the ``scan_en`` edge, with a slew of 426 ps there (over the
-320 ps limit). It reaches the last clock gate's test enable at 1.369 ns
-(0.856 ns at FF) with a slew of 1.18 ns, which is the slew miss that the
-``electrical`` check reports. Both
-times include the 172 ps of the SDC's input driver. The chip should let
-``scan_en`` settle for about 1.4 ns before the first shift edge.
+``scan_en`` reaches 27,312 endpoints (25,515 scan flops and 1,797 clock gates)
+through a buffer tree. We timed it in ``shift`` from the port with the case
+analysis lifted, on the final database and SPEF. At SS it reaches the last
+scan flop (``u_writer.u_stage.skid_data[504]``) 0.541 ns after the ``scan_en``
+edge, with a slew of 114 ps there, and the last clock gate's test enable at
+0.539 ns. At FF the same two pins are reached at 0.359 and 0.357 ns. The
+worst slew on the tree is 147 ps at SS, within the 320 ps limit. Both times
+include the delay of the SDC's input driver. The chip should let ``scan_en``
+settle for about 0.6 ns before the first shift edge.
 
 Supply
 ------
@@ -347,37 +352,36 @@ The block assumes the chip's bump arrays over it, one array a rail at a 40 um
 pitch. Rows lie at y = 10.728 + 40j um (j = 0 to 4). ``VDD`` pads are centred at
 x = 9.432 + 40i um (i = 0 to 6) and ``VSS`` pads 20 um further east, so that a
 ``VDD`` pad and a ``VSS`` pad sit either side of the sensor centre
-(139.432, 90.728) um. Each 16 um pad feeds every M9 strap of its net that lies
+(140.056, 90.200) um. Each 16 um pad feeds every M9 strap of its net that lies
 wholly under it. The block's supply pins are its M9 straps (40 ``VDD``, 39
 ``VSS``).
 
-.. list-table:: Supply (first sign-off run, layout of commit 7316fc4, estimate)
+.. list-table:: Supply (sign-off run of commit 763939f, layout B, estimate)
    :header-rows: 1
 
    * - Item
      - Figure
    * - power at SS, sustained workload
-     - 166.7 mW (sign-off ``power``, mode ``func``)
+     - 161.3 mW (sign-off ``power``, mode ``func``, ``test=workload``)
    * - current a rail
-     - 265 mA at 0.63 V
+     - 256 mA at 0.63 V
    * - drop within the block, ``VDD``
-     - 119.0 mV, 18.9%
+     - 9.78 mV, 1.55%, at ``clkbuf_sram_7`` (275.7, 177.9) um
    * - drop within the block, ``VSS``
-     - 90.8 mV, 14.4%
+     - 9.06 mV, 1.44%, at ``clkbuf_sram_8`` (81.9, 161.5) um
    * - drop at the sensor pins
-     - 5.50 mV (``VDD``), 4.65 mV (``VSS``)
+     - 3.85 mV, 0.611% (``VDD``), 2.89 mV, 0.459% (``VSS``)
 
 The block's share of the chip's drop budget is the specification's 2% a rail
 (12.6 mV), and 1% at the sensor. The drop was solved from ideal sources at the
-bumps, so the chip must add the drop of its bumps and package on top. The
-block now takes far more than its share, worst at the SRAMs in the
-north-east, and its grid is being redesigned.
+bumps, so the chip must add the drop of its bumps and package on top. Both
+rails and the sensor pins are within the block's share.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database and GDS into the
-build folder's ``views/`` (for this run ``build/rfu-pre/views``). The
+build folder's ``views/`` (for this run ``build/rfu/views``). The
 netlist, abstract, SDC and SPEF come from one OpenROAD session and each
 Liberty corner from a session of its own.
 
@@ -413,18 +417,20 @@ Liberty corner from a session of its own.
      - ``write_timing_model`` at SS, TT and FF, from the ``func`` SDC without
        the driving cells and with zero clock source latency
 
-The abstract was compared with the routed DEF. Its ``SIZE`` is 287.712 by
-181.44 um, equal to the die. All 2,856 signal pins are present, each with the
+The abstract was compared with the routed DEF. Its ``SIZE`` is 289.008 by
+180.63 um, equal to the die. All 2,856 signal pins are present, each with the
 DEF pin's layer and exactly its rectangle, and the supply pins have the same 40
-``VDD`` and 39 ``VSS`` shapes. The comparison was shown to catch one bus pin
-moved by 0.1 um.
+``VDD`` and 39 ``VSS`` shapes.
 
-The slow model was compared with flat OpenSTA timing at SS in ``func``. The
-model holds no on-chip variation derate and no input driver, so the flat
-figure is given as timed and then without the clock port's driver delay and
-the 5% derates (nominal).
+The slow model was compared with flat OpenSTA timing at SS in ``func``, on the
+final database and SPEF. The model holds no on-chip variation derate, no
+input driver and no clock uncertainty, so the flat figure is given as timed
+with ``constraints/func.sdc`` and then nominal, with the SDC that the model
+was written from (``constraints/func.sdc`` without its input drivers) and
+without the 5% derates. Both flat setup figures leave out the 25 ps setup
+uncertainty.
 
-.. list-table:: Liberty port arcs against flat timing, SS (first sign-off run, layout of commit 7316fc4)
+.. list-table:: Liberty port arcs against flat timing, SS (sign-off run of commit 763939f, layout B)
    :header-rows: 1
 
    * - Port
@@ -434,64 +440,64 @@ the 5% derates (nominal).
      - ``rfu_slow.lib``
    * - ``bus_in[0]``
      - setup, falling data
-     - -205.6 ps
-     - -194.2 ps
-     - -194.5 ps
+     - -179.3 ps
+     - -166.0 ps
+     - -166.0 ps
    * - ``bus_in[551]``
      - setup, falling data
-     - -177.3 ps
-     - -165.5 ps
-     - -176.6 ps
+     - -184.7 ps
+     - -176.7 ps
+     - -176.7 ps
    * - ``rd_rsp_data[0]``
      - setup, falling data
-     - -35.6 ps
-     - -21.3 ps
-     - -31.2 ps
+     - -62.6 ps
+     - -56.5 ps
+     - -56.5 ps
    * - ``cfg_req``
      - setup, falling data
-     - -127.5 ps
-     - -118.0 ps
-     - -118.6 ps
+     - -133.3 ps
+     - -124.0 ps
+     - -124.0 ps
    * - ``wr_ready``
      - setup, rising data
-     - 81.4 ps
-     - 98.5 ps
-     - 75.2 ps
+     - 129.4 ps
+     - 131.6 ps
+     - 131.6 ps
    * - ``bus_out[0]``
      - clock to output, rising, 4 fF
-     - 697.5 ps
-     - 623.7 ps
-     - 620.8 ps
+     - 723.3 ps
+     - 641.1 ps
+     - 637.2 ps
    * - ``bus_out[551]``
      - clock to output, rising, 4 fF
-     - 654.0 ps
-     - 582.3 ps
-     - 588.4 ps
+     - 656.5 ps
+     - 577.4 ps
+     - 589.1 ps
    * - ``cfg_ack``
      - clock to output, rising, 4 fF
-     - 596.9 ps
-     - 527.9 ps
-     - 532.7 ps
+     - 661.7 ps
+     - 582.4 ps
+     - 593.4 ps
    * - ``rd_req_valid``
      - clock to output, falling, 4 fF
-     - 602.3 ps
-     - 533.0 ps
-     - 536.5 ps
+     - 556.4 ps
+     - 482.1 ps
+     - 491.4 ps
    * - ``node_valid``
      - clock to output, falling, 4 fF
-     - 834.2 ps
-     - 753.9 ps
-     - 734.7 ps
+     - 728.5 ps
+     - 646.0 ps
+     - 637.1 ps
    * - ``wr_data[0]``
      - clock to output, rising, 4 fF
-     - 552.2 ps
-     - 477.7 ps
-     - 491.3 ps
+     - 563.4 ps
+     - 490.0 ps
+     - 500.5 ps
 
-The model agrees with the nominal flat figure within 24 ps, and within 6 ps
-on six of the eleven arcs. The rest differ by input slew, which the model
-takes as ideal. The chip must therefore apply its own derates and drivers
-when it times the block from the Liberty.
+The model's setup arcs agree with the nominal flat figure within 0.1 ps, and
+its clock-to-output arcs within 12 ps. The chip must therefore apply its own
+derates, drivers and clock uncertainty when it times the block from the
+Liberty.
 
 Estimated or unchecked
 ----------------------
@@ -500,9 +506,12 @@ Estimated or unchecked
   and the sensor's timing on the views that we wrote (see the sensor note).
 - Power and IR drop take the macros' and the sensor's power from the power
   table, with ideal sources at the bumps.
-- The block misses setup by 71.2 ps at SS and hold by 5.1 ps at FF after
-  routing, has two shorts to the supply, and misses the drop limit and the
-  port skew, so its views describe a layout that is not yet signed off.
+- The block misses setup by 68.6 ps at SS (490 endpoints, worst ``wr_ready``
+  into the ``_157242`` clock-gate enables) and meets hold with 2.4 ps at FF.
+  Sign-off also fails on 15 M8 spacing markers at the sensor keep-out, on
+  11 pins over the 320 ps slew limit at SS, and on the port skew at SS and
+  the clock slew at TT given above, so its views describe a layout that is
+  not yet signed off.
 - The port-register insertion delay was not measured at TT or in ``shift``.
 - Only eleven port arcs of the slow model were compared with flat timing,
   and the typical and fast models were not compared.

@@ -9,64 +9,83 @@ specification, section Sensor requests). This note gives its placement,
 the static IR drop at its supply pins and the timing of its port, and lists the
 views that we wrote for it.
 
-Every figure below comes from the first full sign-off run, layout of commit
-7316fc4 (detailed route without the ECO stage). The design is being rebuilt
-with lane regions round the sensor, a new power grid and a clock tree at the
-ports, so each table names the report or measurement that gives its figures,
-and the tables are meant to be refreshed from the next run. Figures that rest
-on the sensor's abstract, or on the typical-only SRAM models, are marked as
+Every figure below comes from the sign-off run of commit 763939f, layout B
+(RTL of commit 117cbea, after the ECO stage). That run ended in SIGNOFF FAIL,
+so each table names the report or measurement that gives its figures, and the
+tables are meant to be refreshed from the next run. Figures that rest on the
+sensor's abstract, or on the typical-only SRAM models, are marked as
 estimates.
 
 Placement
 ---------
 
-The floorplan fixes the sensor. Its figures are read from the routed database.
+The floorplan fixes the sensor. Its figures are read from the final DEF.
 
-.. list-table:: Placement (first sign-off run, layout of commit 7316fc4)
+.. list-table:: Placement (sign-off run of commit 763939f, layout B)
    :header-rows: 1
 
    * - Item
      - Figure
    * - origin, orientation
-     - (132.432, 85.728) um, ``N`` (R0), ``FIXED``
+     - (133.056, 85.200) um, ``N`` (R0), ``FIXED``
    * - outline
-     - 14 x 10 um, to (146.432, 95.728) um
+     - 14 x 10 um, to (147.056, 95.200) um
    * - centre
-     - (139.432, 90.728) um, 4.424 um west of the die centre and 0.008 um
-       north of it
+     - (140.056, 90.200) um, 4.448 um west of the die centre and 0.115 um
+       south of it
    * - keep-out
-     - hard placement blockage from (128.432, 81.728) to (150.432, 99.728) um,
+     - hard placement blockage from (129.056, 81.200) to (151.056, 99.200) um,
        4 um on every side
    * - routing over the cell
      - the abstract obstructs M1 to M5 over the whole cell, so only M6 and M7
        signals can pass over it
    * - signal pins
-     - M4, on the west edge (x = 132.432 um), from ``code[0]`` at y = 88.224
-       um to ``ref_clk`` at y = 93.228 um, facing ``u_sensor_if``
+     - M4, on the west edge (x = 133.056 um), from ``code[0]`` at y = 87.708
+       um to ``ref_clk`` at y = 92.700 um (pin centres), facing
+       ``u_sensor_if``
    * - supply pins
-     - two M6 stripes for each net across the cell (``VDD`` at y = 87.2 and
-       91.8 um, ``VSS`` at 89.5 and 94.1 um, each 0.288 um wide), fed from
-       the M9 straps
+     - two M6 stripes for each net across the cell (``VDD`` centred at
+       y = 86.816 and 91.424 um, ``VSS`` at 89.120 and 93.728 um, each
+       0.288 um wide), fed from the M9 straps
 
-The lane regions and the lane-cell centroid are being added to the floorplan
-now. The centroid of the lane cells and its offset from the sensor centre are
-measured by the sensor placement check (``checks/sensor_placement.py``,
-``make sensor-placement``). That figure has not yet been measured on a routed
-database.
+The four re-encode lanes are placed in regions of their own that meet at the
+sensor (``lane0`` to ``lane3``, all within x = 116.964 to 162.918 um and
+y = 71.280 to 109.080 um). The sensor placement check
+(``checks/sensor_placement.py --routed``, which ``make signoff`` runs) measures
+the lane cells and the routing over the cell on the final database:
+
+.. list-table:: Sensor placement check (sign-off run of commit 763939f, layout B)
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Limit
+   * - lane-cell centroid from the sensor centre
+     - -0.21 um in x, +0.50 um in y
+     - 5.0 um
+   * - lane cells inside their own region
+     - 99.4%, 99.4%, 99.0% and 99.3% (lanes 0 to 3)
+     - 95%
+   * - standard cells in the keep-out
+     - 0
+     - 0
+   * - signal nets on M1 to M5 over the sensor
+     - 0
+     - 0
 
 Static IR drop
 --------------
 
 The sign-off ``ir`` check solves each rail on its own, with ideal sources at
 the chip's bump points of the block's power table (SS corner, 0.63 V,
-166.7 mW from the sustained workload, macros and sensor at the figures of the
+161.3 mW from the sustained workload, macros and sensor at the figures of the
 specification). ``checks/sensor_drop.py`` then reads the solved node voltages
 at the sensor's supply pins (``make signoff`` runs it on the run's ``ir``
 folder and the database that was analysed). For ``VDD`` it takes the supply
 less the lowest voltage on the pin, for ``VSS`` the highest voltage on the pin,
 and it fails when either share passes 1%.
 
-.. list-table:: Static drop at the sensor (first sign-off run, layout of commit 7316fc4, estimate)
+.. list-table:: Static drop at the sensor (sign-off run of commit 763939f, layout B, estimate)
    :header-rows: 1
 
    * - Rail
@@ -74,19 +93,19 @@ and it fails when either share passes 1%.
      - Limit at the sensor
      - Worst on the rail
    * - ``VDD``
-     - 5.50 mV, 0.872%
+     - 3.85 mV, 0.611%
      - 6.3 mV, 1%
-     - 119.0 mV, 18.9%, at ``u_encode.u_vid_bank1`` (281.3, 158.4) um
+     - 9.78 mV, 1.55%, at ``clkbuf_sram_7`` (275.7, 177.9) um
    * - ``VSS``
-     - 4.65 mV, 0.738%
+     - 2.89 mV, 0.459%
      - 6.3 mV, 1%
-     - 90.8 mV, 14.4%, at ``u_encode.u_vid_bank0`` (261.3, 158.1) um
+     - 9.06 mV, 1.44%, at ``clkbuf_sram_8`` (81.9, 161.5) um
 
 The sensor passes its own limit on each rail, and the two rails together take
-1.61% of the supply between its pins. The block as a whole misses the
-specification's 2% by far, worst at the SRAMs in the north-east, and the
-grid is being redesigned. The figures are estimates, because the SRAM and
-sensor currents come from the power table rather than from their own views.
+1.070% of the supply between its pins. The block as a whole is within the
+specification's 2% on both rails. The figures are estimates, because the SRAM
+and sensor currents come from the power table rather than from their own
+views.
 
 Interface timing
 ----------------
@@ -119,13 +138,13 @@ Each table is flat over input slew and load. Output slew is 15 ps at 1 fF and
 and the outputs carry a 50 fF limit. The specification gives only the bound of
 1.2 ns, so the TT and FF clock-to-output figures are our own assumptions.
 
-The slacks were measured with OpenSTA on the final netlist and the routed SPEF,
-loaded as the sign-off timing check loads them: one corner a session, the mode's
-SDC from ``constraints/``, clocks propagated, on-chip variation with the 5%
-derates of the SDC. Every path to and from the sensor pins is on ``sens_clk``
-at 10 ns, which both modes share.
+The slacks were measured with OpenSTA on the final database and SPEF of the
+sign-off run of commit 763939f (layout B), loaded as the sign-off timing check
+loads them: one corner a session, the mode's SDC from ``constraints/``, clocks
+propagated, on-chip variation with the 5% derates of the SDC. Every path to
+and from the sensor pins is on ``sens_clk`` at 10 ns, which both modes share.
 
-.. list-table:: Worst slack at the sensor pins (first sign-off run, layout of commit 7316fc4, estimate)
+.. list-table:: Worst slack at the sensor pins (sign-off run of commit 763939f, layout B, estimate)
    :header-rows: 1
 
    * - Pin group, mode
@@ -134,30 +153,30 @@ at 10 ns, which both modes share.
      - Setup, FF
      - Hold, FF
    * - ``meas_req``, ``func``
-     - 8.824 ns
-     - 0.254 ns
-     - 9.178 ns
-     - 0.010 ns
+     - 8.825 ns
+     - 0.267 ns
+     - 9.168 ns
+     - 0.026 ns
    * - ``meas_req``, ``shift``
-     - 8.824 ns
-     - 0.254 ns
-     - 9.178 ns
-     - 0.010 ns
+     - 8.825 ns
+     - 0.267 ns
+     - 9.168 ns
+     - 0.026 ns
    * - ``code_valid``, ``func``
-     - 8.482 ns
-     - 1.174 ns
-     - 8.851 ns
-     - 0.922 ns
+     - 8.570 ns
+     - 1.144 ns
+     - 8.901 ns
+     - 0.900 ns
    * - ``code_valid``, ``shift``
-     - 8.482 ns
-     - 1.174 ns
-     - 8.851 ns
-     - 0.922 ns
+     - 8.570 ns
+     - 1.144 ns
+     - 8.901 ns
+     - 0.900 ns
    * - ``code[9:0]``, ``func``
-     - 8.662 ns
-     - 1.116 ns
-     - 8.940 ns
-     - 0.889 ns
+     - 8.707 ns
+     - 1.091 ns
+     - 8.968 ns
+     - 0.876 ns
    * - ``code[9:0]``, ``shift``
      - not timed
      - not timed
@@ -170,7 +189,7 @@ through a hold buffer. ``code_valid`` ends at the clock gate of
 ``code_held``.
 
 Hold at FF is the tight side. ``meas_req`` meets the sensor's 0.2 ns hold by
-10 ps, so the hold buffer that repair put on it must not be removed, and
+26 ps, so the hold buffer that repair put on it must not be removed, and
 a faster sensor view would need it to be checked again. In ``shift`` the code
 bits end on scan flops whose data input is off while ``scan_en`` is 1, so
 those paths are not timed in that mode. The other slacks are the same in both
@@ -187,13 +206,11 @@ crosses as qualified data. A second pair of synchronisers carries the flush
 that a core reset sets (``core_flush``) and the sensor side's answer
 (``sens_flush_ack``). The SDC bounds each crossing path by one ``clk`` period
 (833 ps, ``set_max_delay -ignore_clock_latency``) and removes its hold check.
-On the layout of commit 7316fc4, which has no flush, the sign-off
-``crossings`` check found 14 crossings (2 for the resets, 2 for the
-synchronisers, 10 for the held code) and none without an entry. The flush
-synchronisers are listed in the sign-off configuration but have not yet been
-through that check.
+On layout B the sign-off ``crossings`` check found 16 crossings (2 for the
+resets, 4 for the request, acknowledge and flush synchronisers, 10 for the
+held code) and none without an entry.
 
-.. list-table:: Crossing paths (first sign-off run, layout of commit 7316fc4)
+.. list-table:: Crossing paths (sign-off run of commit 763939f, layout B)
    :header-rows: 1
 
    * - Path
@@ -202,16 +219,17 @@ through that check.
      - Slack, FF
    * - ``code_held`` to ``sensor_code`` (``clk``)
      - 833 ps
-     - 583.7 ps
-     - 719.4 ps
+     - 655.1 ps
+     - 745.7 ps
    * - ``sens_ack`` to the first stage of ``u_ack_sync``
      - 833 ps
-     - 694.5 ps
-     - 764.0 ps
+     - 693.6 ps
+     - 765.3 ps
 
-The code path is timed in ``func``. The acknowledge path has the same bound in
-both modes, and its figures come from ``shift``, because in ``func`` the worst
-path into that flop is the scan path into its scan input (685.9 ps at SS).
+Both paths are timed in ``func``, and the acknowledge path has the same slack
+in ``shift``. The acknowledge path is timed to the data input of the first
+stage, because the worst path into that flop is the scan path into its scan
+input.
 
 The minimum reset lengths follow from the synchronisers. ``rst_n`` must stay
 low for 8 ``clk`` cycles and ``sens_rst_n`` for 4 ``sens_clk`` cycles. A reset

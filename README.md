@@ -115,9 +115,6 @@ extraction; the ECO stage's new run has not been signed off.
   the depth (85 lines) and the longest stall absorbed (five cycles).
 - One mutant survives in a lane's shift (bit 26, reached only by step
   exponents of 233 and above, which no legal input gives).
-- The integration and sensor notes still carry figures of the first sign-off
-  run, whose die was smaller; the hand-off views of layout B are written by
-  `make signoff` but not refreshed in those notes.
 - `make signoff` has not run from a clean checkout.
 - The locked limits give `cells = 100000` where the requirements say about
   50,000. The design (101,957 synthesised cells) lies inside the lock.
