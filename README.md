@@ -120,7 +120,7 @@ extraction; the ECO stage's new run has not been signed off.
   50,000. The design (101,957 synthesised cells) lies inside the lock.
 
 CI (`make ci`, through `.ci/run` with an empty HOME) passed 7 of 7 steps on a
-clean worktree of commit 117cbea at 3 threads.
+clean worktree of commit 1efd338 at 3 threads (12 min).
 
 ## Documents
 
