@@ -274,9 +274,67 @@ Hold repair after the rounds put in 56 buffers, and the stage ended at
 -42.7 ps (TNS -0.39 ns) at SS and 0.0 ps of hold at FF before its route,
 with 1,016 nets whose pins changed.
 
+Changed ECO stage, routed and signed off
+----------------------------------------
+
+The stage's route took 59 min at 10 threads (15 passes, 0 violations, no
+antenna violation, 1,345,940 um, peak 38.6 GB); 676 cells were new, resized
+or moved and 1,016 nets had new pins. The final stage of commit a427859 then
+extended the 33 M8 straps, found no fill missing and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS / TNS, SS
+     - Hold FF
+   * - before its route
+     - -42.7 ps / -0.39 ns
+     - 0.0 ps
+   * - final, extracted
+     - -56.7 ps / -3.66 ns
+     - met
+
+The worst path is again ``wr_ready`` into the ``_157242`` gate enables,
+through the same ``place14009`` (BUFx2, 25.1 fF) and ``_157069_`` (OAI21x1,
+125 ps), and the enable pin is 20.7 ps of wire from the last buffer
+(``place8730``). The stage's own figures had put this path above -42.7 ps.
+Its repair still judges nets whose pins changed on placement estimates, and
+the full reroute moves every other net as well.
+
+``signoff run signoff/rfu.toml -j 12 --record -D layout=build/rfu_eco2/6_final``
+(own ``--out``), from commit 1efd338, on that database. The results printed
+before this record was written:
+
+::
+
+  PASS  lock, design, bench, size, structure, coverage, equiv, mutants
+  PASS  placement    4 of 4 items passed, 405 s
+  PASS  lvs          7 of 7 items passed, 623 s
+  PASS  gatesim      22 of 22 items passed, 1269 s
+  PASS  drc          3 of 3 items passed, 1390 s
+  PASS  rtl          6 of 6 items passed, 1420 s
+  PASS  crossings    5 of 5 items passed, 2121 s
+  PASS  parasitics   3 of 3 items passed, 2413 s
+  OPEN  electrical   11 of 13 items passed, 2413 s
+    fail slew/func/SS: 11 pins over; worst u_refit.read_box[167]$_DFF_P_/D 0.3418 ns (at most 0.32)
+  OPEN  slack        35 of 36 items passed, 2419 s
+    fail setup/func/SS: -0.056757 ns (at least 0), wr_ready to _157242__split17/ENA;
+         259 of 54428 endpoints miss, by 3.667 ns in all
+  PASS  corners      11 of 11 items passed, 2419 s
+  PASS  power        4 of 4 items passed, 4484 s
+  PASS  grid         7 of 7 items passed, 4551 s
+
+drc passes on the whole run with the M8 mend. The run's clocks, ir,
+routing, macros and record results had not been printed when this record
+was written.
+
 Not yet run
 -----------
 
-The changed stage's detailed route, the final stage and a sign-off run of
-its result. ``make`` reruns the ECO stage and everything after it in the
-build folder, because the stage script and the final stage changed.
+The hand-off views and the project's own steps of ``make signoff`` on the
+changed stage's database, which was built by hand in a second folder.
+``make`` reruns the ECO stage and everything after it in the build folder,
+because the stage script and the final stage changed. The ECO stage still
+routes every net again, which moves nets that no repair touched; an
+incremental route that keeps their wires is the next change.

@@ -86,3 +86,5 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-26-layoutB-signoff,763939f,sign-off,-68.6,-9.51,2.4,,15,18848,121859,make signoff THREADS=12: SIGNOFF FAIL; drc M8.S.5 15 markers; clock slew 7 pins (108.9 ps); port skew 1 of 3403 at SS (+45.9 ps); 11 slew pins; IR 1.55%/1.44%; 161.3 mW; cell area without fill and taps
 2026-12-26-layoutB-drc-mend,a427859,final (scratch),,,,,0,,,final stage with M8 strap ends extended (33) on the ECO database of layout B; signoff run --only drc -j 2: 3 of 3 pass
 2026-12-26-layoutB-eco-extraction,56e90ad,ECO before route (by hand),-42.7,-0.39,0.0,,,,,layout B routed database; ECO stage reading the extraction again after each repair; three setup rounds -43.0/-50.8/-42.7 ps; 10 threads; second build folder
+2026-12-26-layoutB-eco-extraction-final,56e90ad,ECO and final (by hand),-56.7,-3.66,0.0,,0,,,layout B; ECO stage reading the extraction again after each repair; route 15 passes 59 min at 10 threads; final stage of a427859 (33 M8 straps extended); second build folder
+2026-12-26-layoutB-eco-extraction-signoff,1efd338,sign-off (partial),-56.8,-3.67,,,0,,,signoff run -j 12 --record on that database: drc lvs gatesim equiv crossings pass; 259 setup endpoints; 11 slew pins; clocks ir routing not printed when recorded

@@ -28,9 +28,12 @@ Layout B is the RTL of commit 117cbea on the 1.6:1 die
 the ECO stage and fill, and signed off by `make signoff THREADS=12` at commit
 763939f (`runs/2026-12-26-layout-b-signoff.rst`). The command gave SIGNOFF
 FAIL: 24 checks pass, and drc, clocks, electrical and record fail, with
-slack open. Since that run the final stage mends the M8 spacing miss (drc
-passes on the mended database) and the ECO stage judges each repair on the
-extraction; the ECO stage's new run has not been signed off.
+slack open. Since that run the final stage mends the M8 spacing miss and the
+ECO stage judges each repair on the extraction. Their run (by hand, in a
+second build folder) was being signed off when these figures were written:
+drc, LVS, gate-level simulation and equivalence pass on it, and setup is
+-56.8 ps (259 endpoints, TNS -3.67 ns); its clocks, IR drop and routing
+results were not yet printed.
 
 ### Layout B (RTL of commit 117cbea)
 
@@ -49,12 +52,12 @@ extraction; the ECO stage's new run has not been signed off.
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -0.08 ps (TNS -0.00 ns) | `make place THREADS=6` at commit 117cbea |
 | global route | no overflow | none; setup -57.6 ps (TNS -4.21 ns) | `make global-route THREADS=8` at commit a6f2061 |
 | router violations | 0 | 0 after 13 passes; 0 after the ECO stage's route (15 passes); 0 antenna violations | `make route THREADS=12`, `make gds THREADS=12` at commit ec815df |
-| setup WNS, SS | 0 | -68.6 ps, 490 of 54,428 endpoints, TNS -9.51 ns (miss); -42.7 ps (TNS -0.39 ns) before the route of the changed ECO stage | sign-off run of commit 763939f; ECO stage of commit 56e90ad, by hand |
+| setup WNS, SS | 0 | -68.6 ps, 490 of 54,428 endpoints, TNS -9.51 ns (miss); with the changed ECO stage -56.8 ps, 259 endpoints, TNS -3.67 ns (miss) | sign-off run of commit 763939f; `signoff run` at commit 1efd338 on the ECO stage of commit 56e90ad, by hand |
 | hold WNS, SS, TT and FF, both modes | 0 | met (+2.4 ps at FF) | sign-off run of commit 763939f |
 | slew and capacitance | Liberty and SDC limits | 11 slew misses at SS (worst 331.8 ps against 320 ps); no capacitance miss | that run (`electrical`) |
 | port registers within 5% of the mean clock arrival | 41.65 ps | 1 of 3,403 beyond at SS (+45.9 ps), none at TT and FF; 21 beyond on the tree stage's estimate | that run (`clocks`); `make port-skew` in that run |
 | clock slew at TT | 60 ps | 7 of 25,515 pins over, worst 108.9 ps (miss) | that run (`clocks`) |
-| kit rules | none broken | 15 M8.S.5 markers (miss); 3 of 3 items pass after the final stage's M8 mend | that run (`drc`); `signoff run --only drc` on the mended database |
+| kit rules | none broken | 15 M8.S.5 markers (miss); 3 of 3 items pass after the final stage's M8 mend | that run (`drc`); `signoff run` at commit 1efd338 on the changed ECO stage's database |
 | LVS, routing, placement, macros, grid | pass | pass | that run |
 | static IR drop per rail | at most 2% | 1.55% VDD, 1.44% VSS | that run (`ir`) |
 | static IR drop at the sensor | at most 1% per rail | 0.611% VDD, 0.459% VSS | `checks/sensor_drop.py` in that run |
@@ -85,9 +88,10 @@ extraction; the ECO stage's new run has not been signed off.
   110 ps ahead of their registers; the worst is the input `wr_ready` into
   the `_157242` gates. The ECO stage then in use repaired on estimates that
   it made itself and left the worst paths as they were. It now reads the
-  extraction again after each repair and runs three setup rounds (-42.7 ps,
-  TNS -0.39 ns, before its route, worst the fit test). Its route and sign-off
-  are the next runs.
+  extraction again after each repair and runs three setup rounds: -42.7 ps
+  (TNS -0.39 ns) before its route, -56.8 ps (TNS -3.67 ns) after it, with the
+  same `wr_ready` path worst. The stage routes every net again, which moves
+  nets that no repair touched; an incremental route is the next change.
 - Clock slew: 7 pins over 60 ps at TT, behind gate `_157173__split15`
   (ICGx2), whose net the ECO stage's full reroute made 84 um long.
 - Port skew: one port register (`u_writer.u_stage.parked[4]`) is 4.3 ps
@@ -96,10 +100,10 @@ extraction; the ECO stage's new run has not been signed off.
   `make signoff` fails.
 - Slew: 11 pins over 320 ps at SS, on routes that the ECO stage's full
   reroute made longer.
-- Kit rules: the sign-off run failed M8.S.5 at the sensor keep-out. The final
-  stage now extends the 33 affected straps, and drc passes on that database
-  (111 of 551 windows, the command's draw). The grid stage still draws the
-  stubs.
+- Kit rules: the sign-off run of 763939f failed M8.S.5 at the sensor
+  keep-out. The final stage now extends the 33 affected straps, and drc
+  passes on the changed ECO stage's database (111 of 551 windows, the
+  command's draw). The grid stage still draws the stubs.
 - Sign-off record: `runs/signoff.csv` holds the earlier layout's figures.
   `make signoff` now passes `--record`.
 - Rate: one block in eight split with coarsened halves runs at 5.30 cycles a
