@@ -325,9 +325,27 @@ before this record was written:
   PASS  power        4 of 4 items passed, 4484 s
   PASS  grid         7 of 7 items passed, 4551 s
 
-drc passes on the whole run with the M8 mend. The run's clocks, ir,
-routing, macros and record results had not been printed when this record
-was written.
+The rest of the run (2 h 0 min in all)::
+
+  PASS  exceptions   3 of 3 items passed, 6348 s
+  PASS  constrained  19 of 19 items passed, 6348 s
+  OPEN  clocks       13 of 16 items passed, 6348 s
+    fail port_skew/func/SS/clk: 0.046826 ns (at most 0.04165),
+         u_writer.u_stage.parked[4]$_SDFF_PN0_/CLK at 0.4376, mean 0.3907; 1 of 3403 port registers over
+    fail slew/func/TT: 104.46 ps (at most 60), u_encode.hdr_addr[0][1]$_DFF_P_/CLK; 7 of 25515 pins over
+    fail slew/shift/TT: (the same pins)
+  PASS  sdc          21 of 21 items passed, 6352 s
+  PASS  ir           2 of 2 items passed, 6748 s
+  PASS  macros       23 of 23 items passed, 6973 s
+  PASS  routing      6 of 6 items passed, 7222 s
+  PASS  goals        3 of 3 items passed, 0 s
+  FAIL  record       0 of 1 items passed, 0 s
+    fail pending/*: nothing fails under the pending row rfu:record:*: remove the row
+  SIGNOFF FAIL rfu (not signed off): 25 passed; failed: record; open: slack, clocks, electrical
+
+drc passes on the whole run with the M8 mend. IR drop 1.55% on VDD and
+1.44% on VSS, hold +1.9 ps at FF, 161.3 mW. The run wrote its figures to
+``runs/signoff.csv``, and the record's pending row was removed.
 
 Not yet run
 -----------

@@ -30,10 +30,11 @@ the ECO stage and fill, and signed off by `make signoff THREADS=12` at commit
 FAIL: 24 checks pass, and drc, clocks, electrical and record fail, with
 slack open. Since that run the final stage mends the M8 spacing miss and the
 ECO stage judges each repair on the extraction. Their run (by hand, in a
-second build folder) was being signed off when these figures were written:
-drc, LVS, gate-level simulation and equivalence pass on it, and setup is
--56.8 ps (259 endpoints, TNS -3.67 ns); its clocks, IR drop and routing
-results were not yet printed.
+second build folder) was signed off by `signoff run -j 12 --record` at commit
+1efd338: SIGNOFF FAIL, 25 checks pass (drc among them), record fails only on
+its stale pending row (now removed), and slack, clocks and electrical stay
+open with setup -56.8 ps (259 endpoints, TNS -3.67 ns), the same port
+register at +46.8 ps, 7 clock pins over 60 ps (104.5 ps) and 11 slew pins.
 
 ### Layout B (RTL of commit 117cbea)
 
@@ -66,7 +67,7 @@ results were not yet printed.
 | scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` in that run |
 | dynamic power at SS | reported | 161.3 mW | that run (`power`) |
 | four-state simulation | no control output unknown after reset | pass, 400 cycles after reset, on the RTL as Yosys elaborates it (in the sign-off run it could not compile the RTL) | `checks/four_state.py` at commit f50b887 |
-| sign-off record | figures within 2% of `runs/signoff.csv` | 4 figures off and 2 missing (miss): the file holds the earlier layout's run | that run (`record`) |
+| sign-off record | figures within 2% of `runs/signoff.csv` | 4 figures off and 2 missing in the run of 763939f; written by the run of 1efd338 (`--record`) | those runs (`record`) |
 
 ## Closed
 
@@ -104,8 +105,9 @@ results were not yet printed.
   keep-out. The final stage now extends the 33 affected straps, and drc
   passes on the changed ECO stage's database (111 of 551 windows, the
   command's draw). The grid stage still draws the stubs.
-- Sign-off record: `runs/signoff.csv` holds the earlier layout's figures.
-  `make signoff` now passes `--record`.
+- Sign-off record: `runs/signoff.csv` now holds the figures of the changed
+  ECO stage's sign-off run (written by `signoff run --record`), and `make
+  signoff` passes `--record`.
 - Rate: one block in eight split with coarsened halves runs at 5.30 cycles a
   block, because split decisions take about 6 + 2k cycles for k coarsening
   steps and the input buffer stages one record. The read-window rule fails
