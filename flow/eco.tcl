@@ -54,6 +54,34 @@ foreach inst [insts_matching {^FILLER_}] {
 }
 puts "fill cells removed: $fill_removed"
 
+# CLOCK NETS
+# Followed from the clock ports through buffers, inverters and clock gates.
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue {}
+  foreach port {clk sens_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set clock_nets_before [clock_nets]
 set states_before [cell_states]
 set pins_before {}
 foreach net [$block getNets] {
@@ -448,7 +476,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # TOUCHED NETS
-# Counted for the record only, since every wire is routed again below.
 set states_after [cell_states]
 set touched_cells {}
 dict for {name state} $states_after {
@@ -476,37 +503,71 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
 
 # WIRES
-# Every signal and clock wire is destroyed and the nets are routed again on
-# their guides, which the incremental route kept for untouched nets. With the
-# old wires kept, the router lays its track assignment over them (5,123,670
-# violations after the first pass, then a crash in its connectivity check),
-# and with their guides dropped it stops on pins without an access point
-# (DRT-1231) on nets beside the rerouted ones.
-set destroyed 0
+# The incremental global route takes the wires off each net whose pins
+# changed or whose cells moved, and the router then lays only those, keeping
+# every other wire. Routing every net again moved nets that no repair touched:
+# setup lost 14 ps against the stage's own figure, and one ICGx2 clock net of
+# six loads came back 84 um long, with 104.5 ps of slew at TT.
+set rerouted {}
+set rerouted_clocks {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  if {[$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  lappend rerouted [$net getName]
+  if {[dict exists $clock_nets_before [$net getName]]} {
+    lappend rerouted_clocks [$net getName]
   }
 }
-puts "routed wires removed: $destroyed"
+puts "nets to route: [llength $rerouted], of them clock nets: [llength $rerouted_clocks]"
 write_db $build_dir/5_4_eco_guided.odb
 
 # DETAILED ROUTE
-# Same pass limit as the route stage.
+# Same pass limit as the route stage. A pin beside an edit can be left with
+# no access point once the router takes up a neighbour's wire near a marker,
+# and the router then stops with DRT-1231 on a net that no edit touched. That
+# net's wire is taken off as well and the route is run again.
 set route_limits [list -droute_end_iter [expr {$trial ? 8 : 20}]]
-if {[catch {detailed_route -output_drc $report_dir/5_4_eco_drc.rpt \
-    -drc_report_iter_step 10 -verbose 1 {*}$route_limits} message]} {
-  write_db $build_dir/5_4_eco_failed.odb
-  error "the ECO route stopped: $message"
+set route_log $report_dir/5_4_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  file delete $route_log
+  if {![catch {tee -file $route_log "detailed_route -output_drc $report_dir/5_4_eco_drc.rpt \
+      -drc_report_iter_step 10 -verbose 1 $route_limits"} message]} {
+    break
+  }
+  set log [open $route_log]
+  set stuck_pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set stuck_nets {}
+  foreach {line pin_name} $stuck_pins {
+    set parts [split $pin_name /]
+    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [lindex $parts end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+    dict set stuck_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if {$attempt >= 4 || ![dict size $stuck_nets]} {
+    write_db $build_dir/5_4_eco_failed.odb
+    error "the ECO route stopped: $message"
+  }
+  dict for {name net} $stuck_nets {
+    puts "eco: route attempt $attempt stopped at a pin of net $name, whose wire is taken off"
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $name
+  }
 }
 set violations [drt::detailed_route_num_drvs]
 set drc_file [open $report_dir/5_4_eco_drc_count.rpt w]
 puts $drc_file "router violations $violations"
 close $drc_file
 puts "detailed_route violations $violations"
+
+# REROUTED CLOCK NETS
+set clock_report $report_dir/5_4_eco_clock_routes.rpt
+file delete $clock_report
+foreach name $rerouted_clocks {
+  tee -quiet -file $clock_report -append "report_wire_length -net $name -detailed_route"
+}
 
 # CHECKS
 global_connect
