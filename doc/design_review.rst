@@ -179,8 +179,8 @@ of the RTL against the specification after its first layout.
        and arriving lines stopped behind them.
      - serious
      - Lines take three rows and are read back at one every three cycles,
-       the most that the staging pair moves. Five cycles a block under
-       back-pressure cannot be met with that pair.
+       the most that the staging pair moves. What write stalls cost in rate
+       is given in the plan, section Output staging.
      - ``make rate``
 
 Cases worked that showed no fault: the position lines into four vertex-buffer

@@ -264,7 +264,8 @@ clock and is then used synchronously.
      - 8 ``clk`` cycles
      - clears the core: registers other than ``OVERFLOW_NEXT``, the job, the
        read window, parked lines, open nodes and the core side of the sensor
-       handshake. The sensor side finishes its handshake and returns to idle.
+       handshake. It sets the sensor flush, which abandons a conversion in
+       progress and returns the sensor side to idle.
    * - ``sens_rst_n``
      - 4 ``sens_clk`` cycles
      - clears the sensor side of the handshake and the sensor's request. The

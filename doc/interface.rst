@@ -572,8 +572,8 @@ of its own clock and then used synchronously.
      - 8 ``clk`` cycles
      - all core state except ``OVERFLOW_NEXT``: registers, the job, the read
        window, parked lines, open nodes, the core side of the sensor
-       handshake. It sets the sensor flush, which clears the sensor side after
-       ``rst_n`` rises.
+       handshake. It sets the sensor flush, which abandons a conversion in
+       progress and returns the sensor side to idle.
    * - ``sens_rst_n``
      - 4 ``sens_clk`` cycles
      - the sensor side of the handshake and the sensor's request

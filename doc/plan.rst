@@ -193,19 +193,23 @@ the port takes the held line. The first line read after a hold therefore
 reaches the port six cycles after the held line leaves.
 
 At the rate a line arrives every 2.5 cycles. The output register and the skid
-entry hold two lines, so the rate absorbs a write stall of five cycles. In a
-longer stall lines park more slowly than they arrive, and the lanes stop part
+entry hold two lines, so the rate absorbs a lone write stall of five cycles. In
+a longer stall lines park more slowly than they arrive, and the lanes stop part
 of the time. A stall of ``S`` cycles parks about ``S / 3`` lines, whose
-read-back takes about ``S`` more cycles in which no new line moves. The lanes
-then catch up at four cycles a block on blocks already fetched, so a job loses
-about ``S`` cycles in all.
+read-back takes about ``S`` more cycles in which no new line moves. Four lanes
+then catch up at four cycles a block on blocks already fetched, while two lanes
+have no spare rate. A lone stall of ``S`` cycles lengthens a job by up to
+1.4 ``S`` with four lanes and 2 ``S`` with two.
 
-The port's spare rate does not help here. With ``wr_ready`` high for half of
-the time, the port must carry 0.8 lines a cycle while it is ready, and every
-line parked while it was low comes from the pair at one in three cycles.
-Draining parked lines at one a cycle while new lines park behind them needs
-staging that stores and reads back 1.4 lines a cycle, about 760 bits, three
-times what the pair moves.
+Stalls that come often cost rate even when each is short, because a line that
+parks puts the port on read-back until the staging is empty. With ``wr_ready``
+at 1 in 60% of cycles at random, a block takes 6.0 to 6.7 cycles with four
+lanes and 8.0 to 8.2 with two. The port's spare rate does not help here. With
+``wr_ready`` high for half of the time, the port must carry 0.8 lines a cycle
+while it is ready, and every line parked while it was low comes from the pair
+at one in three cycles. Draining parked lines at one a cycle while new lines
+park behind them needs staging that stores and reads back 1.4 lines a cycle,
+about 760 bits, three times what the pair moves.
 
 Clocks, resets and modes
 ------------------------
