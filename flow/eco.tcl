@@ -120,6 +120,72 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates moved: $gates_moved"
 
+# PORT REGISTERS
+# A useful-skew delay of the tree stage can leave a port register beyond the
+# port skew limit once routed (u_writer.u_stage.parked[4] behind skew_delay_1_1
+# at +46.8 ps against 41.65 ps at SS). Such a delay buffer takes the next
+# faster threshold voltage, which keeps its footprint and pins, until the
+# register is within 90% of the limit.
+source checks/port_registers.tcl
+set port_names [dict keys [port_registers $block]]
+set port_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+
+proc port_offsets {names} {
+  set arrivals [register_arrivals clk slow]
+  set times {}
+  foreach name $names {
+    if {[dict exists $arrivals $name]} {
+      dict set times $name [dict get $arrivals $name]
+    }
+  }
+  set port_mean [mean [dict values $times]]
+  set offsets {}
+  dict for {name time} $times {
+    dict set offsets $name [expr {$time - $port_mean}]
+  }
+  return $offsets
+}
+
+proc clock_driver {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set port_log [open $report_dir/5_4_eco_port_registers.rpt w]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set swapped 0
+  dict for {name offset} [port_offsets $port_names] {
+    if {abs($offset) <= 0.9 * $port_limit} continue
+    set inst [$block findInst $name]
+    set driver [clock_driver $inst]
+    set line [format "pass %d  %-48s %+6.1f ps" $pass [plain_name $inst] $offset]
+    if {$offset < 0 || $driver eq "NULL" || ![string match skew_delay* [$driver getName]]} {
+      puts $port_log "$line  left as it is"
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*_75t_)(L|R)$} $master -> base flavour]} {
+      puts $port_log "$line  [$driver getName] is $master already"
+      continue
+    }
+    set faster $base[dict get {L R R SL} $flavour]
+    $driver swapMaster [[ord::get_db] findMaster $faster]
+    puts $port_log "$line  [$driver getName] $master to $faster"
+    incr swapped
+  }
+  if {!$swapped} break
+}
+dict for {name offset} [port_offsets $port_names] {
+  if {abs($offset) > 0.9 * $port_limit} {
+    puts $port_log [format "after  %-48s %+6.1f ps" [plain_name [$block findInst $name]] $offset]
+  }
+}
+close $port_log
+
 # DRIVE MISSES
 # Nets with a BTerm are left to repair_design.
 proc drive_misses {report_file} {
