@@ -168,11 +168,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
       continue
     }
     set master [[$driver getMaster] getName]
-    if {![regexp {^(.*_75t_)(L|R)$} $master -> base flavour]} {
+    if {![regexp {^(.*_75t_)(R|L)$} $master -> base flavour]} {
       puts $port_log "$line  [$driver getName] is $master already"
       continue
     }
-    set faster $base[dict get {L R R SL} $flavour]
+    set faster $base[dict get {R L L SL} $flavour]
     $driver swapMaster [[ord::get_db] findMaster $faster]
     puts $port_log "$line  [$driver getName] $master to $faster"
     incr swapped
@@ -485,6 +485,90 @@ foreach round {1 2 3} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
   limit_slvt
   estimate_edited_nets 5_4_eco_setup$round
+}
+
+# USEFUL SKEW
+# Setup repair leaves a few registers whose clock arrives well ahead of the
+# clocks that launch into them (u_encode.e3_fit 87 ps ahead of its launch at
+# -42.7 ps). Such a register gets a delay buffer on its clock pin, as in the
+# tree stage, where the paths that it launches keep the step and a margin,
+# hold into it stays within reach of repair, and it is no port register.
+# Gates are left alone, because their registers are mostly port registers.
+proc slack_ps {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+set skew_fixed_pins {}
+foreach name [array names ::clock_arrival::chosen clk,*] {
+  lappend skew_fixed_pins [get_full_name $::clock_arrival::chosen($name)]
+}
+set skew_master BUFx4_ASAP7_75t_L
+set skew_step 25.0
+set skew_setup_margin 10.0
+set skew_hold_margin 5.0
+set skew_hold_cost 1.5
+set skew_log [open $report_dir/5_4_eco_skew.rpt w]
+set skew_buffers 0
+foreach pass {1 2} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max -5 -sort_by_slack] {
+    if {![$path_end is_check]} continue
+    if {[get_name [$path_end target_clk]] ne "clk"} continue
+    lappend ends [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  set inserted 0
+  set delayed {}
+  foreach end $ends {
+    lassign $end pin_name slack
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[dict exists $delayed $name] || [$master isBlock] || ![$master isSequential]} continue
+    if {[string match ICG* [$master getName]] || $name in $port_names} continue
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock_pin eq "" || [get_full_name $clock_pin] in $skew_fixed_pins} continue
+    set room 1e6
+    foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+      set room [expr {min($room, [slack_ps $output max] - $skew_setup_margin)}]
+    }
+    set hold_ok 1
+    foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] eq "CLK"} continue
+      set hold [expr {[slack_ps $input min] - $skew_step}]
+      set setup [expr {[slack_ps $input max] + $skew_step}]
+      if {$hold < $skew_hold_margin && $setup < $skew_hold_cost * ($skew_hold_margin - $hold)} {
+        set hold_ok 0
+      }
+    }
+    set line [format "pass %d  %-56s %7.1f ps  room %7.1f ps" $pass [plain_name $inst] $slack $room]
+    if {$room < $skew_step || !$hold_ok} {
+      puts $skew_log "$line  [expr {$hold_ok ? {launch room} : {hold out of reach}}]"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $skew_master -load_pins $clock_pin \
+      -location [list [um $x] [um $y]] -buffer_name eco_skew_${pass}_$inserted
+    puts $skew_log "$line  eco_skew_${pass}_$inserted"
+    dict set delayed $name 1
+    incr inserted
+  }
+  incr skew_buffers $inserted
+  if {!$inserted} break
+  estimate_edited_nets 5_4_eco_skew$pass
+}
+close $skew_log
+puts "eco: useful skew buffers: $skew_buffers"
+if {$skew_buffers} {
+  puts "eco: setup repair after useful skew"
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  limit_slvt
+  estimate_edited_nets 5_4_eco_setup4
 }
 
 # HOLD REPAIR
