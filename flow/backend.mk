@@ -55,7 +55,7 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_3_route.log flow/detail_route.tcl
 
 $(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/route.sha flow/eco.tcl $(BACKEND_VIEWS)
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/route.sha flow/eco.tcl flow/extract.tcl $(BACKEND_VIEWS)
 
 $(ECO_DB): $(DESIGN_WORK)/eco.sha
 	rm -f $@

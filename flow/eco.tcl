@@ -1,18 +1,21 @@
 source flow/backend_setup.tcl
 
+# PARASITICS
+# Repair works from the routed wires. Extraction drops the router's patches
+# from the wires that it reads (their encoding fell from 15.9 to 7.0 million
+# words on layout B), and the router then found 2.2 million violations on the
+# kept wires a third of the way through its first pass. The route is
+# therefore extracted in a session of its own. The kit has one set of
+# extraction rules, so both corners read the same SPEF.
+exec openroad -no_init -exit -threads $threads -log $build_dir/logs/5_4_eco_extract.log \
+  flow/extract.tcl >@ stdout 2>@ stderr
+
 read_db $build_dir/5_3_route.odb
 set block [ord::get_db_block]
 set_parasitic_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 limit_slvt
-
-# PARASITICS
-# Repair works from the routed wires. The kit has one set of extraction
-# rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_4_eco_routed.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_4_eco_routed.spef
 }

@@ -1,0 +1,6 @@
+source flow/pnr_setup.tcl
+
+read_db $build_dir/5_3_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_4_eco_routed.spef
