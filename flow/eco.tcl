@@ -661,6 +661,16 @@ global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_conges
 # every other wire. Routing every net again moved nets that no repair touched:
 # setup lost 14 ps against the stage's own figure, and one ICGx2 clock net of
 # six loads came back 84 um long, with 104.5 ps of slew at TT.
+#
+# The scan-enable tree's nets are routed again as well. With their wires
+# kept, the router stopped three times in its third pass on scan flops' SE
+# pins without an access point beside the edits (DRT-1231). The functional
+# mode holds scan_en constant, and the shift mode has a 10 ns period.
+foreach net [$block getNets] {
+  if {[string match scan_en_tree_* [$net getName]] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set rerouted {}
 set rerouted_clocks {}
 foreach net [$block getNets] {
