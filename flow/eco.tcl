@@ -658,9 +658,8 @@ global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_conges
 # WIRES
 # The incremental global route takes the wires off each net whose pins
 # changed or whose cells moved, and the router then lays only those, keeping
-# every other wire. Routing every net again moved nets that no repair touched:
-# setup lost 14 ps against the stage's own figure, and one ICGx2 clock net of
-# six loads came back 84 um long, with 104.5 ps of slew at TT.
+# every other wire. Routing every net again moved nets that no repair touched,
+# clock nets among them, and setup lost 14 ps against the stage's own figure.
 #
 # The scan-enable tree's nets are routed again as well. With their wires
 # kept, the router stopped three times in its third pass on scan flops' SE

@@ -88,3 +88,7 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-26-layoutB-eco-extraction,56e90ad,ECO before route (by hand),-42.7,-0.39,0.0,,,,,layout B routed database; ECO stage reading the extraction again after each repair; three setup rounds -43.0/-50.8/-42.7 ps; 10 threads; second build folder
 2026-12-26-layoutB-eco-extraction-final,56e90ad,ECO and final (by hand),-56.7,-3.66,0.0,,0,,,layout B; ECO stage reading the extraction again after each repair; route 15 passes 59 min at 10 threads; final stage of a427859 (33 M8 straps extended); second build folder
 2026-12-26-layoutB-eco-extraction-signoff,1efd338,sign-off (partial),-56.8,-3.67,,,0,,,signoff run -j 12 --record on that database: drc lvs gatesim equiv crossings pass; 259 setup endpoints; 11 slew pins; clocks ir routing not printed when recorded
+2026-12-27-eco-incremental-probe,f8effb4,ECO route probe (scratch),,,,,947,,,route of layout B with 40 buffers resized and 10 inserted; kept wires; violations after the first pass; stopped in the second pass; 8 threads
+2026-12-27-eco-skew-estimate,bac5fa3,ECO before route,-27.5,-0.41,0.0,,,,,make gds THREADS=12: three setup rounds -43.0/-50.8/-42.7 ps; useful skew (12 buffers) -19.4 ps; fourth setup round -27.5 ps; 1505 nets left to route; route stopped three times on DRT-1231 at scan-enable SE pins and the run was stopped
+2026-12-27-eco-incremental-final,791b533,ECO route and final (by hand),-64.0,-6.10,0.0,,0,18851,121878,route of 2839 nets (edited and scan-enable tree) from the stage's database before routing; 7 passes; 0 antenna; 1345593 um; 12 threads; final and GDS by hand with the commands of flow/backend.mk
+2026-12-27-eco-incremental-signoff,791b533,sign-off,-63.8,-6.08,2.5,,0,18851,121878,signoff run -j 12 --record: SIGNOFF OPEN; 25 pass; 318 setup endpoints; 1 slew pin; 7 clock pins over 60 ps at TT (104.0 ps); 15 port registers beyond at SS (+44.2 ps)

@@ -16,8 +16,8 @@ partial nodes (south-west), vertex buffer (north), split queue (north-east)
 and output staging (south-east), the sensor with its keep-out (red), the four
 lane regions round it (orange) and the bus-station fences (green).
 `doc/layout_routed.png` shows the M4 to M7 wiring of layout B after the ECO
-stage (`flow/gds_picture.py`, `make routed-picture`, on the GDS of the final
-stage of commit a427859).
+stage (`flow/gds_picture.py`, `make routed-picture`, on the GDS of the
+sign-off run of commit 791b533).
 
 ## Status
 
@@ -25,49 +25,55 @@ Not signed off, and release 1.0 has not been made.
 
 Layout B is the RTL of commit 117cbea on the 1.6:1 die
 (`runs/2026-12-26-first-layout-16.rst`), taken through the detailed route,
-the ECO stage and fill, and signed off by `make signoff THREADS=12` at commit
-763939f (`runs/2026-12-26-layout-b-signoff.rst`). The command gave SIGNOFF
-FAIL: 24 checks pass, and drc, clocks, electrical and record fail, with
-slack open. Since that run the final stage mends the M8 spacing miss and the
-ECO stage judges each repair on the extraction. Their run (by hand, in a
-second build folder) was signed off by `signoff run -j 12 --record` at commit
-1efd338: SIGNOFF FAIL, 25 checks pass (drc among them), record fails only on
-its stale pending row (now removed), and slack, clocks and electrical stay
-open with setup -56.8 ps (259 endpoints, TNS -3.67 ns), the same port
-register at +46.8 ps, 7 clock pins over 60 ps (104.5 ps) and 11 slew pins.
+the ECO stage and fill. Its ECO stage now keeps every wire that its edits do
+not touch, adds useful skew for the registers that setup repair leaves, and
+extracts the route in a session of its own
+(`runs/2026-12-27-incremental-eco.rst`). That stage ran under `make gds
+THREADS=12` at commit bac5fa3 up to its route. The route (the stage's script
+of commit 791b533 from its `WIRES` section on), the final stage and the GDS
+were then run by hand in `build/rfu`, so `make` runs the ECO stage again.
+`signoff run signoff/rfu.toml -j 12 --record` at commit 791b533 on that
+database gave SIGNOFF OPEN: 25 checks pass, among them drc, lvs, ir,
+routing, gatesim, equiv and crossings, and slack, clocks and electrical are
+open with setup -63.8 ps (318 endpoints, TNS -6.08 ns), 7 clock pins over
+60 ps at TT (104.0 ps), 15 port registers beyond the skew limit at SS
+(+44.2 ps) and one slew pin (323.9 ps). The earlier sign-off runs of this
+layout, whose ECO stage routed every net again, are in
+`runs/2026-12-26-layout-b-signoff.rst` (setup -56.8 ps at best, 11 slew
+pins, 1 port register).
 
 ### Layout B (RTL of commit 117cbea)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, sign-off run of commit 763939f |
+| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, sign-off run of commit 791b533 |
 | cycles per block, one block in four split, latency 40 | at most 5.00 | 5.00 | that run (`workload`) |
-| cycles per block, one in eight split with coarsened halves, latency 600 | at most 5.00 | 5.30 (miss; the workload run holds it to 5.30) | `make rate`, and `workload` in that run |
-| read window | `rd_rsp_ready` falls only with 32 blocks in the vertex buffer | held 89 cycles with fewer (miss) | `make rate` in that run |
+| cycles per block, one in eight split with coarsened halves, latency 600 | at most 5.00 | 5.30 (miss; the workload run holds it to 5.30) | `make rate` at commit bac5fa3, and `workload` in that run |
+| read window | `rd_rsp_ready` falls only with 32 blocks in the vertex buffer | held 89 cycles with fewer (miss) | `make rate` at commit bac5fa3 |
 | cycles added by a lone `wr_ready` stall of S cycles | 0 for S up to 5, at most 1.4 S above | 48, 102 and 432 for S of 50, 100 and 400 (S of 5 not recorded) | scratch run of the RTL repair record, 480 unsplit blocks, latency 40 |
-| bench runs, coverage | all pass; 90% lines and branches | 11 of 11 runs; 99.8% lines, 99.5% branches | sign-off run of commit 763939f |
+| bench runs, coverage | all pass; 90% lines and branches | 11 of 11 runs; 99.8% lines, 99.5% branches | sign-off run of commit 791b533 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (bit 26 of a lane's shift) | that run |
 | equivalence, gate-level simulation, crossings | pass | 6 of 6; 22 of 22 on the synthesised and final netlists; 5 of 5 | that run |
 | synthesised cells | 1.5 x 100,000 | 101,957 | `make synth` at commit 117cbea |
-| outline | 1.6:1, 52,202 to 52,204 um2 | die 289.008 x 180.630 um, 1.6000, 52,203.5 um2 | `checks/outline.py` in that run |
+| outline | 1.6:1, 52,202 to 52,204 um2 | die 289.008 x 180.630 um, 1.6000, 52,203.5 um2 | `checks/outline.py` on that database |
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -0.08 ps (TNS -0.00 ns) | `make place THREADS=6` at commit 117cbea |
 | global route | no overflow | none; setup -57.6 ps (TNS -4.21 ns) | `make global-route THREADS=8` at commit a6f2061 |
-| router violations | 0 | 0 after 13 passes; 0 after the ECO stage's route (15 passes); 0 antenna violations | `make route THREADS=12`, `make gds THREADS=12` at commit ec815df |
-| setup WNS, SS | 0 | -68.6 ps, 490 of 54,428 endpoints, TNS -9.51 ns (miss); with the changed ECO stage -56.8 ps, 259 endpoints, TNS -3.67 ns (miss) | sign-off run of commit 763939f; `signoff run` at commit 1efd338 on the ECO stage of commit 56e90ad, by hand |
-| hold WNS, SS, TT and FF, both modes | 0 | met (+2.4 ps at FF) | sign-off run of commit 763939f |
-| slew and capacitance | Liberty and SDC limits | 11 slew misses at SS (worst 331.8 ps against 320 ps); no capacitance miss | that run (`electrical`) |
-| port registers within 5% of the mean clock arrival | 41.65 ps | 1 of 3,403 beyond at SS (+45.9 ps), none at TT and FF; 21 beyond on the tree stage's estimate | that run (`clocks`); `make port-skew` in that run |
-| clock slew at TT | 60 ps | 7 of 25,515 pins over, worst 108.9 ps (miss) | that run (`clocks`) |
-| kit rules | none broken | 15 M8.S.5 markers (miss); 3 of 3 items pass after the final stage's M8 mend | that run (`drc`); `signoff run` at commit 1efd338 on the changed ECO stage's database |
+| router violations | 0 | 0 after 13 passes; 0 after the ECO stage's route of 2,839 nets (7 passes); 0 antenna violations | `make route THREADS=12` at commit ec815df; the ECO route of commit 791b533, by hand |
+| setup WNS, SS | 0 | -63.8 ps, 318 of 54,428 endpoints, TNS -6.08 ns (miss); -56.8 ps, 259 endpoints with the ECO stage that routed every net again | sign-off run of commit 791b533; `signoff run` at commit 1efd338 |
+| hold WNS, SS, TT and FF, both modes | 0 | met (+2.5 ps at FF) | sign-off run of commit 791b533 |
+| slew and capacitance | Liberty and SDC limits | 1 slew miss at SS (323.9 ps against 320 ps); no capacitance miss | that run (`electrical`) |
+| port registers within 5% of the mean clock arrival | 41.65 ps | 15 of 3,403 beyond at SS (worst `u_fetch.skid_data[160]`, +44.2 ps), none at TT and FF; 21 beyond on the tree stage's estimate (miss) | that run (`clocks`); `make port-skew` in the sign-off run of commit 763939f |
+| clock slew at TT | 60 ps | 7 of 25,515 pins over, worst 104.0 ps (miss) | that run (`clocks`) |
+| kit rules | none broken | 3 of 3 items pass | that run (`drc`) |
 | LVS, routing, placement, macros, grid | pass | pass | that run |
 | static IR drop per rail | at most 2% | 1.55% VDD, 1.44% VSS | that run (`ir`) |
-| static IR drop at the sensor | at most 1% per rail | 0.611% VDD, 0.459% VSS | `checks/sensor_drop.py` in that run |
-| lane centroid from the sensor centre | within 5 um in x and y | -0.21 um, +0.50 um; no cell in the keep-out; no signal on M1 to M5 over the sensor | `checks/sensor_placement.py --routed` in that run |
-| SLVT share | at most 28% | 1.5% of 121,859 cells | `checks/slvt_share.py` in that run |
-| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` in that run |
-| dynamic power at SS | reported | 161.3 mW | that run (`power`) |
-| four-state simulation | no control output unknown after reset | pass, 400 cycles after reset, on the RTL as Yosys elaborates it (in the sign-off run it could not compile the RTL) | `checks/four_state.py` at commit f50b887 |
-| sign-off record | figures within 2% of `runs/signoff.csv` | 4 figures off and 2 missing in the run of 763939f; written by the run of 1efd338 (`--record`) | those runs (`record`) |
+| static IR drop at the sensor | at most 1% per rail | 0.611% at worst | `checks/sensor_drop.py` on that run |
+| lane centroid from the sensor centre | within 5 um in x and y | -0.21 um, +0.50 um; no cell in the keep-out; no signal on M1 to M5 over the sensor | `checks/sensor_placement.py --routed` on that database |
+| SLVT share | at most 28% | 1.50% of 121,878 cells | `checks/slvt_share.py` on that database |
+| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` on that database |
+| dynamic power at SS | reported | 161.4 mW | that run (`power`) |
+| four-state simulation | no control output unknown after reset | pass, 400 cycles after reset, on the RTL as Yosys elaborates it | `make four-state` at commit bac5fa3 |
+| sign-off record | figures within 2% of `runs/signoff.csv` | written by that run (`--record`) | sign-off run of commit 791b533 |
 
 ## Closed
 
@@ -80,34 +86,35 @@ register at +46.8 ps, 7 clock pins over 60 ps (104.5 ps) and 11 slew pins.
 - Placement model: the early gate clock is -80 ps on the gates' clock pins
   only, and detailed placement repairs on legal positions.
 - Layout B's route: no router violation, no antenna violation, LVS clean,
-  hold met at every corner, IR drop within its limits.
+  kit rules clean, hold met at every corner, IR drop within its limits.
+- The ECO stage keeps every wire that its edits do not touch, and a port
+  register behind a useful-skew delay of the tree stage
+  (`u_writer.u_stage.parked[4]`) is back within the port skew limit.
 
 ## Open
 
-- Setup: -68.6 ps at SS in the sign-off run. 180 of the 490 missing
-  endpoints are clock-gate enables, whose gates take their clock about
-  110 ps ahead of their registers; the worst is the input `wr_ready` into
-  the `_157242` gates. The ECO stage then in use repaired on estimates that
-  it made itself and left the worst paths as they were. It now reads the
-  extraction again after each repair and runs three setup rounds: -42.7 ps
-  (TNS -0.39 ns) before its route, -56.8 ps (TNS -3.67 ns) after it, with the
-  same `wr_ready` path worst. The stage routes every net again, which moves
-  nets that no repair touched; an incremental route is the next change.
-- Clock slew: 7 pins over 60 ps at TT, behind gate `_157173__split15`
-  (ICGx2), whose net the ECO stage's full reroute made 84 um long.
-- Port skew: one port register (`u_writer.u_stage.parked[4]`) is 4.3 ps
-  beyond the limit at SS. The tree stage's own estimate (`make port-skew`)
-  still puts 21 north-edge skid registers beyond it, so that check of
-  `make signoff` fails.
-- Slew: 11 pins over 320 ps at SS, on routes that the ECO stage's full
-  reroute made longer.
-- Kit rules: the sign-off run of 763939f failed M8.S.5 at the sensor
-  keep-out. The final stage now extends the 33 affected straps, and drc
-  passes on the changed ECO stage's database (111 of 551 windows, the
-  command's draw). The grid stage still draws the stubs.
-- Sign-off record: `runs/signoff.csv` now holds the figures of the changed
-  ECO stage's sign-off run (written by `signoff run --record`), and `make
-  signoff` passes `--record`.
+- Setup: -63.8 ps at SS, 318 endpoints, TNS -6.08 ns. The worst paths are
+  the input `wr_ready` into the `_157242` gate enables through `_157069_`
+  (OAI21x1). Setup repair swapped that gate's input pins, so the ECO stage
+  estimated both input nets from placement and read the path as mended
+  (-27.5 ps by its own figure), and the router laid them again at their old
+  length. Barring pin swaps in the stage's repair is the next change, not
+  yet run. The ECO stage that routed every net again reached -56.8 ps.
+- Clock slew: 7 pins over 60 ps at TT (104.0 ps), behind gate
+  `_157173__split15` (ICGx2), whose six registers lie within 16.6 by 13.8 um
+  but whose net the route stage laid 84.3 um long. The ECO stage keeps that
+  wire and does not yet resize or move such a gate.
+- Port skew: 15 of 3,403 port registers beyond the limit at SS (worst
+  `u_fetch.skid_data[160]`, +44.2 ps) on the route stage's clock wires,
+  which the ECO stage now keeps. The tree stage's own estimate (`make
+  port-skew`) puts 21 north-edge skid registers of the fetch stage beyond it.
+- Slew: 1 pin at 323.9 ps against 320 ps at SS.
+- The grid stage still draws the M8 stubs at the sensor keep-out, which the
+  final stage mends.
+- The current database was routed and finished by hand from the ECO stage's
+  database before routing (its `make` stamp is that of commit bac5fa3), and
+  the sensor and integration notes still carry the figures of the sign-off
+  run of commit 763939f.
 - Rate: one block in eight split with coarsened halves runs at 5.30 cycles a
   block, because split decisions take about 6 + 2k cycles for k coarsening
   steps and the input buffer stages one record. The read-window rule fails
@@ -127,7 +134,7 @@ register at +46.8 ps, 7 clock pins over 60 ps (104.5 ps) and 11 slew pins.
   50,000. The design (101,957 synthesised cells) lies inside the lock.
 
 CI (`make ci`, through `.ci/run` with an empty HOME) passed 7 of 7 steps on a
-clean worktree of commit 1efd338 at 3 threads (12 min).
+clean worktree of commit 791b533 at 3 threads (18 min).
 
 ## Documents
 
