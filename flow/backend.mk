@@ -55,11 +55,12 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_3_route.log flow/detail_route.tcl
 
 $(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/route.sha flow/eco.tcl flow/extract.tcl $(BACKEND_VIEWS)
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/route.sha flow/eco.tcl flow/extract.tcl flow/eco_route.tcl $(BACKEND_VIEWS)
 
 $(ECO_DB): $(DESIGN_WORK)/eco.sha
 	rm -f $@
 	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco.log flow/eco.tcl
+	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco_route.log flow/eco_route.tcl
 
 $(DESIGN_WORK)/final.sha: $(ECO_DB) FORCE
 	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/eco.sha flow/finish.tcl $(BACKEND_VIEWS)

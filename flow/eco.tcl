@@ -124,33 +124,36 @@ foreach inst [$block getInsts] {
 puts "clock gates moved: $gates_moved"
 
 # PORT REGISTERS
-# A useful-skew delay of the tree stage can leave a port register beyond the
-# port skew limit once routed (u_writer.u_stage.parked[4] behind skew_delay_1_1
-# at +46.8 ps against 41.65 ps at SS). Such a delay buffer takes the next
-# faster threshold voltage, which keeps its footprint and pins, until the
-# register is within 90% of the limit.
+# Port budgets count from the mean clock arrival at every register, so the
+# port registers are held to that mean here too. A port register late beyond
+# 90% of the limit gets its clock driver in the next faster threshold voltage,
+# which keeps the cell's footprint and pins: a tree-stage skew delay, or the
+# leaf buffer (the skid registers of the north edge behind
+# clkbuf_leaf_253_clk_regs reached +44.2 ps against 41.65 ps at SS). A driver
+# that is already SLVT passes the swap to its own driver, at most two levels up.
 source checks/port_registers.tcl
 set port_names [dict keys [port_registers $block]]
 set port_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
 
 proc port_offsets {names} {
   set arrivals [register_arrivals clk slow]
-  set times {}
+  set register_mean [mean [dict values $arrivals]]
+  set offsets {}
   foreach name $names {
     if {[dict exists $arrivals $name]} {
-      dict set times $name [dict get $arrivals $name]
+      dict set offsets $name [expr {[dict get $arrivals $name] - $register_mean}]
     }
-  }
-  set port_mean [mean [dict values $times]]
-  set offsets {}
-  dict for {name time} $times {
-    dict set offsets $name [expr {$time - $port_mean}]
   }
   return $offsets
 }
 
 proc clock_driver {inst} {
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+  set pin [expr {[[$inst getMaster] isSequential] ? "CLK" : "A"}]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$iterm getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
     }
@@ -159,28 +162,38 @@ proc clock_driver {inst} {
 }
 
 set port_log [open $report_dir/5_4_eco_port_registers.rpt w]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set swapped 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set swapped {}
   dict for {name offset} [port_offsets $port_names] {
-    if {abs($offset) <= 0.9 * $port_limit} continue
+    if {$offset <= 0.9 * $port_limit} continue
     set inst [$block findInst $name]
-    set driver [clock_driver $inst]
     set line [format "pass %d  %-48s %+6.1f ps" $pass [plain_name $inst] $offset]
-    if {$offset < 0 || $driver eq "NULL" || ![string match skew_delay* [$driver getName]]} {
-      puts $port_log "$line  left as it is"
+    set driver [clock_driver $inst]
+    for {set level 0} {$level < 3} {incr level} {
+      if {$driver eq "NULL" || ![regexp {^(clkbuf_|skew_delay)} [$driver getName]]} {
+        set driver NULL
+        break
+      }
+      if {[dict exists $swapped [$driver getName]]} break
+      if {![string match *_SL [[$driver getMaster] getName]]} break
+      set driver [clock_driver $driver]
+    }
+    if {$driver eq "NULL" || $level == 3} {
+      puts $port_log "$line  no clock buffer left to speed up"
+      continue
+    }
+    if {[dict exists $swapped [$driver getName]]} {
+      puts $port_log "$line  [$driver getName] swapped in this pass"
       continue
     }
     set master [[$driver getMaster] getName]
-    if {![regexp {^(.*_75t_)(R|L)$} $master -> base flavour]} {
-      puts $port_log "$line  [$driver getName] is $master already"
-      continue
-    }
+    regexp {^(.*_75t_)(R|L)$} $master -> base flavour
     set faster $base[dict get {R L L SL} $flavour]
     $driver swapMaster [[ord::get_db] findMaster $faster]
     puts $port_log "$line  [$driver getName] $master to $faster"
-    incr swapped
+    dict set swapped [$driver getName] 1
   }
-  if {!$swapped} break
+  if {![dict size $swapped]} break
 }
 dict for {name offset} [port_offsets $port_names] {
   if {abs($offset) > 0.9 * $port_limit} {
@@ -188,6 +201,53 @@ dict for {name offset} [port_offsets $port_names] {
   }
 }
 close $port_log
+
+# CLOCK GATE SIZES
+# The sign-off holds clock-pin slew to 60 ps at TT, and the route stage laid
+# some gated nets far longer than their loads' span (gate _157173__split15,
+# an ICGx2 on 14.5 fF of wire, gave 150 ps at SS and 104 ps at TT). Each gate
+# whose clock pins exceed 75 ps at SS on the extraction, about 52 ps at TT by
+# that ratio, takes the next larger size until they meet it.
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set gate_slew_target 75.0
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco: pin $name not found"
+  }
+  return $pin
+}
+
+proc gated_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+set gate_log [open $report_dir/5_4_eco_clock_gates.rpt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(\w+)$} $master -> size flavour]} continue
+  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  set slew [gated_slew $inst]
+  if {$slew <= $gate_slew_target} continue
+  set line [format "%-40s %-22s %6.1f ps" [plain_name $inst] $master $slew]
+  set index [lsearch $gate_sizes $size]
+  while {$slew > $gate_slew_target && $index >= 0 && $index < [llength $gate_sizes] - 1} {
+    incr index
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $index]_ASAP7_75t_$flavour]
+    set slew [gated_slew $inst]
+  }
+  puts $gate_log [format "%s  to %-22s %6.1f ps" $line [[$inst getMaster] getName] $slew]
+}
+close $gate_log
 
 # DRIVE MISSES
 # Nets with a BTerm are left to repair_design.
@@ -336,14 +396,6 @@ proc long_route_location {driver db_net} {
 # position into groups of at most 16, each behind a buffer at the middle of
 # the group, and the driver side then carries only the trunk to those buffers.
 set group_size 16
-proc sta_pin {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    error "eco: pin $name not found"
-  }
-  return $pin
-}
 
 proc split_loads {name db_net driver first_index} {
   global group_size
@@ -477,7 +529,10 @@ proc estimate_edited_nets {stage} {
 estimate_edited_nets 5_4_eco_drv_estimated
 
 # SETUP REPAIR
-# Buffer removal is barred, because it stopped the incremental global route
+# Pin swaps are barred, because a swap counts both nets as edited: on layout B
+# the worst path's OAI21 had its inputs swapped, both nets were then estimated
+# short from placement, and the route laid them at their old length. Buffer
+# removal is barred, because it stopped the incremental global route
 # with GRT-0703. Each round starts from the extraction, so a round repairs
 # the paths that the last one only appeared to mend. On the final database of
 # layout B (scratch, the round's figures after the extraction was read again)
@@ -485,7 +540,7 @@ estimate_edited_nets 5_4_eco_drv_estimated
 # -2.17, -2.71 and -0.78 ns against -9.43 ns.
 foreach round {1 2 3} {
   puts "eco: setup repair, round $round"
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
   limit_slvt
   estimate_edited_nets 5_4_eco_setup$round
 }
@@ -569,7 +624,7 @@ close $skew_log
 puts "eco: useful skew buffers: $skew_buffers"
 if {$skew_buffers} {
   puts "eco: setup repair after useful skew"
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
   limit_slvt
   estimate_edited_nets 5_4_eco_setup4
 }
@@ -681,62 +736,7 @@ foreach net [$block getNets] {
   }
 }
 puts "nets to route: [llength $rerouted], of them clock nets: [llength $rerouted_clocks]"
+set clock_list [open $report_dir/5_4_eco_clock_nets.txt w]
+puts $clock_list [join $rerouted_clocks "\n"]
+close $clock_list
 write_db $build_dir/5_4_eco_guided.odb
-
-# DETAILED ROUTE
-# Same pass limit as the route stage. A pin beside an edit can be left with
-# no access point once the router takes up a neighbour's wire near a marker,
-# and the router then stops with DRT-1231 on a net that no edit touched. That
-# net's wire is taken off as well and the route is run again.
-set route_limits [list -droute_end_iter [expr {$trial ? 8 : 20}]]
-set route_log $report_dir/5_4_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  file delete $route_log
-  if {![catch {tee -file $route_log "detailed_route -output_drc $report_dir/5_4_eco_drc.rpt \
-      -drc_report_iter_step 10 -verbose 1 $route_limits"} message]} {
-    break
-  }
-  set log [open $route_log]
-  set stuck_pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  set stuck_nets {}
-  foreach {line pin_name} $stuck_pins {
-    set parts [split $pin_name /]
-    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [lindex $parts end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
-    dict set stuck_nets [[$iterm getNet] getName] [$iterm getNet]
-  }
-  if {$attempt >= 4 || ![dict size $stuck_nets]} {
-    write_db $build_dir/5_4_eco_failed.odb
-    error "the ECO route stopped: $message"
-  }
-  dict for {name net} $stuck_nets {
-    puts "eco: route attempt $attempt stopped at a pin of net $name, whose wire is taken off"
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted $name
-  }
-}
-set violations [drt::detailed_route_num_drvs]
-set drc_file [open $report_dir/5_4_eco_drc_count.rpt w]
-puts $drc_file "router violations $violations"
-close $drc_file
-puts "detailed_route violations $violations"
-
-# REROUTED CLOCK NETS
-set clock_report $report_dir/5_4_eco_clock_routes.rpt
-file delete $clock_report
-foreach name $rerouted_clocks {
-  tee -quiet -file $clock_report -append "report_wire_length -net $name -detailed_route"
-}
-
-# CHECKS
-global_connect
-check_antennas -report_file $report_dir/5_4_eco_antennas.rpt
-if {![design_is_routed]} {
-  write_db $build_dir/5_4_eco_failed.odb
-  error "the ECO route left nets unrouted"
-}
-
-write_db $build_dir/5_4_eco.odb

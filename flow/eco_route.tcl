@@ -1,0 +1,67 @@
+source flow/backend_setup.tcl
+
+# The route runs in a session of its own, without the timer: together they
+# reached 43.5 GB at 12 threads.
+read_db $build_dir/5_4_eco_guided.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set clock_list [open $report_dir/5_4_eco_clock_nets.txt]
+set rerouted_clocks [split [string trim [read $clock_list]] "\n"]
+close $clock_list
+
+# DETAILED ROUTE
+# Same pass limit as the route stage. A pin beside an edit can be left with
+# no access point once the router takes up a neighbour's wire near a marker,
+# and the router then stops with DRT-1231 on a net that no edit touched. That
+# net's wire is taken off as well and the route is run again.
+set route_limits [list -droute_end_iter [expr {$trial ? 8 : 20}]]
+set route_log $report_dir/5_4_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  file delete $route_log
+  if {![catch {tee -file $route_log "detailed_route -output_drc $report_dir/5_4_eco_drc.rpt \
+      -drc_report_iter_step 10 -verbose 1 $route_limits"} message]} {
+    break
+  }
+  set log [open $route_log]
+  set stuck_pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set stuck_nets {}
+  foreach {line pin_name} $stuck_pins {
+    set parts [split $pin_name /]
+    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [lindex $parts end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+    dict set stuck_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if {$attempt >= 4 || ![dict size $stuck_nets]} {
+    write_db $build_dir/5_4_eco_failed.odb
+    error "the ECO route stopped: $message"
+  }
+  dict for {name net} $stuck_nets {
+    puts "eco: route attempt $attempt stopped at a pin of net $name, whose wire is taken off"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+set drc_file [open $report_dir/5_4_eco_drc_count.rpt w]
+puts $drc_file "router violations $violations"
+close $drc_file
+puts "detailed_route violations $violations"
+
+# REROUTED CLOCK NETS
+set clock_report $report_dir/5_4_eco_clock_routes.rpt
+file delete $clock_report
+foreach name $rerouted_clocks {
+  tee -quiet -file $clock_report -append "report_wire_length -net $name -detailed_route"
+}
+
+# CHECKS
+global_connect
+check_antennas -report_file $report_dir/5_4_eco_antennas.rpt
+if {![design_is_routed]} {
+  write_db $build_dir/5_4_eco_failed.odb
+  error "the ECO route left nets unrouted"
+}
+
+write_db $build_dir/5_4_eco.odb
