@@ -54,13 +54,21 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 	rm -f $@
 	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_3_route.log flow/detail_route.tcl
 
+# Each ECO pass repairs on the extraction of the one before and routes only
+# the nets that it edits.
+ECO_PASSES := 2
+ECO_SCRIPTS := flow/eco_setup.tcl flow/eco.tcl flow/extract.tcl flow/eco_route.tcl
+
 $(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/route.sha flow/eco.tcl flow/extract.tcl flow/eco_route.tcl $(BACKEND_VIEWS)
+	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS) eco_passes=$(ECO_PASSES)' $(DESIGN_WORK)/route.sha $(ECO_SCRIPTS) $(BACKEND_VIEWS)
 
 $(ECO_DB): $(DESIGN_WORK)/eco.sha
 	rm -f $@
-	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco.log flow/eco.tcl
-	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco_route.log flow/eco_route.tcl
+	set -e; for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  RFU_ECO_PASS=$$pass $(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco$$pass.log flow/eco.tcl; \
+	  RFU_ECO_PASS=$$pass $(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco$${pass}_route.log flow/eco_route.tcl; \
+	done
+	cp $(DESIGN_WORK)/5_4_eco$(ECO_PASSES).odb $@
 
 $(DESIGN_WORK)/final.sha: $(ECO_DB) FORCE
 	@$(STAMP) $@ --setting '$(BACKEND_SETTINGS)' $(DESIGN_WORK)/eco.sha flow/finish.tcl $(BACKEND_VIEWS)

@@ -1,4 +1,5 @@
 source flow/backend_setup.tcl
+source flow/eco_setup.tcl
 
 # PARASITICS
 # Repair works from the routed wires. Extraction drops the router's patches
@@ -7,23 +8,23 @@ source flow/backend_setup.tcl
 # kept wires a third of the way through its first pass. The route is
 # therefore extracted in a session of its own. The kit has one set of
 # extraction rules, so both corners read the same SPEF.
-exec openroad -no_init -exit -threads $threads -log $build_dir/logs/5_4_eco_extract.log \
+exec openroad -no_init -exit -threads $threads -log $build_dir/logs/${eco_stage}_extract.log \
   flow/extract.tcl >@ stdout 2>@ stderr
 
-read_db $build_dir/5_3_route.odb
+read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 set_parasitic_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 limit_slvt
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_4_eco_routed.spef
+  read_spef -corner $corner $build_dir/${eco_stage}_routed.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 free_scan_enable
-report_stage 5_4_eco_routed
+report_stage ${eco_stage}_routed
 set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 
 # SNAPSHOT
@@ -127,9 +128,9 @@ puts "clock gates moved: $gates_moved"
 # Port budgets count from the mean clock arrival at every register, so the
 # port registers are held to that mean here too. A port register late beyond
 # 90% of the limit gets its clock driver in the next faster threshold voltage,
-# which keeps the cell's footprint and pins: a tree-stage skew delay, or the
-# leaf buffer (the skid registers of the north edge behind
-# clkbuf_leaf_253_clk_regs reached +44.2 ps against 41.65 ps at SS). A driver
+# which keeps the cell's footprint and pins: the leaf buffer, or a skew or
+# port delay of the tree stage (the north-edge skid registers behind
+# clkbuf_leaf_253_clk_regs read +44.2 ps against 41.65 ps at SS). A driver
 # that is already SLVT passes the swap to its own driver, at most two levels up.
 source checks/port_registers.tcl
 set port_names [dict keys [port_registers $block]]
@@ -161,7 +162,7 @@ proc clock_driver {inst} {
   return NULL
 }
 
-set port_log [open $report_dir/5_4_eco_port_registers.rpt w]
+set port_log [open $report_dir/${eco_stage}_port_registers.rpt w]
 for {set pass 0} {$pass < 4} {incr pass} {
   set swapped {}
   dict for {name offset} [port_offsets $port_names] {
@@ -170,7 +171,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set line [format "pass %d  %-48s %+6.1f ps" $pass [plain_name $inst] $offset]
     set driver [clock_driver $inst]
     for {set level 0} {$level < 3} {incr level} {
-      if {$driver eq "NULL" || ![regexp {^(clkbuf_|skew_delay)} [$driver getName]]} {
+      if {$driver eq "NULL" || ![regexp {^(clkbuf_|skew_delay|port_delay)} [$driver getName]]} {
         set driver NULL
         break
       }
@@ -231,7 +232,7 @@ proc gated_slew {inst} {
   return $worst
 }
 
-set gate_log [open $report_dir/5_4_eco_clock_gates.rpt w]
+set gate_log [open $report_dir/${eco_stage}_clock_gates.rpt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(\w+)$} $master -> size flavour]} continue
@@ -293,7 +294,7 @@ proc driver_resistance {net_name} {
   return 0.0
 }
 
-set extracted_misses [drive_misses $report_dir/5_4_eco_drv_extracted.rpt]
+set extracted_misses [drive_misses $report_dir/${eco_stage}_drv_extracted.rpt]
 set extracted_loads {}
 dict for {name db_net} $extracted_misses {
   dict set extracted_loads $name [net_load $name]
@@ -318,7 +319,7 @@ repair_design -slew_margin 10
 # and each that missed before repair_design and whose driver does not now
 # meet the target below on its extracted load, gets a buffer.
 set long_route_slew 240.0
-set long_nets [drive_misses $report_dir/5_4_eco_drv_routed.rpt]
+set long_nets [drive_misses $report_dir/${eco_stage}_drv_routed.rpt]
 dict for {name load} $extracted_loads {
   if {[dict exists $long_nets $name]} continue
   set db_net [$block findNet $name]
@@ -440,7 +441,7 @@ proc split_loads {name db_net driver first_index} {
 
 set buffered 0
 set grouped 0
-set long_route_log [open $report_dir/5_4_eco_long_routes.rpt w]
+set long_route_log [open $report_dir/${eco_stage}_long_routes.rpt w]
 dict for {name db_net} $long_nets {
   set driver ""
   foreach iterm [$db_net getITerms] {
@@ -504,9 +505,9 @@ puts "eco: buffers on long routes: $buffered, and $grouped before load groups"
 # estimated before the first repair command crashed in
 # computeAverageCutResistance, so this runs only after one.
 proc estimate_edited_nets {stage} {
-  global pins_before report_dir corners build_dir
+  global pins_before report_dir corners build_dir eco_stage
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_4_eco_routed.spef
+    read_spef -corner $corner $build_dir/${eco_stage}_routed.spef
   }
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -526,7 +527,7 @@ proc estimate_edited_nets {stage} {
   report_stage $stage
 }
 
-estimate_edited_nets 5_4_eco_drv_estimated
+estimate_edited_nets ${eco_stage}_drv_estimated
 
 # SETUP REPAIR
 # Pin swaps are barred, because a swap counts both nets as edited: on layout B
@@ -542,7 +543,7 @@ foreach round {1 2 3} {
   puts "eco: setup repair, round $round"
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
   limit_slvt
-  estimate_edited_nets 5_4_eco_setup$round
+  estimate_edited_nets ${eco_stage}_setup$round
 }
 
 # USEFUL SKEW
@@ -569,7 +570,7 @@ set skew_step 25.0
 set skew_setup_margin 10.0
 set skew_hold_margin 5.0
 set skew_hold_cost 1.5
-set skew_log [open $report_dir/5_4_eco_skew.rpt w]
+set skew_log [open $report_dir/${eco_stage}_skew.rpt w]
 set skew_buffers 0
 foreach pass {1 2} {
   set ends {}
@@ -618,7 +619,7 @@ foreach pass {1 2} {
   }
   incr skew_buffers $inserted
   if {!$inserted} break
-  estimate_edited_nets 5_4_eco_skew$pass
+  estimate_edited_nets ${eco_stage}_skew$pass
 }
 close $skew_log
 puts "eco: useful skew buffers: $skew_buffers"
@@ -626,7 +627,7 @@ if {$skew_buffers} {
   puts "eco: setup repair after useful skew"
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
   limit_slvt
-  estimate_edited_nets 5_4_eco_setup4
+  estimate_edited_nets ${eco_stage}_setup4
 }
 
 # HOLD REPAIR
@@ -644,21 +645,21 @@ proc repair_hold {} {
 # HOLD BUFFERS BESIDE THEIR LOADS
 # move_hold_buffers (backend_setup.tcl) moves only the hold buffers that this
 # stage adds: the ones in the snapshot stay where the route has them.
-file delete $report_dir/5_4_eco_hold_moved.rpt
+file delete $report_dir/${eco_stage}_hold_moved.rpt
 repair_hold
-set hold_moved [move_hold_buffers $report_dir/5_4_eco_hold_moved.rpt $states_before]
-estimate_edited_nets 5_4_eco_hold
+set hold_moved [move_hold_buffers $report_dir/${eco_stage}_hold_moved.rpt $states_before]
+estimate_edited_nets ${eco_stage}_hold
 
 # DRIVE REPAIR AFTER HOLD
 # The long-route and hold buffers are checked on their estimates. A resized
 # hold buffer is faster, and a moved one drives less, so hold is repaired
 # once more and that round's buffers are moved too.
 repair_design -slew_margin 10
-estimate_edited_nets 5_4_eco_hold_drv
+estimate_edited_nets ${eco_stage}_hold_drv
 repair_hold
-incr hold_moved [move_hold_buffers $report_dir/5_4_eco_hold_moved.rpt $states_before]
+incr hold_moved [move_hold_buffers $report_dir/${eco_stage}_hold_moved.rpt $states_before]
 puts "eco: hold buffers moved to their loads: $hold_moved"
-estimate_edited_nets 5_4_eco_repaired
+estimate_edited_nets ${eco_stage}_repaired
 set setup_after [sta::worst_slack_scene [sta::find_scene slow] max]
 puts "eco: slow setup wns [ps $setup_before] ps routed, [ps $setup_after] ps repaired"
 if {$setup_after < min(0.0, $setup_before)} {
@@ -708,7 +709,7 @@ puts "nets with new pins: $touched_nets"
 filler_placement -prefix FILLER_ $fill_masters
 global_connect
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_stage}_congestion.rpt
 
 # WIRES
 # The incremental global route takes the wires off each net whose pins
@@ -736,7 +737,7 @@ foreach net [$block getNets] {
   }
 }
 puts "nets to route: [llength $rerouted], of them clock nets: [llength $rerouted_clocks]"
-set clock_list [open $report_dir/5_4_eco_clock_nets.txt w]
+set clock_list [open $report_dir/${eco_stage}_clock_nets.txt w]
 puts $clock_list [join $rerouted_clocks "\n"]
 close $clock_list
-write_db $build_dir/5_4_eco_guided.odb
+write_db $build_dir/${eco_stage}_guided.odb

@@ -1,11 +1,12 @@
 source flow/backend_setup.tcl
+source flow/eco_setup.tcl
 
 # The route runs in a session of its own, without the timer: together they
 # reached 43.5 GB at 12 threads.
-read_db $build_dir/5_4_eco_guided.odb
+read_db $build_dir/${eco_stage}_guided.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set clock_list [open $report_dir/5_4_eco_clock_nets.txt]
+set clock_list [open $report_dir/${eco_stage}_clock_nets.txt]
 set rerouted_clocks [split [string trim [read $clock_list]] "\n"]
 close $clock_list
 
@@ -15,10 +16,10 @@ close $clock_list
 # and the router then stops with DRT-1231 on a net that no edit touched. That
 # net's wire is taken off as well and the route is run again.
 set route_limits [list -droute_end_iter [expr {$trial ? 8 : 20}]]
-set route_log $report_dir/5_4_eco_route.log
+set route_log $report_dir/${eco_stage}_route.log
 for {set attempt 1} {1} {incr attempt} {
   file delete $route_log
-  if {![catch {tee -file $route_log "detailed_route -output_drc $report_dir/5_4_eco_drc.rpt \
+  if {![catch {tee -file $route_log "detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt \
       -drc_report_iter_step 10 -verbose 1 $route_limits"} message]} {
     break
   }
@@ -35,7 +36,7 @@ for {set attempt 1} {1} {incr attempt} {
     dict set stuck_nets [[$iterm getNet] getName] [$iterm getNet]
   }
   if {$attempt >= 4 || ![dict size $stuck_nets]} {
-    write_db $build_dir/5_4_eco_failed.odb
+    write_db $build_dir/${eco_stage}_failed.odb
     error "the ECO route stopped: $message"
   }
   dict for {name net} $stuck_nets {
@@ -44,13 +45,13 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 set violations [drt::detailed_route_num_drvs]
-set drc_file [open $report_dir/5_4_eco_drc_count.rpt w]
+set drc_file [open $report_dir/${eco_stage}_drc_count.rpt w]
 puts $drc_file "router violations $violations"
 close $drc_file
 puts "detailed_route violations $violations"
 
 # REROUTED CLOCK NETS
-set clock_report $report_dir/5_4_eco_clock_routes.rpt
+set clock_report $report_dir/${eco_stage}_clock_routes.rpt
 file delete $clock_report
 foreach name $rerouted_clocks {
   tee -quiet -file $clock_report -append "report_wire_length -net $name -detailed_route"
@@ -58,10 +59,10 @@ foreach name $rerouted_clocks {
 
 # CHECKS
 global_connect
-check_antennas -report_file $report_dir/5_4_eco_antennas.rpt
+check_antennas -report_file $report_dir/${eco_stage}_antennas.rpt
 if {![design_is_routed]} {
-  write_db $build_dir/5_4_eco_failed.odb
+  write_db $build_dir/${eco_stage}_failed.odb
   error "the ECO route left nets unrouted"
 }
 
-write_db $build_dir/5_4_eco.odb
+write_db $build_dir/${eco_stage}.odb

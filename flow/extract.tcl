@@ -1,6 +1,7 @@
 source flow/pnr_setup.tcl
+source flow/eco_setup.tcl
 
-read_db $build_dir/5_3_route.odb
+read_db $build_dir/$eco_input.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_4_eco_routed.spef
+write_spef $build_dir/${eco_stage}_routed.spef
