@@ -13,8 +13,27 @@ close $clock_list
 # DETAILED ROUTE
 # Same pass limit as the route stage. A pin beside an edit can be left with
 # no access point once the router takes up a neighbour's wire near a marker,
-# and the router then stops with DRT-1231 on a net that no edit touched. That
-# net's wire is taken off as well and the route is run again.
+# and the router then stops with DRT-1231 on a net that no edit touched
+# (scan-enable pins first, then SI pins of u_refit.u_pnode_bank1's registers,
+# one a try). The wires of every signal net on that cell and on the cells that
+# touch it, macros aside, are taken off, and the route is run again.
+proc nets_near {inst} {
+  set box [$inst getBBox]
+  set nets {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] || [$other_box xMin] > [$box xMax]} continue
+    if {[$other_box yMax] < [$box yMin] || [$other_box yMin] > [$box yMax]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
 set route_limits [list -droute_end_iter [expr {$trial ? 8 : 20}]]
 set route_log $report_dir/${eco_stage}_route.log
 for {set attempt 1} {1} {incr attempt} {
@@ -31,16 +50,15 @@ for {set attempt 1} {1} {incr attempt} {
     set parts [split $pin_name /]
     set inst [$block findInst [join [lrange $parts 0 end-1] /]]
     if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [lindex $parts end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
-    dict set stuck_nets [[$iterm getNet] getName] [$iterm getNet]
+    set stuck_nets [dict merge $stuck_nets [nets_near $inst]]
   }
-  if {$attempt >= 4 || ![dict size $stuck_nets]} {
+  if {$attempt >= 6 || ![dict size $stuck_nets]} {
     write_db $build_dir/${eco_stage}_failed.odb
     error "the ECO route stopped: $message"
   }
+  puts "eco: route attempt $attempt stopped at [join [lsort -unique [lmap {line pin} $stuck_pins {set pin}]] {, }]"
   dict for {name net} $stuck_nets {
-    puts "eco: route attempt $attempt stopped at a pin of net $name, whose wire is taken off"
+    puts "eco: wire of net $name taken off"
     odb::dbWire_destroy [$net getWire]
   }
 }
