@@ -66,7 +66,14 @@ $(ECO_DB): $(DESIGN_WORK)/eco.sha
 	rm -f $@
 	set -e; for pass in $$(seq 1 $(ECO_PASSES)); do \
 	  RFU_ECO_PASS=$$pass $(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco$$pass.log flow/eco.tcl; \
-	  RFU_ECO_PASS=$$pass $(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco$${pass}_route.log flow/eco_route.tcl; \
+	  rm -f $(DESIGN_WORK)/reports/5_4_eco$${pass}_route_off.txt; \
+	  for try in 1 2 3 4 5 6; do \
+	    status=0; \
+	    RFU_ECO_PASS=$$pass $(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_4_eco$${pass}_route$$try.log \
+	      flow/eco_route.tcl || status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	  done; \
+	  [ $$status -eq 0 ]; \
 	done
 	cp $(DESIGN_WORK)/5_4_eco$(ECO_PASSES).odb $@
 

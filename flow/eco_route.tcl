@@ -14,9 +14,11 @@ close $clock_list
 # Same pass limit as the route stage. A pin beside an edit can be left with
 # no access point once the router takes up a neighbour's wire near a marker,
 # and the router then stops with DRT-1231 on a net that no edit touched
-# (scan-enable pins first, then SI pins of u_refit.u_pnode_bank1's registers,
-# one a try). The wires of every signal net on that cell and on the cells that
-# touch it, macros aside, are taken off, and the route is run again.
+# (scan-enable pins, and SI pins of registers beside u_refit.u_pnode_bank1).
+# The wires of every signal net on that cell and on the cells touching it,
+# macros aside, are then listed to be taken off, and the session exits with
+# code 3 for the flow to start a fresh one from the guided database. A second
+# try in the same session left 1,542 violations that no later pass cleared.
 proc nets_near {inst} {
   set box [$inst getBBox]
   set nets {}
@@ -34,14 +36,22 @@ proc nets_near {inst} {
   return $nets
 }
 
-set route_limits [list -droute_end_iter [expr {$trial ? 8 : 20}]]
-set route_log $report_dir/${eco_stage}_route.log
-for {set attempt 1} {1} {incr attempt} {
-  file delete $route_log
-  if {![catch {tee -file $route_log "detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt \
-      -drc_report_iter_step 10 -verbose 1 $route_limits"} message]} {
-    break
+set off_file $report_dir/${eco_stage}_route_off.txt
+if {[file exists $off_file]} {
+  set off [open $off_file]
+  foreach name [split [string trim [read $off]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  close $off
+}
+
+set route_log $report_dir/${eco_stage}_route.log
+file delete $route_log
+if {[catch {tee -file $route_log "detailed_route -output_drc $report_dir/${eco_stage}_drc.rpt \
+    -drc_report_iter_step 10 -verbose 1 -droute_end_iter [expr {$trial ? 8 : 20}]"} message]} {
   set log [open $route_log]
   set stuck_pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
   close $log
@@ -49,18 +59,19 @@ for {set attempt 1} {1} {incr attempt} {
   foreach {line pin_name} $stuck_pins {
     set parts [split $pin_name /]
     set inst [$block findInst [join [lrange $parts 0 end-1] /]]
-    if {$inst eq "NULL"} continue
-    set stuck_nets [dict merge $stuck_nets [nets_near $inst]]
+    if {$inst ne "NULL"} {
+      set stuck_nets [dict merge $stuck_nets [nets_near $inst]]
+    }
   }
-  if {$attempt >= 6 || ![dict size $stuck_nets]} {
-    write_db $build_dir/${eco_stage}_failed.odb
+  if {![dict size $stuck_nets]} {
     error "the ECO route stopped: $message"
   }
-  puts "eco: route attempt $attempt stopped at [join [lsort -unique [lmap {line pin} $stuck_pins {set pin}]] {, }]"
-  dict for {name net} $stuck_nets {
-    puts "eco: wire of net $name taken off"
-    odb::dbWire_destroy [$net getWire]
-  }
+  set off [open $off_file a]
+  puts $off [join [dict keys $stuck_nets] "\n"]
+  close $off
+  puts "eco: route stopped at [join [lsort -unique [lmap {line pin} $stuck_pins {set pin}]] {, }];\
+    [dict size $stuck_nets] nets listed to be taken off"
+  exit 3
 }
 set violations [drt::detailed_route_num_drvs]
 set drc_file [open $report_dir/${eco_stage}_drc_count.rpt w]
