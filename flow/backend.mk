@@ -55,8 +55,9 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 	$(BACKEND_OPENROAD) -log $(DESIGN_WORK)/logs/5_3_route.log flow/detail_route.tcl
 
 # Each ECO pass repairs on the extraction of the one before and routes only
-# the nets that it edits.
-ECO_PASSES := 2
+# the nets that it edits. A pass takes about an hour at 12 threads, more with
+# route tries after DRT-1231 stops.
+ECO_PASSES ?= 1
 ECO_SCRIPTS := flow/eco_setup.tcl flow/eco.tcl flow/extract.tcl flow/eco_route.tcl
 
 $(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE
