@@ -13,7 +13,7 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enabled;
 endmodule
 
-// Larger drives of the same gate, as the clock tree sizes them
+// Larger drives of the same gate, as the clock tree and the ECO stage size them
 module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
@@ -51,6 +51,30 @@ module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 endmodule
 
 module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enabled = ENA | SE;
+
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enabled = ENA | SE;
+
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enabled;
