@@ -92,3 +92,7 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-27-eco-skew-estimate,bac5fa3,ECO before route,-27.5,-0.41,0.0,,,,,make gds THREADS=12: three setup rounds -43.0/-50.8/-42.7 ps; useful skew (12 buffers) -19.4 ps; fourth setup round -27.5 ps; 1505 nets left to route; route stopped three times on DRT-1231 at scan-enable SE pins and the run was stopped
 2026-12-27-eco-incremental-final,791b533,ECO route and final (by hand),-64.0,-6.10,0.0,,0,18851,121878,route of 2839 nets (edited and scan-enable tree) from the stage's database before routing; 7 passes; 0 antenna; 1345593 um; 12 threads; final and GDS by hand with the commands of flow/backend.mk
 2026-12-27-eco-incremental-signoff,791b533,sign-off,-63.8,-6.08,2.5,,0,18851,121878,signoff run -j 12 --record: SIGNOFF OPEN; 25 pass; 318 setup endpoints; 1 slew pin; 7 clock pins over 60 ps at TT (104.0 ps); 15 port registers beyond at SS (+44.2 ps)
+2026-12-27-eco-gates-estimate,26c9a7c,ECO before route,-41.5,-1.77,0.0,,,,,make eco THREADS=12: all-register port mean; 9 clock buffers to SLVT; 15 gates sized (_157173__split15 ICGx2 to ICGx6p67DC); no pin swaps; three setup rounds -56.0/-55.9/-55.9 ps; useful skew (15 buffers) -40.1 ps; 2893 nets left to route
+2026-12-27-eco-gates-route-dropped,26c9a7c,ECO route (dropped),,,,,1542,,,two DRT-1231 stops at SI pins beside u_refit.u_pnode_bank1; third try in the same session flat at 1542 violations from its fifth iteration; 81 min; 12 threads
+2026-12-27-eco-gates-final,bb1f033,ECO route and final,-64.0,-3.97,0.0,,0,18852,121879,fresh route tries (8915b77): try 1 stopped at wdata_q[47] SI; try 2 with the nets round wdata_q[52] listed by hand routed clean; 0 antenna; 1346573 um; stamped by make build/rfu/eco.sha then make gds THREADS=12; 18 slew misses at SS
+2026-12-27-eco-gates-signoff,bb1f033,sign-off,-63.95,-4.01,2.6,,0,18852,121879,signoff run -j 12 --record in a worktree: 24 pass; clocks failed only on its two stale pending rows (0 clock pins over 60 ps at TT and worst 46.8 ps; 0 port registers beyond and worst +37.5 ps); 268 setup endpoints; 18 slew pins at SS and 4 at TT and FF

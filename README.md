@@ -17,7 +17,7 @@ and output staging (south-east), the sensor with its keep-out (red), the four
 lane regions round it (orange) and the bus-station fences (green).
 `doc/layout_routed.png` shows the M4 to M7 wiring of layout B after the ECO
 stage (`flow/gds_picture.py`, `make routed-picture`, on the GDS of the
-sign-off run of commit 791b533).
+sign-off run of commit bb1f033).
 
 ## Status
 
@@ -25,55 +25,56 @@ Not signed off, and release 1.0 has not been made.
 
 Layout B is the RTL of commit 117cbea on the 1.6:1 die
 (`runs/2026-12-26-first-layout-16.rst`), taken through the detailed route,
-the ECO stage and fill. Its ECO stage now keeps every wire that its edits do
-not touch, adds useful skew for the registers that setup repair leaves, and
-extracts the route in a session of its own
-(`runs/2026-12-27-incremental-eco.rst`). That stage ran under `make gds
-THREADS=12` at commit bac5fa3 up to its route. The route (the stage's script
-of commit 791b533 from its `WIRES` section on), the final stage and the GDS
-were then run by hand in `build/rfu`, so `make` runs the ECO stage again.
-`signoff run signoff/rfu.toml -j 12 --record` at commit 791b533 on that
-database gave SIGNOFF OPEN: 25 checks pass, among them drc, lvs, ir,
-routing, gatesim, equiv and crossings, and slack, clocks and electrical are
-open with setup -63.8 ps (318 endpoints, TNS -6.08 ns), 7 clock pins over
-60 ps at TT (104.0 ps), 15 port registers beyond the skew limit at SS
-(+44.2 ps) and one slew pin (323.9 ps). The earlier sign-off runs of this
-layout, whose ECO stage routed every net again, are in
-`runs/2026-12-26-layout-b-signoff.rst` (setup -56.8 ps at best, 11 slew
-pins, 1 port register).
+the ECO stage and fill. The ECO stage keeps every wire that its edits do not
+touch, holds the port registers to the mean clock arrival at all registers,
+sizes clock gates by their routed slew and swaps no pins in setup repair
+(`runs/2026-12-27-eco-gates-and-port-mean.rst`). Its repair ran under `make
+eco THREADS=12` at commit 26c9a7c, which repairs as commit bb1f033 does. Its
+route was run in fresh sessions with the script of commit 8915b77, the
+second try with the nets round one stuck pin listed by hand, and `make`
+(commit bb1f033) then stamped the stage and ran the final stage and the GDS.
+`signoff run signoff/rfu.toml -j 12 --record` at commit bb1f033 on that
+database passed 24 checks, among them drc, lvs, ir, routing, gatesim, equiv
+and crossings. Clocks failed only on its two stale pending rows, which are
+now removed: no clock pin is over 60 ps at TT (46.8 ps) and no port register
+is beyond the skew limit (+37.5 ps at SS). Slack and electrical are open with
+setup -63.95 ps (268 endpoints, TNS -4.01 ns) and 18 slew pins at SS (4 at TT
+and FF). The sign-off runs of earlier ECO stages are in
+`runs/2026-12-27-incremental-eco.rst` and
+`runs/2026-12-26-layout-b-signoff.rst`.
 
 ### Layout B (RTL of commit 117cbea)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, sign-off run of commit 791b533 |
+| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, sign-off run of commit bb1f033 |
 | cycles per block, one block in four split, latency 40 | at most 5.00 | 5.00 | that run (`workload`) |
 | cycles per block, one in eight split with coarsened halves, latency 600 | at most 5.00 | 5.30 (miss; the workload run holds it to 5.30) | `make rate` at commit bac5fa3, and `workload` in that run |
 | read window | `rd_rsp_ready` falls only with 32 blocks in the vertex buffer | held 89 cycles with fewer (miss) | `make rate` at commit bac5fa3 |
 | cycles added by a lone `wr_ready` stall of S cycles | 0 for S up to 5, at most 1.4 S above | 48, 102 and 432 for S of 50, 100 and 400 (S of 5 not recorded) | scratch run of the RTL repair record, 480 unsplit blocks, latency 40 |
-| bench runs, coverage | all pass; 90% lines and branches | 11 of 11 runs; 99.8% lines, 99.5% branches | sign-off run of commit 791b533 |
+| bench runs, coverage | all pass; 90% lines and branches | 11 of 11 runs; 99.8% lines, 99.5% branches | sign-off run of commit bb1f033 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (bit 26 of a lane's shift) | that run |
 | equivalence, gate-level simulation, crossings | pass | 6 of 6; 22 of 22 on the synthesised and final netlists; 5 of 5 | that run |
 | synthesised cells | 1.5 x 100,000 | 101,957 | `make synth` at commit 117cbea |
 | outline | 1.6:1, 52,202 to 52,204 um2 | die 289.008 x 180.630 um, 1.6000, 52,203.5 um2 | `checks/outline.py` on that database |
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -0.08 ps (TNS -0.00 ns) | `make place THREADS=6` at commit 117cbea |
 | global route | no overflow | none; setup -57.6 ps (TNS -4.21 ns) | `make global-route THREADS=8` at commit a6f2061 |
-| router violations | 0 | 0 after 13 passes; 0 after the ECO stage's route of 2,839 nets (7 passes); 0 antenna violations | `make route THREADS=12` at commit ec815df; the ECO route of commit 791b533, by hand |
-| setup WNS, SS | 0 | -63.8 ps, 318 of 54,428 endpoints, TNS -6.08 ns (miss); -56.8 ps, 259 endpoints with the ECO stage that routed every net again | sign-off run of commit 791b533; `signoff run` at commit 1efd338 |
-| hold WNS, SS, TT and FF, both modes | 0 | met (+2.5 ps at FF) | sign-off run of commit 791b533 |
-| slew and capacitance | Liberty and SDC limits | 1 slew miss at SS (323.9 ps against 320 ps); no capacitance miss | that run (`electrical`) |
-| port registers within 5% of the mean clock arrival | 41.65 ps | 15 of 3,403 beyond at SS (worst `u_fetch.skid_data[160]`, +44.2 ps), none at TT and FF; 21 beyond on the tree stage's estimate (miss) | that run (`clocks`); `make port-skew` in the sign-off run of commit 763939f |
-| clock slew at TT | 60 ps | 7 of 25,515 pins over, worst 104.0 ps (miss) | that run (`clocks`) |
+| router violations | 0 | 0 after 13 passes; 0 after the ECO stage's route of 2,893 nets and 34 more round two stuck pins; 0 antenna violations | `make route THREADS=12` at commit ec815df; the ECO route of commit 8915b77 |
+| setup WNS, SS | 0 | -63.95 ps, 268 of 54,428 endpoints, TNS -4.01 ns (miss); -63.8 ps and -56.8 ps with the earlier ECO stages | sign-off run of commit bb1f033; sign-off runs of commits 791b533 and 1efd338 |
+| hold WNS, SS, TT and FF, both modes | 0 | met (+2.6 ps at FF) | sign-off run of commit bb1f033 |
+| slew and capacitance | Liberty and SDC limits | 18 slew misses at SS (worst 335.3 ps against 320 ps), 4 at TT and FF (miss); no capacitance miss | that run (`electrical`) |
+| port registers within 5% of the mean clock arrival | 41.65 ps | none beyond at SS, TT or FF (worst `u_fetch.skid_data[232]`, +37.5 ps at SS); 21 beyond on the tree stage's estimate | that run (`clocks`); `make port-skew` in the sign-off run of commit 763939f |
+| clock slew at TT | 60 ps | 0 of 25,515 pins over, worst 46.8 ps | that run (`clocks`) |
 | kit rules | none broken | 3 of 3 items pass | that run (`drc`) |
 | LVS, routing, placement, macros, grid | pass | pass | that run |
 | static IR drop per rail | at most 2% | 1.55% VDD, 1.44% VSS | that run (`ir`) |
 | static IR drop at the sensor | at most 1% per rail | 0.611% at worst | `checks/sensor_drop.py` on that run |
 | lane centroid from the sensor centre | within 5 um in x and y | -0.21 um, +0.50 um; no cell in the keep-out; no signal on M1 to M5 over the sensor | `checks/sensor_placement.py --routed` on that database |
-| SLVT share | at most 28% | 1.50% of 121,878 cells | `checks/slvt_share.py` on that database |
-| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` on that database |
+| SLVT share | at most 28% | 1.53% of 121,879 cells | `checks/slvt_share.py` on that database |
+| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` of commit e134b06 on that database |
 | dynamic power at SS | reported | 161.4 mW | that run (`power`) |
 | four-state simulation | no control output unknown after reset | pass, 400 cycles after reset, on the RTL as Yosys elaborates it | `make four-state` at commit bac5fa3 |
-| sign-off record | figures within 2% of `runs/signoff.csv` | written by that run (`--record`) | sign-off run of commit 791b533 |
+| sign-off record | figures within 2% of `runs/signoff.csv` | written by that run (`--record`) | sign-off run of commit bb1f033 |
 
 ## Closed
 
@@ -87,33 +88,32 @@ pins, 1 port register).
   only, and detailed placement repairs on legal positions.
 - Layout B's route: no router violation, no antenna violation, LVS clean,
   kit rules clean, hold met at every corner, IR drop within its limits.
-- The ECO stage keeps every wire that its edits do not touch, and a port
-  register behind a useful-skew delay of the tree stage
-  (`u_writer.u_stage.parked[4]`) is back within the port skew limit.
+- Clocks of layout B: no clock pin is over 60 ps at TT, and every port
+  register is within the skew limit at SS, TT and FF. The ECO stage sizes a
+  gate by the routed slew at its loads and speeds up the clock driver of a
+  late port register, measured against the mean of all registers as the
+  sign-off measures it.
 
 ## Open
 
-- Setup: -63.8 ps at SS, 318 endpoints, TNS -6.08 ns. The worst paths are
-  the input `wr_ready` into the `_157242` gate enables through `_157069_`
-  (OAI21x1). Setup repair swapped that gate's input pins, so the ECO stage
-  estimated both input nets from placement and read the path as mended
-  (-27.5 ps by its own figure), and the router laid them again at their old
-  length. Barring pin swaps in the stage's repair is the next change, not
-  yet run. The ECO stage that routed every net again reached -56.8 ps.
-- Clock slew: 7 pins over 60 ps at TT (104.0 ps), behind gate
-  `_157173__split15` (ICGx2), whose six registers lie within 16.6 by 13.8 um
-  but whose net the route stage laid 84.3 um long. The ECO stage keeps that
-  wire and does not yet resize or move such a gate.
-- Port skew: 15 of 3,403 port registers beyond the limit at SS (worst
-  `u_fetch.skid_data[160]`, +44.2 ps) on the route stage's clock wires,
-  which the ECO stage now keeps. The tree stage's own estimate (`make
-  port-skew`) puts 21 north-edge skid registers of the fetch stage beyond it.
-- Slew: 1 pin at 323.9 ps against 320 ps at SS.
+- Setup: -63.95 ps at SS, 268 endpoints, TNS -4.01 ns. The ECO stage read
+  -41.5 ps before its route. It estimates nets with new pins from placement
+  and keeps the old extraction for nets whose cells it resizes and moves,
+  and the route laid both longer; the worst path (`skid_valid` through its
+  fan-out tree into `wr_data`) is of the second kind. The `wr_ready` paths
+  into the writer's gate enables run about 220 um from the south-edge port
+  through logic placed 50 to 70 um north and back to the gates. Three ECO
+  stages have missed the target (-56.8, -63.8 and -63.95 ps). A second ECO
+  pass on the routed database (`ECO_PASSES=2`) is built but not yet run.
+- Slew: 18 pins over 320 ps at SS (worst 335.3 ps) and 4 at TT and FF, on
+  the `skid_valid` fan-out nets that the ECO stage resized and moved and on
+  `net29716` (8 loads over 54 um).
+- The ECO route needed a second try after a DRT-1231 stop, and that try was
+  given the nets round the next stuck pin by hand; `make` would find it in a
+  try of its own.
 - The grid stage still draws the M8 stubs at the sensor keep-out, which the
   final stage mends.
-- The current database was routed and finished by hand from the ECO stage's
-  database before routing (its `make` stamp is that of commit bac5fa3), and
-  the sensor and integration notes still carry the figures of the sign-off
+- The sensor and integration notes still carry the figures of the sign-off
   run of commit 763939f.
 - Rate: one block in eight split with coarsened halves runs at 5.30 cycles a
   block, because split decisions take about 6 + 2k cycles for k coarsening
@@ -134,7 +134,7 @@ pins, 1 port register).
   50,000. The design (101,957 synthesised cells) lies inside the lock.
 
 CI (`make ci`, through `.ci/run` with an empty HOME) passed 7 of 7 steps on a
-clean worktree of commit 791b533 at 3 threads (18 min).
+clean worktree of commit 8915b77 at 3 threads (16 min).
 
 ## Documents
 
@@ -161,7 +161,8 @@ lock,design,bench,mutants,coverage`, the flow through global placement,
 
 `make` builds through placement, `make gds` through the clock tree, routing,
 the ECO stage and fill to `build/rfu/6_final.gds`, and `make views` writes the hand-off
-views. `make signoff` rebuilds everything and runs `signoff run
+views. The ECO stage makes one pass; `ECO_PASSES=2` adds a second on the
+extraction of the first pass's route. `make signoff` rebuilds everything and runs `signoff run
 signoff/rfu.toml` with the project's own checks: the scan shift simulation
 (`checks/scan_shift.py`), the four-state simulation, the rate run, the drop at the sensor's
 pins, the sensor placement on the routed database, the port skew at the
