@@ -193,12 +193,50 @@ um, +0.50 um); outline 1.6000; SLVT 1.53% of 121,879 cells; hand-off views
 and the routed picture written. CI (``.ci/run``, empty HOME, 3 threads)
 passed 7 of 7 steps on a clean worktree of commit 8915b77.
 
+Second pass
+-----------
+
+The second pass (``flow/eco.tcl`` with ``RFU_ECO_PASS=2``, 12 threads, by
+hand in the same worktree) was started on the first pass's route after the
+sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (the stage's own figures, SS)
+     - Setup WNS / TNS
+   * - first pass's route, extracted
+     - -63.9 ps / -3.97 ns
+   * - slew repair and 2 long-route buffers (18 nets estimated)
+     - -46.5 ps / -2.82 ns
+   * - setup rounds 1, 2 and 3
+     - -50.9 / -1.37, -45.8 / -1.22, -45.9 ps / -1.06 ns
+   * - hold repair (no useful skew buffer)
+     - -45.9 ps / -1.08 ns
+
+It touched 101 cells, no port register or clock gate, and left 1,535 nets
+to route (1,334 of them the scan-enable tree). Its route ran in one try, with
+no DRT-1231 stop (29 min, 0 violations, 0 antenna, 1,346,675 um). The final
+stage, run by hand into a second build folder (``RFU_FINAL_INPUT``), read:
+
+::
+
+  6_final slow   setup wns     -54.4 ps  tns     -2409.3 ps
+  6_final slow   hold  wns       0.0 ps  tns         0.0 ps
+  6_final fast   hold  wns       0.0 ps  tns         0.0 ps
+  6_final SLVT share 1.56%
+
+with no slew or capacitance miss in its report. The estimate ran 8.5 ps
+ahead of the route, against 22.5 ps in the first pass, and the worst path is
+``wr_ready`` into the ``_157241`` gate enables again. That database was not
+signed off: the sign-off run would have ended past the session's time.
+
 Not run or not done
 -------------------
 
-- The second ECO pass (``ECO_PASSES=2``) was not run. The first pass took
-  23 min up to its route and two route tries of 27 and 29 min at 12 threads
-  (the dropped route in one session took 81 min).
+- The second ECO pass was not signed off. The first pass took 23 min up to
+  its route and two route tries of 27 and 29 min at 12 threads (the dropped
+  route in one session took 81 min).
 - The second route try was given the nets round ``wdata_q[52]`` by hand.
   ``make`` would find that pin in a try of its own; whether it stops there
   again was not seen.

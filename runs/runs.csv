@@ -96,3 +96,4 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-27-eco-gates-route-dropped,26c9a7c,ECO route (dropped),,,,,1542,,,two DRT-1231 stops at SI pins beside u_refit.u_pnode_bank1; third try in the same session flat at 1542 violations from its fifth iteration; 81 min; 12 threads
 2026-12-27-eco-gates-final,bb1f033,ECO route and final,-64.0,-3.97,0.0,,0,18852,121879,fresh route tries (8915b77): try 1 stopped at wdata_q[47] SI; try 2 with the nets round wdata_q[52] listed by hand routed clean; 0 antenna; 1346573 um; stamped by make build/rfu/eco.sha then make gds THREADS=12; 18 slew misses at SS
 2026-12-27-eco-gates-signoff,bb1f033,sign-off,-63.95,-4.01,2.6,,0,18852,121879,signoff run -j 12 --record in a worktree: 24 pass; clocks failed only on its two stale pending rows (0 clock pins over 60 ps at TT and worst 46.8 ps; 0 port registers beyond and worst +37.5 ps); 268 setup endpoints; 18 slew pins at SS and 4 at TT and FF
+2026-12-27-eco-pass2-final,bb1f033,ECO second pass and final (by hand),-54.4,-2.41,0.0,,0,,,RFU_ECO_PASS=2 on the first pass's route: -46.5 ps after slew repair and -45.9 ps after three setup rounds; 101 cells touched; 1535 nets routed in one try; final stage by hand into a second build folder; no slew miss; not signed off; 12 threads

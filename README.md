@@ -104,7 +104,9 @@ and FF). The sign-off runs of earlier ECO stages are in
   into the writer's gate enables run about 220 um from the south-edge port
   through logic placed 50 to 70 um north and back to the gates. Three ECO
   stages have missed the target (-56.8, -63.8 and -63.95 ps). A second ECO
-  pass on the routed database (`ECO_PASSES=2`) is built but not yet run.
+  pass on the routed database (`ECO_PASSES=2`), run by hand after the
+  sign-off run, reached -54.4 ps (TNS -2.41 ns) with no slew miss at its
+  final stage; it has not been signed off.
 - Slew: 18 pins over 320 ps at SS (worst 335.3 ps) and 4 at TT and FF, on
   the `skid_valid` fan-out nets that the ECO stage resized and moved and on
   `net29716` (8 loads over 54 um).
