@@ -18,8 +18,7 @@ to 94 ps. Its route leaves the gate north along M3 for 17 um, crosses on M4
 and comes back 30 um south to ``u_encode.hdr_addr[0][1]``, the one load 14 um
 east of the others. The sign-off's TT slew of that pin (104.0 ps) is 0.69 of
 the SS figure. The seventh pin over 60 ps at TT was
-``u_encode.stage_origin[0][140]`` (60.3 ps); its gate was not traced. Six
-other ICGx2 gates of six loads read 80 to 94 ps at SS.
+``u_encode.stage_origin[0][140]`` (60.3 ps); its gate was not traced.
 
 Port skew. The sign-off measures a port register against the mean clock
 arrival at all registers (389.0 ps at SS). The ECO stage measured it against
