@@ -56,8 +56,9 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 
 # Each ECO pass repairs on the extraction of the one before and routes only
 # the nets that it edits. A pass takes about an hour at 12 threads, more with
-# route tries after DRT-1231 stops.
-ECO_PASSES ?= 1
+# route tries after DRT-1231 stops. The second pass repairs what the first
+# pass's route laid longer than its estimate.
+ECO_PASSES ?= 2
 ECO_SCRIPTS := flow/eco_setup.tcl flow/eco.tcl flow/extract.tcl flow/eco_route.tcl
 
 $(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE
