@@ -97,3 +97,5 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-27-eco-gates-final,bb1f033,ECO route and final,-64.0,-3.97,0.0,,0,18852,121879,fresh route tries (8915b77): try 1 stopped at wdata_q[47] SI; try 2 with the nets round wdata_q[52] listed by hand routed clean; 0 antenna; 1346573 um; stamped by make build/rfu/eco.sha then make gds THREADS=12; 18 slew misses at SS
 2026-12-27-eco-gates-signoff,bb1f033,sign-off,-63.95,-4.01,2.6,,0,18852,121879,signoff run -j 12 --record in a worktree: 24 pass; clocks failed only on its two stale pending rows (0 clock pins over 60 ps at TT and worst 46.8 ps; 0 port registers beyond and worst +37.5 ps); 268 setup endpoints; 18 slew pins at SS and 4 at TT and FF
 2026-12-27-eco-pass2-final,bb1f033,ECO second pass and final (by hand),-54.4,-2.41,0.0,,0,,,RFU_ECO_PASS=2 on the first pass's route: -46.5 ps after slew repair and -45.9 ps after three setup rounds; 101 cells touched; 1535 nets routed in one try; final stage by hand into a second build folder; no slew miss; not signed off; 12 threads
+2026-12-27-eco-pass2-signoff,68b2bbc,sign-off,-52.85,-2.32,2.7,,0,18859,121933,make signoff THREADS=12 (signoff run -j 12 --record and own steps) on the second ECO pass: 26 pass; electrical failed only on its stale slew row; 137 setup endpoints; no slew miss; rate and the tree stage's port skew fail as before
+2026-12-27-path-placement-scratch,68b2bbc,ECO path placement (scratch; dropped),-54.4,-2.39,,,,,,on the second pass's route; per-group moves judged on placement estimates: 1 group of 3 cells kept; all groups at once -119.8 ps; not committed; 6 threads

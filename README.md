@@ -17,7 +17,7 @@ and output staging (south-east), the sensor with its keep-out (red), the four
 lane regions round it (orange) and the bus-station fences (green).
 `doc/layout_routed.png` shows the M4 to M7 wiring of layout B after the ECO
 stage (`flow/gds_picture.py`, `make routed-picture`, on the GDS of the
-sign-off run of commit bb1f033).
+sign-off run of commit 68b2bbc).
 
 ## Status
 
@@ -25,21 +25,23 @@ Not signed off, and release 1.0 has not been made.
 
 Layout B is the RTL of commit 117cbea on the 1.6:1 die
 (`runs/2026-12-26-first-layout-16.rst`), taken through the detailed route,
-the ECO stage and fill. The ECO stage keeps every wire that its edits do not
+two ECO passes and fill. The ECO stage keeps every wire that its edits do not
 touch, holds the port registers to the mean clock arrival at all registers,
 sizes clock gates by their routed slew and swaps no pins in setup repair
-(`runs/2026-12-27-eco-gates-and-port-mean.rst`). Its repair ran under `make
-eco THREADS=12` at commit 26c9a7c, which repairs as commit bb1f033 does. Its
-route was run in fresh sessions with the script of commit 8915b77, the
-second try with the nets round one stuck pin listed by hand, and `make`
-(commit bb1f033) then stamped the stage and ran the final stage and the GDS.
-`signoff run signoff/rfu.toml -j 12 --record` at commit bb1f033 on that
-database passed 24 checks, among them drc, lvs, ir, routing, gatesim, equiv
-and crossings. Clocks failed only on its two stale pending rows, which are
-now removed: no clock pin is over 60 ps at TT (46.8 ps) and no port register
-is beyond the skew limit (+37.5 ps at SS). Slack and electrical are open with
-setup -63.95 ps (268 endpoints, TNS -4.01 ns) and 18 slew pins at SS (4 at TT
-and FF). The sign-off runs of earlier ECO stages are in
+(`runs/2026-12-27-eco-gates-and-port-mean.rst`). The first pass ran under
+`make eco THREADS=12` at commit 26c9a7c, which repairs as commit bb1f033
+does, and its route in fresh sessions with the script of commit 8915b77, the
+second try with the nets round one stuck pin listed by hand. The second pass
+ran on that route with the scripts of commit bb1f033 (`RFU_ECO_PASS=2`, one
+route try), and `make signoff THREADS=12` at commit 68b2bbc, which makes two
+passes by default, stamped the stage and ran the final stage, the GDS, the
+views, `signoff run signoff/rfu.toml --record` and the project's own checks
+(`runs/2026-12-27-eco-second-pass.rst`). The sign-off passed 26 checks, among
+them drc, lvs, ir, routing, clocks, gatesim, equiv and crossings, and slew is
+met at every corner. Electrical failed only on its stale slew row, now
+removed, and slack is open with setup -52.85 ps (137 endpoints, TNS
+-2.32 ns). The sign-off runs of earlier ECO stages are in
+`runs/2026-12-27-eco-gates-and-port-mean.rst`,
 `runs/2026-12-27-incremental-eco.rst` and
 `runs/2026-12-26-layout-b-signoff.rst`.
 
@@ -47,34 +49,34 @@ and FF). The sign-off runs of earlier ECO stages are in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, sign-off run of commit bb1f033 |
+| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, sign-off run of commit 68b2bbc |
 | cycles per block, one block in four split, latency 40 | at most 5.00 | 5.00 | that run (`workload`) |
 | cycles per block, one in eight split with coarsened halves, latency 600 | at most 5.00 | 5.30 (miss; the workload run holds it to 5.30) | `make rate` at commit bac5fa3, and `workload` in that run |
 | read window | `rd_rsp_ready` falls only with 32 blocks in the vertex buffer | held 89 cycles with fewer (miss) | `make rate` at commit bac5fa3 |
 | cycles added by a lone `wr_ready` stall of S cycles | 0 for S up to 5, at most 1.4 S above | 48, 102 and 432 for S of 50, 100 and 400 (S of 5 not recorded) | scratch run of the RTL repair record, 480 unsplit blocks, latency 40 |
-| bench runs, coverage | all pass; 90% lines and branches | 11 of 11 runs; 99.8% lines, 99.5% branches | sign-off run of commit bb1f033 |
+| bench runs, coverage | all pass; 90% lines and branches | 11 of 11 runs; 99.8% lines, 99.5% branches | sign-off run of commit 68b2bbc |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (bit 26 of a lane's shift) | that run |
 | equivalence, gate-level simulation, crossings | pass | 6 of 6; 22 of 22 on the synthesised and final netlists; 5 of 5 | that run |
 | synthesised cells | 1.5 x 100,000 | 101,957 | `make synth` at commit 117cbea |
 | outline | 1.6:1, 52,202 to 52,204 um2 | die 289.008 x 180.630 um, 1.6000, 52,203.5 um2 | `checks/outline.py` on that database |
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -0.08 ps (TNS -0.00 ns) | `make place THREADS=6` at commit 117cbea |
 | global route | no overflow | none; setup -57.6 ps (TNS -4.21 ns) | `make global-route THREADS=8` at commit a6f2061 |
-| router violations | 0 | 0 after 13 passes; 0 after the ECO stage's route of 2,893 nets and 34 more round two stuck pins; 0 antenna violations | `make route THREADS=12` at commit ec815df; the ECO route of commit 8915b77 |
-| setup WNS, SS | 0 | -63.95 ps, 268 of 54,428 endpoints, TNS -4.01 ns (miss); -63.8 ps and -56.8 ps with the earlier ECO stages | sign-off run of commit bb1f033; sign-off runs of commits 791b533 and 1efd338 |
-| hold WNS, SS, TT and FF, both modes | 0 | met (+2.6 ps at FF) | sign-off run of commit bb1f033 |
-| slew and capacitance | Liberty and SDC limits | 18 slew misses at SS (worst 335.3 ps against 320 ps), 4 at TT and FF (miss); no capacitance miss | that run (`electrical`) |
-| port registers within 5% of the mean clock arrival | 41.65 ps | none beyond at SS, TT or FF (worst `u_fetch.skid_data[232]`, +37.5 ps at SS); 21 beyond on the tree stage's estimate | that run (`clocks`); `make port-skew` in the sign-off run of commit 763939f |
-| clock slew at TT | 60 ps | 0 of 25,515 pins over, worst 46.8 ps | that run (`clocks`) |
+| router violations | 0 | 0 after 13 passes; 0 after the first ECO pass's route of 2,893 nets and 34 more round two stuck pins, and after the second pass's route of 1,535 nets; 0 antenna violations | `make route THREADS=12` at commit ec815df; the ECO routes of commits 8915b77 and bb1f033 |
+| setup WNS, SS | 0 | -52.85 ps, 137 of 54,428 endpoints, TNS -2.32 ns (miss); -63.95, -63.8 and -56.8 ps with the earlier ECO stages | sign-off run of commit 68b2bbc; sign-off runs of commits bb1f033, 791b533 and 1efd338 |
+| hold WNS, SS, TT and FF, both modes | 0 | met (+2.7 ps at FF) | sign-off run of commit 68b2bbc |
+| slew and capacitance | Liberty and SDC limits | no miss at SS, TT or FF | that run (`electrical`) |
+| port registers within 5% of the mean clock arrival | 41.65 ps | none beyond at SS, TT or FF (worst `u_fetch.skid_data[232]`, +37.5 ps at SS); 21 beyond on the tree stage's estimate | that run (`clocks`); `make port-skew` in `make signoff` at commit 68b2bbc |
+| clock slew at TT | 60 ps | 0 of 25,515 pins over, worst 47.1 ps | that run (`clocks`) |
 | kit rules | none broken | 3 of 3 items pass | that run (`drc`) |
 | LVS, routing, placement, macros, grid | pass | pass | that run |
 | static IR drop per rail | at most 2% | 1.55% VDD, 1.44% VSS | that run (`ir`) |
 | static IR drop at the sensor | at most 1% per rail | 0.611% at worst | `checks/sensor_drop.py` on that run |
 | lane centroid from the sensor centre | within 5 um in x and y | -0.21 um, +0.50 um; no cell in the keep-out; no signal on M1 to M5 over the sensor | `checks/sensor_placement.py --routed` on that database |
-| SLVT share | at most 28% | 1.53% of 121,879 cells | `checks/slvt_share.py` on that database |
-| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` of commit e134b06 on that database |
+| SLVT share | at most 28% | 1.56% of 121,933 cells | `checks/slvt_share.py` on that database |
+| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` in `make signoff` at commit 68b2bbc |
 | dynamic power at SS | reported | 161.4 mW | that run (`power`) |
-| four-state simulation | no control output unknown after reset | pass, 400 cycles after reset, on the RTL as Yosys elaborates it | `make four-state` at commit bac5fa3 |
-| sign-off record | figures within 2% of `runs/signoff.csv` | written by that run (`--record`) | sign-off run of commit bb1f033 |
+| four-state simulation | no control output unknown after reset | pass, 400 cycles after reset, on the RTL as Yosys elaborates it | `make four-state` in `make signoff` at commit 68b2bbc |
+| sign-off record | figures within 2% of `runs/signoff.csv` | written by that run (`--record`) | sign-off run of commit 68b2bbc |
 
 ## Closed
 
@@ -88,6 +90,8 @@ and FF). The sign-off runs of earlier ECO stages are in
   only, and detailed placement repairs on legal positions.
 - Layout B's route: no router violation, no antenna violation, LVS clean,
   kit rules clean, hold met at every corner, IR drop within its limits.
+- Slew and capacitance of layout B: no miss at any corner after the second
+  ECO pass.
 - Clocks of layout B: no clock pin is over 60 ps at TT, and every port
   register is within the skew limit at SS, TT and FF. The ECO stage sizes a
   gate by the routed slew at its loads and speeds up the clock driver of a
@@ -96,23 +100,18 @@ and FF). The sign-off runs of earlier ECO stages are in
 
 ## Open
 
-- Setup: -63.95 ps at SS, 268 endpoints, TNS -4.01 ns. The ECO stage read
-  -41.5 ps before its route. It estimates nets with new pins from placement
-  and keeps the old extraction for nets whose cells it resizes and moves,
-  and the route laid both longer; the worst path (`skid_valid` through its
-  fan-out tree into `wr_data`) is of the second kind. The `wr_ready` paths
-  into the writer's gate enables run about 220 um from the south-edge port
-  through logic placed 50 to 70 um north and back to the gates. Three ECO
-  stages have missed the target (-56.8, -63.8 and -63.95 ps). A second ECO
-  pass on the routed database (`ECO_PASSES=2`), run by hand after the
-  sign-off run, reached -54.4 ps (TNS -2.41 ns) with no slew miss at its
-  final stage; it has not been signed off.
-- Slew: 18 pins over 320 ps at SS (worst 335.3 ps) and 4 at TT and FF, on
-  the `skid_valid` fan-out nets that the ECO stage resized and moved and on
-  `net29716` (8 loads over 54 um).
-- The ECO route needed a second try after a DRT-1231 stop, and that try was
-  given the nets round the next stuck pin by hand; `make` would find it in a
-  try of its own.
+- Setup: -52.85 ps at SS, 137 endpoints, TNS -2.32 ns. Most failing
+  endpoints are clock-gate enables, whose clock arrives about 90 ps ahead of
+  the registers behind them; the worst are the `wr_ready` paths into the
+  output staging's gates, which run about 230 um from the south-edge port
+  through logic placed 50 to 70 um north and back to gates 40 um from the
+  port. Timed on placement estimates, the same database reads -33.7 ps (TNS
+  -0.14 ns): the routed long nets carry 2 to 2.5 times the estimated
+  capacitance. Four ECO stages have missed the target (-56.8, -63.8, -63.95
+  and -52.85 ps).
+- The first ECO pass's route needed a second try after a DRT-1231 stop, and
+  that try was given the nets round the next stuck pin by hand; `make` would
+  find it in a try of its own.
 - The grid stage still draws the M8 stubs at the sensor keep-out, which the
   final stage mends.
 - The sensor and integration notes still carry the figures of the sign-off
@@ -131,7 +130,8 @@ and FF). The sign-off runs of earlier ECO stages are in
   cycles a block (10.33), a limit that no requirement sets.
 - One mutant survives in a lane's shift (bit 26, reached only by step
   exponents of 233 and above, which no legal input gives).
-- `make signoff` has not run from a clean checkout.
+- `make signoff` has not run from a clean checkout (it ran at commit 68b2bbc
+  on a build folder whose stages were already made).
 - The locked limits give `cells = 100000` where the requirements say about
   50,000. The design (101,957 synthesised cells) lies inside the lock.
 
@@ -163,7 +163,7 @@ lock,design,bench,mutants,coverage`, the flow through global placement,
 
 `make` builds through placement, `make gds` through the clock tree, routing,
 the ECO stage and fill to `build/rfu/6_final.gds`, and `make views` writes the hand-off
-views. The ECO stage makes one pass; `ECO_PASSES=2` adds a second on the
+views. The ECO stage makes two passes (`ECO_PASSES`), the second on the
 extraction of the first pass's route. `make signoff` rebuilds everything and runs `signoff run
 signoff/rfu.toml` with the project's own checks: the scan shift simulation
 (`checks/scan_shift.py`), the four-state simulation, the rate run, the drop at the sensor's
