@@ -9,12 +9,12 @@ M9. The interface specification gives the function of every port. This note
 gives what the chip needs to place, time, feed and test the block.
 
 The block is not signed off. Every figure below comes from the sign-off run
-of commit 763939f, layout B (RTL of commit 117cbea, after the ECO stage), and
-from the hand-off views of that run. That run ended in SIGNOFF FAIL, so the
-layout and its pin positions can still change. Each table names where its
-figures come from, so that it can be refreshed from the next run. Timing
-through the SRAMs rests on their typical-only models and carries a 10% derate,
-so it is an estimate.
+of commit 68b2bbc, layout B (RTL of commit 117cbea, after two ECO passes and
+fill), and from the hand-off views of that run. That run ended in SIGNOFF
+FAIL, so the layout and its pin positions can still change. Each table names
+where its figures come from, so that it can be refreshed from the next run.
+Timing through the SRAMs rests on their typical-only models and carries a 10%
+derate, so it is an estimate.
 
 Ports
 -----
@@ -28,7 +28,7 @@ input and 4 fF on every output. Every minimum delay is 0. In ``shift`` every
 port has 4 ns of its 10 ns period outside.
 
 The pins and layers are read from the routed DEF of the sign-off run of
-commit 763939f (layout B), and the budgets from ``constraints/func.sdc`` and
+commit 68b2bbc (layout B), and the budgets from ``constraints/func.sdc`` and
 the locked limits.
 
 .. list-table:: West edge (x = 0)
@@ -214,7 +214,7 @@ register that a port reaches (3,392 registers on ``clk``, 1 on ``sens_clk``).
 The sign-off ``clocks`` check gives the mean over every register of the
 clock, which the SDC uses as its reference.
 
-.. list-table:: Clock insertion delay (sign-off run of commit 763939f, layout B)
+.. list-table:: Clock insertion delay (sign-off run of commit 68b2bbc, layout B)
    :header-rows: 1
 
    * - Clock, mode
@@ -222,31 +222,30 @@ clock, which the SDC uses as its reference.
      - Port registers, FF
      - All registers, SS / TT / FF (sign-off)
    * - ``clk``, ``func``
-     - 395.2 ps (373.2 to 434.9)
-     - 236.7 ps (219.5 to 265.0)
-     - 389.0 / 287.2 / 231.3 ps
+     - 396.0 ps (372.9 to 426.7)
+     - 237.2 ps (219.2 to 264.5)
+     - 389.2 / 287.3 / 231.4 ps
    * - ``sens_clk``, ``func``
-     - 144.7 ps
-     - 92.2 ps
-     - 148.3 / 112.6 / 93.1 ps
+     - 144.8 ps
+     - 92.4 ps
+     - 148.5 / 112.9 / 93.3 ps
    * - ``clk``, ``shift``
      - not measured
      - not measured
-     - 389.0 / 287.2 / 231.3 ps
+     - 389.2 / 287.3 / 231.4 ps
    * - ``sens_clk``, ``shift``
      - not measured
      - not measured
-     - 148.3 / 112.6 / 93.1 ps
+     - 148.5 / 112.9 / 93.3 ps
 
 The two modes share the tree, and sign-off gives the same means in both. Our
 own ``shift`` sessions found a clock arrival at only 1,747 of the 3,392 port
 registers once ``scan_en`` was set to 1, so their port-register means were not
-used. The ``clocks`` check fails on port skew at SS, where 1 of the 3,403
-port registers that it counts lies more than 41.65 ps (5% of the period) from
-the mean (``u_writer.u_stage.parked[4]`` at +45.9 ps). At TT and FF the worst port
-registers lie at +35.5 and +33.8 ps, within the limit. The same check finds 7
-clock pins over the 60 ps slew limit at TT, worst
-``u_encode.hdr_addr[0][1]`` at 108.9 ps.
+used. The ``clocks`` check passes. Of the 3,403 port registers that it
+counts, the farthest from the mean is ``u_fetch.skid_data[232]``, at +37.5 ps
+at SS, +34.4 ps at TT and +33.1 ps at FF, within the limit of 41.65 ps (5% of
+the period). The worst clock slew at TT is 47.1 ps
+(``u_encode.stage_frames[336]``), within the 60 ps limit.
 
 Resets
 ------
@@ -289,21 +288,21 @@ first two cycles after power-up are unknown.
 We timed the segments with OpenSTA on the final database and SPEF, one corner
 a session, as for the insertion delay above.
 
-.. list-table:: Bus segments, ``func`` (sign-off run of commit 763939f, layout B)
+.. list-table:: Bus segments, ``func`` (sign-off run of commit 68b2bbc, layout B)
    :header-rows: 1
 
    * - Segment
      - Setup slack, SS
      - Hold slack, FF
    * - ``bus_in`` to west station (460 ps outside)
-     - 63.8 ps
-     - 13.1 ps
+     - 66.0 ps
+     - 11.5 ps
    * - west to east station
-     - 420.0 ps
-     - 60.0 ps
+     - 417.0 ps
+     - 58.6 ps
    * - east station to ``bus_out`` (420 ps outside)
-     - 11.8 ps
-     - 83.3 ps
+     - 4.5 ps
+     - 87.2 ps
 
 Scan
 ----
@@ -313,7 +312,7 @@ Chains 0 to 15 run on ``clk`` and chain 16 on ``sens_clk``, so no chain mixes
 clocks. Shift runs at 100 MHz (10 ns on both clocks), with ``scan_en`` at 1.
 ``scan_en`` also opens every clock gate.
 
-.. list-table:: Chains (``checks/scan_shift.py`` on the final netlist of the sign-off run of commit 763939f, layout B)
+.. list-table:: Chains (``checks/scan_shift.py`` on the final netlist of the sign-off run of commit 68b2bbc, layout B)
    :header-rows: 1
 
    * - Chains
@@ -339,10 +338,10 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The 25,515 flops take
 ``scan_en`` reaches 27,312 endpoints (25,515 scan flops and 1,797 clock gates)
 through a buffer tree. We timed it in ``shift`` from the port with the case
 analysis lifted, on the final database and SPEF. At SS it reaches the last
-scan flop (``u_writer.u_stage.skid_data[504]``) 0.541 ns after the ``scan_en``
-edge, with a slew of 114 ps there, and the last clock gate's test enable at
-0.539 ns. At FF the same two pins are reached at 0.359 and 0.357 ns. The
-worst slew on the tree is 147 ps at SS, within the 320 ps limit. Both times
+scan flop (``u_writer.u_stage.skid_data[504]``) 0.550 ns after the ``scan_en``
+edge, with a slew of 115 ps there, and the last clock gate's test enable at
+0.548 ns. At FF the same two pins are reached at 0.367 and 0.365 ns. The
+worst slew on the tree is 185 ps at SS, within the 320 ps limit. Both times
 include the delay of the SDC's input driver. The chip should let ``scan_en``
 settle for about 0.6 ns before the first shift edge.
 
@@ -357,19 +356,19 @@ x = 9.432 + 40i um (i = 0 to 6) and ``VSS`` pads 20 um further east, so that a
 wholly under it. The block's supply pins are its M9 straps (40 ``VDD``, 39
 ``VSS``).
 
-.. list-table:: Supply (sign-off run of commit 763939f, layout B, estimate)
+.. list-table:: Supply (sign-off run of commit 68b2bbc, layout B, estimate)
    :header-rows: 1
 
    * - Item
      - Figure
    * - power at SS, sustained workload
-     - 161.3 mW (sign-off ``power``, mode ``func``, ``test=workload``)
+     - 161.4 mW (sign-off ``power``, mode ``func``, ``test=workload``)
    * - current a rail
      - 256 mA at 0.63 V
    * - drop within the block, ``VDD``
      - 9.78 mV, 1.55%, at ``clkbuf_sram_7`` (275.7, 177.9) um
    * - drop within the block, ``VSS``
-     - 9.06 mV, 1.44%, at ``clkbuf_sram_8`` (81.9, 161.5) um
+     - 9.07 mV, 1.44%, at ``clkbuf_sram_8`` (81.9, 161.5) um
    * - drop at the sensor pins
      - 3.85 mV, 0.611% (``VDD``), 2.89 mV, 0.459% (``VSS``)
 
@@ -431,7 +430,7 @@ was written from (``constraints/func.sdc`` without its input drivers) and
 without the 5% derates. Both flat setup figures leave out the 25 ps setup
 uncertainty.
 
-.. list-table:: Liberty port arcs against flat timing, SS (sign-off run of commit 763939f, layout B)
+.. list-table:: Liberty port arcs against flat timing, SS (sign-off run of commit 68b2bbc, layout B)
    :header-rows: 1
 
    * - Port
@@ -441,59 +440,59 @@ uncertainty.
      - ``rfu_slow.lib``
    * - ``bus_in[0]``
      - setup, falling data
-     - -179.3 ps
-     - -166.0 ps
-     - -166.0 ps
+     - -178.6 ps
+     - -165.1 ps
+     - -165.1 ps
    * - ``bus_in[551]``
      - setup, falling data
-     - -184.7 ps
-     - -176.7 ps
-     - -176.7 ps
+     - -184.8 ps
+     - -176.5 ps
+     - -176.5 ps
    * - ``rd_rsp_data[0]``
      - setup, falling data
-     - -62.6 ps
-     - -56.5 ps
-     - -56.5 ps
+     - -62.2 ps
+     - -55.8 ps
+     - -55.8 ps
    * - ``cfg_req``
      - setup, falling data
-     - -133.3 ps
-     - -124.0 ps
-     - -124.0 ps
+     - -131.8 ps
+     - -122.7 ps
+     - -122.7 ps
    * - ``wr_ready``
      - setup, rising data
-     - 129.4 ps
-     - 131.6 ps
-     - 131.6 ps
+     - 114.7 ps
+     - 116.4 ps
+     - 116.4 ps
    * - ``bus_out[0]``
      - clock to output, rising, 4 fF
-     - 723.3 ps
-     - 641.1 ps
-     - 637.2 ps
+     - 726.4 ps
+     - 643.7 ps
+     - 639.8 ps
    * - ``bus_out[551]``
      - clock to output, rising, 4 fF
-     - 656.5 ps
-     - 577.4 ps
-     - 589.1 ps
+     - 658.3 ps
+     - 578.9 ps
+     - 590.6 ps
    * - ``cfg_ack``
      - clock to output, rising, 4 fF
-     - 661.7 ps
-     - 582.4 ps
-     - 593.4 ps
+     - 666.1 ps
+     - 586.3 ps
+     - 597.3 ps
    * - ``rd_req_valid``
      - clock to output, falling, 4 fF
-     - 556.4 ps
-     - 482.1 ps
-     - 491.4 ps
+     - 556.1 ps
+     - 481.6 ps
+     - 490.9 ps
    * - ``node_valid``
      - clock to output, falling, 4 fF
-     - 728.5 ps
-     - 646.0 ps
-     - 637.1 ps
+     - 730.3 ps
+     - 647.5 ps
+     - 638.4 ps
    * - ``wr_data[0]``
      - clock to output, rising, 4 fF
-     - 563.4 ps
-     - 490.0 ps
-     - 500.5 ps
+     - 562.2 ps
+     - 488.7 ps
+     - 499.1 ps
 
 The model's setup arcs agree with the nominal flat figure within 0.1 ps, and
 its clock-to-output arcs within 12 ps. The chip must therefore apply its own
@@ -507,12 +506,12 @@ Estimated or unchecked
   and the sensor's timing on the views that we wrote (see the sensor note).
 - Power and IR drop take the macros' and the sensor's power from the power
   table, with ideal sources at the bumps.
-- The block misses setup by 68.6 ps at SS (490 endpoints, worst ``wr_ready``
-  into the ``_157242`` clock-gate enables) and meets hold with 2.4 ps at FF.
-  Sign-off also fails on 15 M8 spacing markers at the sensor keep-out, on
-  11 pins over the 320 ps slew limit at SS, and on the port skew at SS and
-  the clock slew at TT given above, so its views describe a layout that is
-  not yet signed off.
+- The block misses setup by 52.85 ps at SS (137 of 54,428 endpoints,
+  2.32 ns in all, worst ``wr_ready`` into the ``_157241`` clock-gate enables)
+  and meets hold with 2.7 ps at FF, so its views describe a layout that is not
+  yet signed off. The ``electrical`` check fails only on a stale pending entry
+  for slew, and no pin is over the slew or capacitance limit at any corner.
+  The other sign-off checks pass or do not apply.
 - The port-register insertion delay was not measured at TT or in ``shift``.
 - Only eleven port arcs of the slow model were compared with flat timing,
   and the typical and fast models were not compared.

@@ -9,19 +9,19 @@ specification, section Sensor requests). This note gives its placement,
 the static IR drop at its supply pins and the timing of its port, and lists the
 views that we wrote for it.
 
-Every figure below comes from the sign-off run of commit 763939f, layout B
-(RTL of commit 117cbea, after the ECO stage). That run ended in SIGNOFF FAIL,
-so each table names the report or measurement that gives its figures, and the
-tables are meant to be refreshed from the next run. Figures that rest on the
-sensor's abstract, or on the typical-only SRAM models, are marked as
-estimates.
+Every figure below comes from the sign-off run of commit 68b2bbc, layout B
+(RTL of commit 117cbea, after two ECO passes and fill). That run ended in
+SIGNOFF FAIL, so each table names the report or measurement that gives its
+figures, and the tables are meant to be refreshed from the next run. Figures
+that rest on the sensor's abstract, or on the typical-only SRAM models, are
+marked as estimates.
 
 Placement
 ---------
 
 The floorplan fixes the sensor. Its figures are read from the final DEF.
 
-.. list-table:: Placement (sign-off run of commit 763939f, layout B)
+.. list-table:: Placement (sign-off run of commit 68b2bbc, layout B)
    :header-rows: 1
 
    * - Item
@@ -54,7 +54,7 @@ y = 71.280 to 109.080 um). The sensor placement check
 (``checks/sensor_placement.py --routed``, which ``make signoff`` runs) measures
 the lane cells and the routing over the cell on the final database:
 
-.. list-table:: Sensor placement check (sign-off run of commit 763939f, layout B)
+.. list-table:: Sensor placement check (sign-off run of commit 68b2bbc, layout B)
    :header-rows: 1
 
    * - Item
@@ -78,14 +78,14 @@ Static IR drop
 
 The sign-off ``ir`` check solves each rail on its own, with ideal sources at
 the chip's bump points of the block's power table (SS corner, 0.63 V,
-161.3 mW from the sustained workload, macros and sensor at the figures of the
+161.4 mW from the sustained workload, macros and sensor at the figures of the
 specification). ``checks/sensor_drop.py`` then reads the solved node voltages
 at the sensor's supply pins (``make signoff`` runs it on the run's ``ir``
 folder and the database that was analysed). For ``VDD`` it takes the supply
 less the lowest voltage on the pin, for ``VSS`` the highest voltage on the pin,
 and it fails when either share passes 1%.
 
-.. list-table:: Static drop at the sensor (sign-off run of commit 763939f, layout B, estimate)
+.. list-table:: Static drop at the sensor (sign-off run of commit 68b2bbc, layout B, estimate)
    :header-rows: 1
 
    * - Rail
@@ -99,7 +99,7 @@ and it fails when either share passes 1%.
    * - ``VSS``
      - 2.89 mV, 0.459%
      - 6.3 mV, 1%
-     - 9.06 mV, 1.44%, at ``clkbuf_sram_8`` (81.9, 161.5) um
+     - 9.07 mV, 1.44%, at ``clkbuf_sram_8`` (81.9, 161.5) um
 
 The sensor passes its own limit on each rail, and the two rails together take
 1.070% of the supply between its pins. The block as a whole is within the
@@ -139,12 +139,12 @@ and the outputs carry a 50 fF limit. The specification gives only the bound of
 1.2 ns, so the TT and FF clock-to-output figures are our own assumptions.
 
 The slacks were measured with OpenSTA on the final database and SPEF of the
-sign-off run of commit 763939f (layout B), loaded as the sign-off timing check
+sign-off run of commit 68b2bbc (layout B), loaded as the sign-off timing check
 loads them: one corner a session, the mode's SDC from ``constraints/``, clocks
 propagated, on-chip variation with the 5% derates of the SDC. Every path to
 and from the sensor pins is on ``sens_clk`` at 10 ns, which both modes share.
 
-.. list-table:: Worst slack at the sensor pins (sign-off run of commit 763939f, layout B, estimate)
+.. list-table:: Worst slack at the sensor pins (sign-off run of commit 68b2bbc, layout B, estimate)
    :header-rows: 1
 
    * - Pin group, mode
@@ -153,14 +153,14 @@ and from the sensor pins is on ``sens_clk`` at 10 ns, which both modes share.
      - Setup, FF
      - Hold, FF
    * - ``meas_req``, ``func``
-     - 8.825 ns
+     - 8.823 ns
      - 0.267 ns
-     - 9.168 ns
+     - 9.167 ns
      - 0.026 ns
    * - ``meas_req``, ``shift``
-     - 8.825 ns
+     - 8.823 ns
      - 0.267 ns
-     - 9.168 ns
+     - 9.167 ns
      - 0.026 ns
    * - ``code_valid``, ``func``
      - 8.570 ns
@@ -176,7 +176,7 @@ and from the sensor pins is on ``sens_clk`` at 10 ns, which both modes share.
      - 8.707 ns
      - 1.091 ns
      - 8.968 ns
-     - 0.876 ns
+     - 0.875 ns
    * - ``code[9:0]``, ``shift``
      - not timed
      - not timed
@@ -210,7 +210,7 @@ On layout B the sign-off ``crossings`` check found 16 crossings (2 for the
 resets, 4 for the request, acknowledge and flush synchronisers, 10 for the
 held code) and none without an entry.
 
-.. list-table:: Crossing paths (sign-off run of commit 763939f, layout B)
+.. list-table:: Crossing paths (sign-off run of commit 68b2bbc, layout B)
    :header-rows: 1
 
    * - Path
@@ -219,17 +219,17 @@ held code) and none without an entry.
      - Slack, FF
    * - ``code_held`` to ``sensor_code`` (``clk``)
      - 833 ps
-     - 655.1 ps
-     - 745.7 ps
+     - 654.4 ps
+     - 745.4 ps
    * - ``sens_ack`` to the first stage of ``u_ack_sync``
      - 833 ps
-     - 693.6 ps
-     - 765.3 ps
+     - 693.4 ps
+     - 765.1 ps
 
 Both paths are timed in ``func``, and the acknowledge path has the same slack
 in ``shift``. The acknowledge path is timed to the data input of the first
-stage, because the worst path into that flop is the scan path into its scan
-input.
+stage, because at FF the worst path into that flop in ``func`` is the scan path
+into its scan input.
 
 The minimum reset lengths follow from the synchronisers. ``rst_n`` must stay
 low for 8 ``clk`` cycles and ``sens_rst_n`` for 4 ``sens_clk`` cycles. A reset

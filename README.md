@@ -114,8 +114,6 @@ removed, and slack is open with setup -52.85 ps (137 endpoints, TNS
   find it in a try of its own.
 - The grid stage still draws the M8 stubs at the sensor keep-out, which the
   final stage mends.
-- The sensor and integration notes still carry the figures of the sign-off
-  run of commit 763939f.
 - Rate: one block in eight split with coarsened halves runs at 5.30 cycles a
   block, because split decisions take about 6 + 2k cycles for k coarsening
   steps and the input buffer stages one record. The read-window rule fails
