@@ -57,8 +57,9 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 # Each ECO pass repairs on the extraction of the one before and routes only
 # the nets that it edits. A pass takes about an hour at 12 threads, more with
 # route tries after DRT-1231 stops. The second pass repairs what the first
-# pass's route laid longer than its estimate.
-ECO_PASSES ?= 2
+# pass's route laid longer than its estimate, and the third runs no setup
+# round and leaves the rest to useful skew.
+ECO_PASSES ?= 3
 ECO_SCRIPTS := flow/eco_setup.tcl flow/eco.tcl flow/extract.tcl flow/eco_route.tcl
 
 $(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE

@@ -500,20 +500,33 @@ puts "eco: buffers on long routes: $buffered, and $grouped before load groups"
 # netlist routed gave -67.8 ps, with the worst paths through nets that repair
 # had only tried. After each repair the extraction is therefore read again,
 # which puts every net back on its routed parasitics, and only the nets whose
-# pins differ from the routed database are estimated from placement. Delays
+# pins differ from the routed database, or whose cells have moved, are
+# estimated from placement. Delays
 # are computed again, since an estimate alone does not invalidate them. A net
 # estimated before the first repair command crashed in
 # computeAverageCutResistance, so this runs only after one.
 proc estimate_edited_nets {stage} {
-  global pins_before report_dir corners build_dir eco_stage
+  global pins_before report_dir corners build_dir eco_stage states_before
   foreach corner $corners {
     read_spef -corner $corner $build_dir/${eco_stage}_routed.spef
+  }
+  set moved_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $states_before $name]} continue
+    if {[lrange [dict get $states_before $name] 1 2] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set moved_nets [[$iterm getNet] getName] 1
+      }
+    }
   }
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
+        && ![dict exists $moved_nets $name]} continue
     set sta_net [sta::find_net $name]
     if {$sta_net eq "NULL" || $sta_net eq ""} {
       error "eco: net $name not found for its estimate"
@@ -539,7 +552,14 @@ estimate_edited_nets ${eco_stage}_drv_estimated
 # layout B (scratch, the round's figures after the extraction was read again)
 # three rounds gave -25.3, -39.2 and -25.3 ps against -67.8 ps, and TNS
 # -2.17, -2.71 and -0.78 ns against -9.43 ns.
-foreach round {1 2 3} {
+#
+# From the third pass on there are no rounds. On the second pass's route
+# they made the stage's own figure worse each time (-54.4, -58.2, -58.2 and
+# -64.1 ps, TNS -2.41 to -3.58 ns), since repair times every net that it
+# tries on its placement estimate, which reads the detoured wr_ready nets at
+# 40% of their extracted load; the useful skew below does the work there.
+set setup_rounds [expr {$eco_pass <= 2 ? {1 2 3} : {}}]
+foreach round $setup_rounds {
   puts "eco: setup repair, round $round"
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
   limit_slvt
@@ -552,7 +572,17 @@ foreach round {1 2 3} {
 # -42.7 ps). Such a register gets a delay buffer on its clock pin, as in the
 # tree stage, where the paths that it launches keep the step and a margin,
 # hold into it stays within reach of repair, and it is no port register.
-# Gates are left alone, because their registers are mostly port registers.
+#
+# Most failing endpoints after the second pass are clock-gate enables, the
+# worst wr_ready into the output staging's gates at -52.8 ps, and a gate's
+# clock arrives about 90 ps ahead of the registers behind it. A gate takes
+# the delay buffer on its own clock pin under the same rules for every
+# register behind it, and only while each port register among them stays
+# within 90% of the port skew limit of the all-register mean and none is the
+# SDC's reference register (rec_data[169], behind _157325__split17: delaying
+# it moved every input budget by 21 ps in a first try). The output staging's
+# registers sit within 17 ps of that mean, and the paths that they launch
+# have over 100 ps to spare.
 proc slack_ps {pin side} {
   set slack [get_property $pin slack_$side]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
@@ -570,9 +600,44 @@ set skew_step 25.0
 set skew_setup_margin 10.0
 set skew_hold_margin 5.0
 set skew_hold_cost 1.5
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+proc skew_pin {inst mterm} {
+  set pin [get_pins -quiet "[$inst getName]/$mterm"]
+  if {$pin eq ""} {
+    error "eco: pin [$inst getName]/$mterm not found"
+  }
+  return $pin
+}
+
 set skew_log [open $report_dir/${eco_stage}_skew.rpt w]
 set skew_buffers 0
 foreach pass {1 2} {
+  set offsets [port_offsets $port_names]
   set ends {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max -5 -sort_by_slack] {
@@ -589,25 +654,47 @@ foreach pass {1 2} {
     set name [$inst getName]
     set master [$inst getMaster]
     if {[dict exists $delayed $name] || [$master isBlock] || ![$master isSequential]} continue
-    if {[string match ICG* [$master getName]] || $name in $port_names} continue
+    set gate [string match ICG* [$master getName]]
+    if {!$gate && $name in $port_names} continue
     set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
     if {$clock_pin eq "" || [get_full_name $clock_pin] in $skew_fixed_pins} continue
+    set registers [expr {$gate ? [gated_registers $inst] : [list $inst]}]
     set room 1e6
-    foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
-      set room [expr {min($room, [slack_ps $output max] - $skew_setup_margin)}]
-    }
     set hold_ok 1
-    foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
-      if {[get_property $input lib_pin_name] eq "CLK"} continue
-      set hold [expr {[slack_ps $input min] - $skew_step}]
-      set setup [expr {[slack_ps $input max] + $skew_step}]
-      if {$hold < $skew_hold_margin && $setup < $skew_hold_cost * ($skew_hold_margin - $hold)} {
-        set hold_ok 0
+    set port_ok 1
+    foreach register $registers {
+      if {[get_full_name [skew_pin $register CLK]] in $skew_fixed_pins} {
+        set port_ok 0
+      }
+      foreach iterm [$register getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set mterm [[$iterm getMTerm] getName]
+        set register_pin [skew_pin $register $mterm]
+        if {[$iterm isOutputSignal]} {
+          set room [expr {min($room, [slack_ps $register_pin max] - $skew_setup_margin)}]
+          continue
+        }
+        set hold [expr {[slack_ps $register_pin min] - $skew_step}]
+        set setup [expr {[slack_ps $register_pin max] + $skew_step}]
+        if {$hold < $skew_hold_margin && $setup < $skew_hold_cost * ($skew_hold_margin - $hold)} {
+          set hold_ok 0
+        }
+      }
+      set register_name [$register getName]
+      if {[dict exists $offsets $register_name]
+          && [dict get $offsets $register_name] + $skew_step > 0.9 * $port_limit} {
+        set port_ok 0
       }
     }
+    if {$gate && [slack_ps $pin min] - $skew_step < $skew_hold_margin} {
+      set hold_ok 0
+    }
     set line [format "pass %d  %-56s %7.1f ps  room %7.1f ps" $pass [plain_name $inst] $slack $room]
-    if {$room < $skew_step || !$hold_ok} {
-      puts $skew_log "$line  [expr {$hold_ok ? {launch room} : {hold out of reach}}]"
+    if {$gate} {
+      append line [format "  gate of %d registers" [llength $registers]]
+    }
+    if {$room < $skew_step || !$hold_ok || !$port_ok} {
+      puts $skew_log "$line  [expr {!$port_ok ? {port register or port reference} : $hold_ok ? {launch room} : {hold out of reach}}]"
       continue
     }
     lassign [$inst getLocation] x y
@@ -623,7 +710,7 @@ foreach pass {1 2} {
 }
 close $skew_log
 puts "eco: useful skew buffers: $skew_buffers"
-if {$skew_buffers} {
+if {$skew_buffers && [llength $setup_rounds]} {
   puts "eco: setup repair after useful skew"
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
   limit_slvt
