@@ -99,3 +99,7 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-27-eco-pass2-final,bb1f033,ECO second pass and final (by hand),-54.4,-2.41,0.0,,0,,,RFU_ECO_PASS=2 on the first pass's route: -46.5 ps after slew repair and -45.9 ps after three setup rounds; 101 cells touched; 1535 nets routed in one try; final stage by hand into a second build folder; no slew miss; not signed off; 12 threads
 2026-12-27-eco-pass2-signoff,68b2bbc,sign-off,-52.85,-2.32,2.7,,0,18859,121933,make signoff THREADS=12 (signoff run -j 12 --record and own steps) on the second ECO pass: 26 pass; electrical failed only on its stale slew row; 137 setup endpoints; no slew miss; rate and the tree stage's port skew fail as before
 2026-12-27-path-placement-scratch,68b2bbc,ECO path placement (scratch; dropped),-54.4,-2.39,,,,,,on the second pass's route; per-group moves judged on placement estimates: 1 group of 3 cells kept; all groups at once -119.8 ps; not committed; 6 threads
+2026-12-27-eco-pass3-try1,68b2bbc,ECO third pass try 1 (stopped before route),-66.9,-2.96,0.0,,,,,scratch ECO script on commit 68b2bbc (not committed): gate skew with three setup rounds; rounds took the stage's own figure from -54.4 to -64.1 ps; 131 skew buffers; stopped; 12 threads
+2026-12-27-eco-pass3-try2,68b2bbc,ECO third pass try 2 (stopped before route),-54.3,-1.27,0.0,,,,,scratch ECO script on commit 68b2bbc (not committed): no setup rounds; the gate of the SDC's reference register was delayed and every input budget moved 21 ps; 172 skew buffers; stopped; 12 threads
+2026-12-27-eco-pass3,680b313,ECO third pass and final,-30.2,-0.52,-2.3,,0,,,RFU_ECO_PASS=3 by hand on the second pass's route: -27.7 ps and -0.37 ns before its route; 91 gates and 2 registers delayed; 337 hold buffers; 2135 nets routed in one try; final stage by make signoff; 1 slew miss; 12 threads
+2026-12-27-eco-pass3-signoff,680b313,sign-off,-29.88,-0.51,-2.3,,0,18904,122365,make signoff THREADS=12: 25 pass; slack (80 setup endpoints; hold -2.3 ps FF on 2 scan endpoints in both modes); electrical (1 slew pin at 320.03 ps); clocks (12 port registers beyond at SS; worst +42.4 ps); own steps as before
