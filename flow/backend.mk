@@ -58,8 +58,9 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 # the nets that it edits. A pass takes about an hour at 12 threads, more with
 # route tries after DRT-1231 stops. The second pass repairs what the first
 # pass's route laid longer than its estimate, and the third runs no setup
-# round and leaves the rest to useful skew.
-ECO_PASSES ?= 3
+# round and leaves the rest to useful skew. The fourth repairs the hold and
+# slew that the third pass's skew buffers left after their route.
+ECO_PASSES ?= 4
 ECO_SCRIPTS := flow/eco_setup.tcl flow/eco.tcl flow/extract.tcl flow/eco_route.tcl
 
 $(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE

@@ -167,7 +167,7 @@ lock,design,bench,mutants,coverage`, the flow through global placement,
 
 `make` builds through placement, `make gds` through the clock tree, routing,
 the ECO stage and fill to `build/rfu/6_final.gds`, and `make views` writes the hand-off
-views. The ECO stage makes three passes (`ECO_PASSES`), each on the
+views. The ECO stage makes four passes (`ECO_PASSES`), each on the
 extraction of the route before it. `make signoff` rebuilds everything and runs `signoff run
 signoff/rfu.toml` with the project's own checks: the scan shift simulation
 (`checks/scan_shift.py`), the four-state simulation, the rate run, the drop at the sensor's
