@@ -103,3 +103,5 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-27-eco-pass3-try2,68b2bbc,ECO third pass try 2 (stopped before route),-54.3,-1.27,0.0,,,,,scratch ECO script on commit 68b2bbc (not committed): no setup rounds; the gate of the SDC's reference register was delayed and every input budget moved 21 ps; 172 skew buffers; stopped; 12 threads
 2026-12-27-eco-pass3,680b313,ECO third pass and final,-30.2,-0.52,-2.3,,0,,,RFU_ECO_PASS=3 by hand on the second pass's route: -27.7 ps and -0.37 ns before its route; 91 gates and 2 registers delayed; 337 hold buffers; 2135 nets routed in one try; final stage by make signoff; 1 slew miss; 12 threads
 2026-12-27-eco-pass3-signoff,680b313,sign-off,-29.88,-0.51,-2.3,,0,18904,122365,make signoff THREADS=12: 25 pass; slack (80 setup endpoints; hold -2.3 ps FF on 2 scan endpoints in both modes); electrical (1 slew pin at 320.03 ps); clocks (12 port registers beyond at SS; worst +42.4 ps); own steps as before
+2026-12-27-eco-pass4,680b313,ECO fourth pass and final (by hand),-29.5,-0.41,0.0,,0,,,RFU_ECO_PASS=4 on the third pass's route: hold and slew repaired; 13 more skew buffers; 27 port registers late with no tree buffer to speed up; first route killed by the out-of-memory killer beside the sign-off run; second try 0 violations; 8 threads
+2026-12-27-eco-pass4-signoff,6eb41ab,sign-off,-29.59,-0.41,2.6,,0,18914,122461,make signoff THREADS=12: 25 pass; slack and electrical failed only on their stale hold and slew rows; clocks open (12 port registers beyond at SS; worst +42.3 ps); 67 setup endpoints
