@@ -132,6 +132,13 @@ puts "clock gates moved: $gates_moved"
 # port delay of the tree stage (the north-edge skid registers behind
 # clkbuf_leaf_253_clk_regs read +44.2 ps against 41.65 ps at SS). A driver
 # that is already SLVT passes the swap to its own driver, at most two levels up.
+# A clock gate in front of the register takes the swap the same way: the
+# useful skew below delays a gate's clock by one skew buffer, and the routed
+# step can exceed its estimate (the output staging behind _157241__split12 read
+# +42.3 ps at SS after its route, and the gate's LVT flavour brings it under
+# 35 ps on the same extraction). The swap does not move the gate's enable
+# check, so the setup gained by the skew buffer stays. The skew buffer itself
+# is never sped up.
 source checks/port_registers.tcl
 set port_names [dict keys [port_registers $block]]
 set port_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
@@ -171,7 +178,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set line [format "pass %d  %-48s %+6.1f ps" $pass [plain_name $inst] $offset]
     set driver [clock_driver $inst]
     for {set level 0} {$level < 3} {incr level} {
-      if {$driver eq "NULL" || ![regexp {^(clkbuf_|skew_delay|port_delay)} [$driver getName]]} {
+      if {$driver eq "NULL" || !([regexp {^(clkbuf_|skew_delay|port_delay)} [$driver getName]]
+                                 || [string match ICG* [[$driver getMaster] getName]])} {
         set driver NULL
         break
       }
