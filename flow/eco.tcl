@@ -314,7 +314,16 @@ dict for {name db_net} $extracted_misses {
 # the ECO, which moves slews on nets that no edit touched (a BUFx10 net of 70
 # loads, under the limit before, read 333 ps after), so slew is repaired to
 # 90% of the limit.
-est::set_parasitics_src placement
+#
+# repair_timing sets the source to detailed routing on a routed design, so
+# every call to it below is followed by placement_source. Under that source
+# repair_design builds its trees from the incremental global route, whose
+# route of net7366 on the fourth pass's database reached one of its two loads
+# (RSZ-0074 in the drive repair after hold, fifth pass).
+proc placement_source {} {
+  est::set_parasitics_src placement
+}
+placement_source
 repair_design -slew_margin 10
 
 # LONG ROUTES
@@ -570,6 +579,7 @@ set setup_rounds [expr {$eco_pass <= 2 ? {1 2 3} : {}}]
 foreach round $setup_rounds {
   puts "eco: setup repair, round $round"
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+  placement_source
   limit_slvt
   estimate_edited_nets ${eco_stage}_setup$round
 }
@@ -641,6 +651,55 @@ proc skew_pin {inst mterm} {
   }
   return $pin
 }
+
+# CLOCK GATE ENABLES
+# A clock gate's enable check is its latch's setup time, which the LVT
+# flavour of the same size shortens; the gated clock also comes earlier. Each
+# gate whose enable fails at the slow corner takes that flavour, unless a
+# register behind it is the SDC's reference register. On the fourth pass's
+# final extraction (40 failing gates, all RVT; a scratch session, not routed)
+# this gave -23.9 ps against -29.5 ps and TNS -0.17 ns against -0.41 ns, the
+# worst endpoints then being two registers; port registers stayed within
+# 37.8 ps, and fast-corner hold went to -0.4 ps, which the hold repair below
+# mends. The SLVT flavour gave the same worst slack, TNS -0.19 ns and hold
+# -2.8 ps, and is not used.
+set gate_ends {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack] {
+  if {![$path_end is_check]} continue
+  set pin_name [get_full_name [$path_end pin]]
+  if {[string match */ENA $pin_name]} {
+    lappend gate_ends [list $pin_name [sta::time_sta_ui [$path_end slack]]]
+  }
+}
+set gate_log [open $report_dir/${eco_stage}_gate_flavours.rpt w]
+set gate_swaps 0
+foreach end $gate_ends {
+  lassign $end pin_name slack
+  set inst [sta::sta_to_db_inst [[get_pins $pin_name] instance]]
+  set master [[$inst getMaster] getName]
+  set line [format "%-56s %7.1f ps  %s" [plain_name $inst] $slack $master]
+  if {![regexp {^(ICG.*_75t_)R$} $master -> base]} {
+    puts $gate_log "$line  kept"
+    continue
+  }
+  set reference 0
+  foreach register [gated_registers $inst] {
+    if {[get_full_name [skew_pin $register CLK]] in $skew_fixed_pins} {
+      set reference 1
+    }
+  }
+  if {$reference} {
+    puts $gate_log "$line  gate of the SDC's reference register"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${base}L]
+  puts $gate_log "$line  to ${base}L"
+  incr gate_swaps
+}
+close $gate_log
+puts "eco: clock gates on failing enables swapped to LVT: $gate_swaps"
+report_stage ${eco_stage}_gate_flavours
 
 set skew_log [open $report_dir/${eco_stage}_skew.rpt w]
 set skew_buffers 0
@@ -721,6 +780,7 @@ puts "eco: useful skew buffers: $skew_buffers"
 if {$skew_buffers && [llength $setup_rounds]} {
   puts "eco: setup repair after useful skew"
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+  placement_source
   limit_slvt
   estimate_edited_nets ${eco_stage}_setup4
 }
@@ -733,6 +793,7 @@ proc repair_hold {} {
   puts "eco: hold repair, margin $hold_margin ps"
   unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin $hold_margin
+  placement_source
   set_dont_use [get_lib_cells */HB*]
   limit_slvt
 }
