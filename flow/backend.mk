@@ -59,8 +59,10 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 # route tries after DRT-1231 stops. The second pass repairs what the first
 # pass's route laid longer than its estimate, and the third runs no setup
 # round and leaves the rest to useful skew. The fourth repairs the hold and
-# slew that the third pass's skew buffers left after their route.
-ECO_PASSES ?= 4
+# slew that the third pass's skew buffers left after their route, and the
+# fifth gives the LVT flavour to the clock gates of failing enables and of
+# the port registers that the skew made late.
+ECO_PASSES ?= 5
 ECO_SCRIPTS := flow/eco_setup.tcl flow/eco.tcl flow/extract.tcl flow/eco_route.tcl
 
 $(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE
