@@ -105,3 +105,5 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-27-eco-pass3-signoff,680b313,sign-off,-29.88,-0.51,-2.3,,0,18904,122365,make signoff THREADS=12: 25 pass; slack (80 setup endpoints; hold -2.3 ps FF on 2 scan endpoints in both modes); electrical (1 slew pin at 320.03 ps); clocks (12 port registers beyond at SS; worst +42.4 ps); own steps as before
 2026-12-27-eco-pass4,680b313,ECO fourth pass and final (by hand),-29.5,-0.41,0.0,,0,,,RFU_ECO_PASS=4 on the third pass's route: hold and slew repaired; 13 more skew buffers; 27 port registers late with no tree buffer to speed up; first route killed by the out-of-memory killer beside the sign-off run; second try 0 violations; 8 threads
 2026-12-27-eco-pass4-signoff,6eb41ab,sign-off,-29.59,-0.41,2.6,,0,18914,122461,make signoff THREADS=12: 25 pass; slack and electrical failed only on their stale hold and slew rows; clocks open (12 port registers beyond at SS; worst +42.3 ps); 67 setup endpoints
+2026-12-27-eco-pass5,78d76a4,ECO fifth pass and final,-23.9,-0.18,0.0,,0,,,RFU_ECO_PASS=5 by hand on the fourth pass's route: 2 gates of late port registers and 38 gates of failing enables to LVT; -23.9 ps and -0.17 ns before its route; 1443 nets routed in one try; final stage by make signoff; 12 threads
+2026-12-27-eco-pass5-signoff,8f8a777,sign-off,-23.91,-0.14,2.7,,0,18914.5,122470,make signoff THREADS=12: 26 pass; slack open (33 setup endpoints; worst u_encode.e3_fit); clocks failed only on its stale port-skew row (worst port register +37.2 ps at SS); own steps as before

@@ -2,16 +2,16 @@ name,figure,value
 rfu,bench_cycles_per_block,4.95
 rfu,bench_cycles_per_block_split4,5
 rfu,bench_cycles_per_block_split8,5.3
-rfu,cell_area_um2,18913.6
+rfu,cell_area_um2,18914.5
 rfu,core_area_um2,50193.3
 rfu,die_area_um2,52203.5
 rfu,excepted_endpoints,64
 rfu,exceptions,14
-rfu,hold_slack_ns,0.002632
+rfu,hold_slack_ns,0.002696
 rfu,max_delays_ns,0.833
 rfu,period_ns,0.833
-rfu,power_mw,161.714
-rfu,setup_slack_ns,-0.029591
+rfu,power_mw,161.724
+rfu,setup_slack_ns,-0.023905
 rfu,synth_cells,101940
 rfu,timed_endpoints,112300
-rfu,wire_length_um,1.34752e+06
+rfu,wire_length_um,1.34756e+06

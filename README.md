@@ -17,7 +17,7 @@ and output staging (south-east), the sensor with its keep-out (red), the four
 lane regions round it (orange) and the bus-station fences (green).
 `doc/layout_routed.png` shows the M4 to M7 wiring of layout B after the ECO
 stage (`flow/gds_picture.py`, `make routed-picture`, on the GDS of the
-sign-off run of commit 6eb41ab).
+sign-off run of commit 8f8a777).
 
 ## Status
 
@@ -25,26 +25,28 @@ Not signed off, and release 1.0 has not been made.
 
 Layout B is the RTL of commit 117cbea on the 1.6:1 die
 (`runs/2026-12-26-first-layout-16.rst`), taken through the detailed route,
-four ECO passes and fill. The ECO stage keeps every wire that its edits do
+five ECO passes and fill. The ECO stage keeps every wire that its edits do
 not touch, holds the port registers to the mean clock arrival at all
 registers, sizes clock gates by their routed slew, swaps no pins in setup
-repair (`runs/2026-12-27-eco-gates-and-port-mean.rst`) and delays the clock
-of failing clock gates (`runs/2026-12-27-eco-gate-skew.rst`). The first
+repair (`runs/2026-12-27-eco-gates-and-port-mean.rst`), delays the clock
+of failing clock gates (`runs/2026-12-27-eco-gate-skew.rst`) and gives
+failing clock gates, and the gates of late port registers, their LVT
+flavour (`runs/2026-12-27-eco-gate-flavours.rst`). The first
 pass ran under `make eco THREADS=12` at commit 26c9a7c, which repairs as
 commit bb1f033 does, and its route in fresh sessions with the script of
 commit 8915b77, the second try given the nets round one stuck pin by hand.
-The second, third and fourth passes ran by hand, each on the route before
-it, the second with the scripts of commit bb1f033 and the others with those
-of commit 680b313. `make signoff THREADS=12` at commit 6eb41ab, which makes
-four passes by default, stamped
-the stage and ran the final stage, the GDS, the views, `signoff run
-signoff/rfu.toml --record` and the project's own checks. The sign-off passed
-25 checks, among them drc, lvs, ir, routing, gatesim, equiv and crossings,
-and hold and slew are met at every corner. Slack and electrical failed only
-on their stale hold and slew rows, now removed. Setup is open at -29.59 ps
-(67 endpoints, TNS -0.41 ns), and clocks is open on 12 port registers up to
-0.7 ps beyond the skew limit at SS, which the gate skew of the third pass
-left. The third pass's sign-off run (commit 680b313) is in
+The second to fifth passes ran by hand, each on the route before it, the
+second with the scripts of commit bb1f033, the third and fourth with those
+of commit 680b313 and the fifth with those of commit 78d76a4. `make signoff
+THREADS=12` at commit 8f8a777, which makes five passes by default, ran the
+final stage, the GDS, the views, `signoff run signoff/rfu.toml --record`
+and the project's own checks on the stage stamped for five passes. The
+sign-off passed 26 checks, among them drc, lvs, ir, routing, gatesim, equiv
+and crossings; hold, slew and the port skew are met at every corner, and
+clocks failed only on its stale port-skew row, now removed. Setup is open at
+-23.91 ps (33 endpoints, TNS -0.14 ns), now on encoder paths. The fourth
+pass's sign-off run (commit 6eb41ab, setup -29.59 ps, 12 port registers
+beyond the skew limit) and the third pass's (commit 680b313) are in
 `runs/2026-12-27-eco-gate-skew.rst`, the second pass's (commit 68b2bbc,
 setup -52.85 ps, hold, slew and clocks met) in
 `runs/2026-12-27-eco-second-pass.rst`, and the earlier ones in
@@ -56,34 +58,34 @@ setup -52.85 ps, hold, slew and clocks met) in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, sign-off run of commit 6eb41ab |
+| steady-state cycles per block | at most 5.00 | 4.95 | bench run `workload`, sign-off run of commit 8f8a777 |
 | cycles per block, one block in four split, latency 40 | at most 5.00 | 5.00 | that run (`workload`) |
 | cycles per block, one in eight split with coarsened halves, latency 600 | at most 5.00 | 5.30 (miss; the workload run holds it to 5.30) | `make rate` at commit bac5fa3, and `workload` in that run |
 | read window | `rd_rsp_ready` falls only with 32 blocks in the vertex buffer | held 89 cycles with fewer (miss) | `make rate` at commit bac5fa3 |
 | cycles added by a lone `wr_ready` stall of S cycles | 0 for S up to 5, at most 1.4 S above | 48, 102 and 432 for S of 50, 100 and 400 (S of 5 not recorded) | scratch run of the RTL repair record, 480 unsplit blocks, latency 40 |
-| bench runs, coverage | all pass; 90% lines and branches | 11 of 11 runs; 99.8% lines, 99.5% branches | sign-off run of commit 6eb41ab |
+| bench runs, coverage | all pass; 90% lines and branches | 11 of 11 runs; 99.8% lines, 99.5% branches | sign-off run of commit 8f8a777 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; one survivor (bit 26 of a lane's shift) | that run |
 | equivalence, gate-level simulation, crossings | pass | 6 of 6; 22 of 22 on the synthesised and final netlists; 5 of 5 | that run |
 | synthesised cells | 1.5 x 100,000 | 101,957 | `make synth` at commit 117cbea |
 | outline | 1.6:1, 52,202 to 52,204 um2 | die 289.008 x 180.630 um, 1.6000, 52,203.5 um2 | `checks/outline.py` on that database |
 | setup WNS at placement, SS, `func` | -42 ps (5% of 833 ps) | -0.08 ps (TNS -0.00 ns) | `make place THREADS=6` at commit 117cbea |
 | global route | no overflow | none; setup -57.6 ps (TNS -4.21 ns) | `make global-route THREADS=8` at commit a6f2061 |
-| router violations | 0 | 0 after 13 passes; 0 after the first ECO pass's route of 2,893 nets and 34 more round two stuck pins, the second pass's 1,535 nets, the third pass's 2,135 and the fourth's 1,524; 0 antenna violations | `make route THREADS=12` at commit ec815df; the ECO routes of commits 8915b77, bb1f033 and 680b313 |
-| setup WNS, SS | 0 | -29.59 ps, 67 of 54,428 endpoints, TNS -0.41 ns (miss); -29.88, -52.85, -63.95, -63.8 and -56.8 ps with the earlier ECO stages | sign-off run of commit 6eb41ab; sign-off runs of commits 680b313, 68b2bbc, bb1f033, 791b533 and 1efd338 |
-| hold WNS, SS, TT and FF, both modes | 0 | met (+2.6 ps at FF, +9.5 ps TT, +9.8 ps SS); -2.3 ps at FF on 2 scan endpoints after the third pass | sign-off run of commit 6eb41ab |
+| router violations | 0 | 0 after 13 passes; 0 after the first ECO pass's route of 2,893 nets and 34 more round two stuck pins, the second pass's 1,535 nets, the third pass's 2,135, the fourth's 1,524 and the fifth's 1,443; 0 antenna violations | `make route THREADS=12` at commit ec815df; the ECO routes of commits 8915b77, bb1f033, 680b313 and 78d76a4 |
+| setup WNS, SS | 0 | -23.91 ps, 33 of 54,428 endpoints, TNS -0.14 ns (miss); -29.59, -29.88, -52.85, -63.95, -63.8 and -56.8 ps with the earlier ECO stages | sign-off run of commit 8f8a777; sign-off runs of commits 6eb41ab, 680b313, 68b2bbc, bb1f033, 791b533 and 1efd338 |
+| hold WNS, SS, TT and FF, both modes | 0 | met (+2.7 ps at FF, +9.6 ps TT, +9.8 ps SS); -2.3 ps at FF on 2 scan endpoints after the third pass | sign-off run of commit 8f8a777 |
 | slew and capacitance | Liberty and SDC limits | no miss at SS, TT or FF; 1 pin at 320.03 ps after the third pass | that run (`electrical`) |
-| port registers within 5% of the mean clock arrival | 41.65 ps | 12 beyond at SS, worst `wr_data[510]` at +42.3 ps (miss); none at TT or FF; none at any corner with two ECO passes; 21 beyond on the tree stage's estimate | that run (`clocks`); `make port-skew` in `make signoff` at commit 6eb41ab |
+| port registers within 5% of the mean clock arrival | 41.65 ps | none beyond at any corner, worst `wr_data[144]` at +37.2 ps at SS; 12 beyond at SS after the third and fourth passes; 21 beyond on the tree stage's estimate | that run (`clocks`); `make port-skew` in `make signoff` at commit 8f8a777 |
 | clock slew at TT | 60 ps | 0 of 25,515 pins over, worst 46.9 ps | that run (`clocks`) |
 | kit rules | none broken | 3 of 3 items pass | that run (`drc`) |
 | LVS, routing, placement, macros, grid | pass | pass | that run |
 | static IR drop per rail | at most 2% | 1.55% VDD, 1.44% VSS | that run (`ir`) |
 | static IR drop at the sensor | at most 1% per rail | 0.611% at worst | `checks/sensor_drop.py` on that run |
 | lane centroid from the sensor centre | within 5 um in x and y | -0.21 um, +0.50 um; no cell in the keep-out; no signal on M1 to M5 over the sensor | `checks/sensor_placement.py --routed` on that database |
-| SLVT share | at most 28% | 1.55% of 122,461 cells | `checks/slvt_share.py` on that database |
-| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` in `make signoff` at commit 6eb41ab |
+| SLVT share | at most 28% | 1.55% of 122,470 cells | `checks/slvt_share.py` on that database |
+| scan shift on the final netlist | 17 chains | 17 of 17 | `checks/scan_shift.py` in `make signoff` at commit 8f8a777 |
 | dynamic power at SS | reported | 161.7 mW | that run (`power`) |
-| four-state simulation | no control output unknown after reset | pass, 400 cycles after reset, on the RTL as Yosys elaborates it | `make four-state` in `make signoff` at commit 6eb41ab |
-| sign-off record | figures within 2% of `runs/signoff.csv` | written by that run (`--record`) | sign-off run of commit 6eb41ab |
+| four-state simulation | no control output unknown after reset | pass, 400 cycles after reset, on the RTL as Yosys elaborates it | `make four-state` in `make signoff` at commit 8f8a777 |
+| sign-off record | figures within 2% of `runs/signoff.csv` | written by that run (`--record`) | sign-off run of commit 8f8a777 |
 
 ## Closed
 
@@ -98,22 +100,18 @@ setup -52.85 ps, hold, slew and clocks met) in
 - Layout B's route: no router violation, no antenna violation, LVS clean,
   kit rules clean, hold met at every corner, IR drop within its limits.
 - Slew and capacitance of layout B: no miss at any corner.
+- Port skew of layout B: no port register beyond 41.65 ps of the mean at
+  any corner after the fifth ECO pass.
 
 ## Open
 
-- Setup: -29.59 ps at SS, 67 endpoints, TNS -0.41 ns. The worst are the
-  `wr_ready` paths into the output staging's clock gates, which run about
-  230 um from the south-edge port through logic placed 50 to 70 um north and
-  back to gates 40 um from the port, on routed nets that carry 2 to 2.5
-  times their estimated load. The third ECO pass delayed the clock of 91
-  failing gates, and these took the one step that their port registers
-  allow. Six ECO stages have missed the target (-56.8, -63.8, -63.95,
-  -52.85, -29.88 and -29.59 ps).
-- Port skew after the gate skew: 12 port registers of the output staging up
-  to +42.3 ps at SS against 41.65 ps. The third pass allowed a 25 ps step
-  where they sat at most 12.5 ps after the mean, and the routed step was at
-  least 30 ps. The ECO stage speeds up late port registers only through tree
-  buffers, not through its own skew buffers.
+- Setup: -23.91 ps at SS, 33 endpoints, TNS -0.14 ns. The worst path, into
+  `u_encode.e3_fit`, crosses 143 um on one net and is SLVT throughout; the
+  next, into `u_encode.issue_values[107]`, runs through a hold buffer of
+  113.6 ps. The `wr_ready` paths into the output staging's clock gates,
+  the worst until the fifth pass, read about -9.9 ps after it (a scratch
+  session on the final extraction). Seven ECO stages have missed the target
+  (-56.8, -63.8, -63.95, -52.85, -29.88, -29.59 and -23.91 ps).
 - The sensor and integration notes carry the figures of the sign-off run of
   commit 68b2bbc (two ECO passes).
 - The first ECO pass's route needed a second try after a DRT-1231 stop, and
@@ -135,9 +133,10 @@ setup -52.85 ps, hold, slew and clocks met) in
   cycles a block (10.33), a limit that no requirement sets.
 - One mutant survives in a lane's shift (bit 26, reached only by step
   exponents of 233 and above, which no legal input gives).
-- `make signoff` has not run from a clean checkout (it ran at commit 6eb41ab
+- `make signoff` has not run from a clean checkout (it ran at commit 8f8a777
   on a build folder whose stages were already made), and `make` at that
-  commit has not run the four passes in sequence.
+  commit has not run the five passes in sequence: the signed database's
+  passes ran with the scripts of four different commits.
 - The locked limits give `cells = 100000` where the requirements say about
   50,000. The design (101,957 synthesised cells) lies inside the lock.
 
@@ -169,7 +168,7 @@ lock,design,bench,mutants,coverage`, the flow through global placement,
 
 `make` builds through placement, `make gds` through the clock tree, routing,
 the ECO stage and fill to `build/rfu/6_final.gds`, and `make views` writes the hand-off
-views. The ECO stage makes four passes (`ECO_PASSES`), each on the
+views. The ECO stage makes five passes (`ECO_PASSES`), each on the
 extraction of the route before it. `make signoff` rebuilds everything and runs `signoff run
 signoff/rfu.toml` with the project's own checks: the scan shift simulation
 (`checks/scan_shift.py`), the four-state simulation, the rate run, the drop at the sensor's
