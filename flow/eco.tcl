@@ -574,7 +574,8 @@ estimate_edited_nets ${eco_stage}_drv_estimated
 # they made the stage's own figure worse each time (-54.4, -58.2, -58.2 and
 # -64.1 ps, TNS -2.41 to -3.58 ns), since repair times every net that it
 # tries on its placement estimate, which reads the detoured wr_ready nets at
-# 40% of their extracted load; the useful skew below does the work there.
+# 40% of their extracted load; the useful skew below does the work there,
+# and a round that only resizes cells (SIZING ROUND, below).
 set setup_rounds [expr {$eco_pass <= 2 ? {1 2 3} : {}}]
 foreach round $setup_rounds {
   puts "eco: setup repair, round $round"
@@ -700,6 +701,26 @@ foreach end $gate_ends {
 close $gate_log
 puts "eco: clock gates on failing enables swapped to LVT: $gate_swaps"
 report_stage ${eco_stage}_gate_flavours
+
+# SIZING ROUND
+# From the third pass on, setup repair may only resize cells: no buffer is
+# added, removed or cloned and no pin swapped, so no net gains or loses a
+# pin and every net keeps its extracted load. On the fifth pass's final
+# extraction (scratch session, not routed) such a round resized 24 cells,
+# 14 of them to a faster threshold voltage and one hold buffer on a failing
+# path (hold30306, 113.6 ps) to a buffer, and took TNS from -175.1 to
+# -72.1 ps and the failing endpoints from 36 to 11 with hold unchanged;
+# the worst, u_encode.e3_fit at -23.9 ps, was already all SLVT. The
+# Liberty files carry no footprints, so -match_cell_footprint would not
+# hold a resized cell to its width, and the legaliser moves a wider one.
+if {$eco_pass >= 3} {
+  puts "eco: setup repair, sizing only"
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal
+  placement_source
+  limit_slvt
+  estimate_edited_nets ${eco_stage}_sizing
+}
 
 set skew_log [open $report_dir/${eco_stage}_skew.rpt w]
 set skew_buffers 0
