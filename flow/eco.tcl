@@ -722,6 +722,75 @@ if {$eco_pass >= 3} {
   estimate_edited_nets ${eco_stage}_sizing
 }
 
+# LONG ROUTES ON FAILING PATHS
+# After the fifth pass the worst setup path (u_encode.e3_fit, -23.9 ps)
+# crossed 143 um on one net, a BUFx12 SLVT driving 36 fF of route to four
+# loads that lie together: 246 ps of slew and 81.7 ps of wire at the far
+# end, within every drive limit, so the long-route step above passed it by.
+# Each net on the worst path of a failing endpoint whose loads all lie more
+# than 100 um from the driver gets a buffer of the driver's size halfway to
+# them (long_route_location), and its loads move behind it. In a scratch
+# session on the fifth pass's final database the placement estimate read
+# that net at 25 fF of wire against 36 fF extracted and the path through it
+# at +4.5 ps, so its route, not its logic, cost the path some 28 ps.
+set path_route_span [dbu 100]
+set path_pins {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack] {
+  if {![$path_end is_check]} continue
+  foreach pin [[$path_end path] pins] {
+    lappend path_pins [get_full_name $pin]
+  }
+}
+set path_log [open $report_dir/${eco_stage}_path_routes.rpt w]
+set path_buffers 0
+set path_nets {}
+foreach pin_name $path_pins {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [dict exists $path_nets [get_full_name $net]]} continue
+  dict set path_nets [get_full_name $net] 1
+  set db_net [$block findNet [get_full_name $net]]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [$db_net getBTermCount]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set nearest ""
+  foreach iterm [$db_net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set nearest [expr {$nearest eq "" ? $distance : min($nearest, $distance)}]
+  }
+  if {$nearest eq "" || $nearest <= $path_route_span} continue
+  set name [$db_net getName]
+  if {[dict get $pins_before $name] ne [net_pins $db_net]} {
+    puts $path_log [format "%-24s nearest load %6.1f um  pins changed in this pass, kept" $name [um $nearest]]
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set buffer_cell [expr {[regexp {^BUF} [$master getName]] ? [$master getName] : "BUFx12f_ASAP7_75t_L"}]
+  lassign [long_route_location $driver $db_net] x y
+  set load [net_load $name]
+  insert_buffer -buffer_cell $buffer_cell -net [sta::find_net $name] \
+    -location [list [um $x] [um $y]] -buffer_name eco_path_buf$path_buffers
+  puts $path_log [format "%-24s nearest load %6.1f um  %6.2f fF  eco_path_buf%d %s at %.1f %.1f" \
+    $name [um $nearest] $load $path_buffers $buffer_cell [um $x] [um $y]]
+  incr path_buffers
+}
+close $path_log
+puts "eco: buffers on long routes of failing paths: $path_buffers"
+if {$path_buffers} {
+  limit_slvt
+  estimate_edited_nets ${eco_stage}_path_routes
+}
+
 set skew_log [open $report_dir/${eco_stage}_skew.rpt w]
 set skew_buffers 0
 foreach pass {1 2} {
