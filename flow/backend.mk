@@ -62,8 +62,8 @@ $(ROUTE_DB): $(DESIGN_WORK)/route.sha
 # slew that the third pass's skew buffers left after their route, and the
 # fifth gives the LVT flavour to the clock gates of failing enables and of
 # the port registers that the skew made late. The sixth resizes cells on
-# failing paths, and the seventh buffers a long route on the worst of them.
-ECO_PASSES ?= 7
+# failing paths.
+ECO_PASSES ?= 6
 ECO_SCRIPTS := flow/eco_setup.tcl flow/eco.tcl flow/extract.tcl flow/eco_route.tcl
 
 $(DESIGN_WORK)/eco.sha: $(ROUTE_DB) FORCE
