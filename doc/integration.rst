@@ -9,12 +9,12 @@ M9. The interface specification gives the function of every port. This note
 gives what the chip needs to place, time, feed and test the block.
 
 The block is not signed off. Every figure below comes from the sign-off run
-of commit 68b2bbc, layout B (RTL of commit 117cbea, after two ECO passes and
+of commit 829e0db, layout B (RTL of commit 117cbea, after six ECO passes and
 fill), and from the hand-off views of that run. That run ended in SIGNOFF
-FAIL, so the layout and its pin positions can still change. Each table names
-where its figures come from, so that it can be refreshed from the next run.
-Timing through the SRAMs rests on their typical-only models and carries a 10%
-derate, so it is an estimate.
+OPEN with setup at SS still open, so the layout and its pin positions can
+still change. Each table names where its figures come from, so that it can be
+refreshed from the next run. Timing through the SRAMs rests on their
+typical-only models and carries a 10% derate, so it is an estimate.
 
 Ports
 -----
@@ -28,7 +28,7 @@ input and 4 fF on every output. Every minimum delay is 0. In ``shift`` every
 port has 4 ns of its 10 ns period outside.
 
 The pins and layers are read from the routed DEF of the sign-off run of
-commit 68b2bbc (layout B), and the budgets from ``constraints/func.sdc`` and
+commit 829e0db (layout B), and the budgets from ``constraints/func.sdc`` and
 the locked limits.
 
 .. list-table:: West edge (x = 0)
@@ -214,7 +214,7 @@ register that a port reaches (3,392 registers on ``clk``, 1 on ``sens_clk``).
 The sign-off ``clocks`` check gives the mean over every register of the
 clock, which the SDC uses as its reference.
 
-.. list-table:: Clock insertion delay (sign-off run of commit 68b2bbc, layout B)
+.. list-table:: Clock insertion delay (sign-off run of commit 829e0db, layout B)
    :header-rows: 1
 
    * - Clock, mode
@@ -222,29 +222,31 @@ clock, which the SDC uses as its reference.
      - Port registers, FF
      - All registers, SS / TT / FF (sign-off)
    * - ``clk``, ``func``
-     - 396.0 ps (372.9 to 426.7)
-     - 237.2 ps (219.2 to 264.5)
-     - 389.2 / 287.3 / 231.4 ps
+     - 399.6 ps (373.0 to 427.2)
+     - 239.5 ps (219.2 to 264.5)
+     - 390.0 / 287.9 / 231.8 ps
    * - ``sens_clk``, ``func``
      - 144.8 ps
      - 92.4 ps
-     - 148.5 / 112.9 / 93.3 ps
+     - 148.4 / 112.8 / 93.2 ps
    * - ``clk``, ``shift``
-     - not measured
-     - not measured
-     - 389.2 / 287.3 / 231.4 ps
+     - 399.6 ps (373.0 to 427.2)
+     - 239.5 ps (219.2 to 264.5)
+     - 390.0 / 287.9 / 231.8 ps
    * - ``sens_clk``, ``shift``
-     - not measured
-     - not measured
-     - 148.5 / 112.9 / 93.3 ps
+     - 144.8 ps
+     - 92.4 ps
+     - 148.4 / 112.8 / 93.2 ps
 
-The two modes share the tree, and sign-off gives the same means in both. Our
-own ``shift`` sessions found a clock arrival at only 1,747 of the 3,392 port
-registers once ``scan_en`` was set to 1, so their port-register means were not
-used. The ``clocks`` check passes. Of the 3,403 port registers that it
-counts, the farthest from the mean is ``u_fetch.skid_data[232]``, at +37.5 ps
-at SS, +34.4 ps at TT and +33.1 ps at FF, within the limit of 41.65 ps (5% of
-the period). The worst clock slew at TT is 47.1 ps
+The two modes share the tree, and both sign-off and our own sessions give the
+same means in both. The ``shift`` sessions read the Liberty as the sign-off
+timing check does, in which the clock gates' clock arc carries no condition.
+With the kit's own Liberty, which conditions that arc on the enables, only
+1,747 of the 3,392 port registers get a clock arrival once ``scan_en`` is 1.
+The ``clocks`` check passes. Of the 3,403 port registers that it counts, the
+farthest from the mean is ``wr_data[144]`` at SS (+37.2 ps) and
+``u_fetch.skid_data[232]`` at TT (+33.9 ps) and FF (+32.7 ps), within the
+limit of 41.65 ps (5% of the period). The worst clock slew at TT is 46.9 ps
 (``u_encode.stage_frames[336]``), within the 60 ps limit.
 
 Resets
@@ -288,21 +290,21 @@ first two cycles after power-up are unknown.
 We timed the segments with OpenSTA on the final database and SPEF, one corner
 a session, as for the insertion delay above.
 
-.. list-table:: Bus segments, ``func`` (sign-off run of commit 68b2bbc, layout B)
+.. list-table:: Bus segments, ``func`` (sign-off run of commit 829e0db, layout B)
    :header-rows: 1
 
    * - Segment
      - Setup slack, SS
      - Hold slack, FF
    * - ``bus_in`` to west station (460 ps outside)
-     - 66.0 ps
-     - 11.5 ps
+     - 64.0 ps
+     - 12.7 ps
    * - west to east station
-     - 417.0 ps
+     - 416.5 ps
      - 58.6 ps
    * - east station to ``bus_out`` (420 ps outside)
-     - 4.5 ps
-     - 87.2 ps
+     - 6.6 ps
+     - 86.0 ps
 
 Scan
 ----
@@ -312,7 +314,7 @@ Chains 0 to 15 run on ``clk`` and chain 16 on ``sens_clk``, so no chain mixes
 clocks. Shift runs at 100 MHz (10 ns on both clocks), with ``scan_en`` at 1.
 ``scan_en`` also opens every clock gate.
 
-.. list-table:: Chains (``checks/scan_shift.py`` on the final netlist of the sign-off run of commit 68b2bbc, layout B)
+.. list-table:: Chains (``checks/scan_shift.py`` on the final netlist of the sign-off run of commit 829e0db, layout B)
    :header-rows: 1
 
    * - Chains
@@ -338,12 +340,12 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The 25,515 flops take
 ``scan_en`` reaches 27,312 endpoints (25,515 scan flops and 1,797 clock gates)
 through a buffer tree. We timed it in ``shift`` from the port with the case
 analysis lifted, on the final database and SPEF. At SS it reaches the last
-scan flop (``u_writer.u_stage.skid_data[504]``) 0.550 ns after the ``scan_en``
+scan flop (``u_writer.u_stage.skid_data[504]``) 0.552 ns after the ``scan_en``
 edge, with a slew of 115 ps there, and the last clock gate's test enable at
-0.548 ns. At FF the same two pins are reached at 0.367 and 0.365 ns. The
-worst slew on the tree is 185 ps at SS, within the 320 ps limit. Both times
-include the delay of the SDC's input driver. The chip should let ``scan_en``
-settle for about 0.6 ns before the first shift edge.
+0.550 ns. At FF the same scan flop is reached at 0.369 ns and the last clock
+gate at 0.367 ns. The worst slew on the tree is 189 ps at SS, within the
+320 ps limit. Both times include the delay of the SDC's input driver. The chip
+should let ``scan_en`` settle for about 0.6 ns before the first shift edge.
 
 Supply
 ------
@@ -356,15 +358,15 @@ x = 9.432 + 40i um (i = 0 to 6) and ``VSS`` pads 20 um further east, so that a
 wholly under it. The block's supply pins are its M9 straps (40 ``VDD``, 39
 ``VSS``).
 
-.. list-table:: Supply (sign-off run of commit 68b2bbc, layout B, estimate)
+.. list-table:: Supply (sign-off run of commit 829e0db, layout B, estimate)
    :header-rows: 1
 
    * - Item
      - Figure
    * - power at SS, sustained workload
-     - 161.4 mW (sign-off ``power``, mode ``func``, ``test=workload``)
+     - 161.7 mW (sign-off ``power``, mode ``func``, ``test=workload``)
    * - current a rail
-     - 256 mA at 0.63 V
+     - 257 mA at 0.63 V
    * - drop within the block, ``VDD``
      - 9.78 mV, 1.55%, at ``clkbuf_sram_7`` (275.7, 177.9) um
    * - drop within the block, ``VSS``
@@ -430,7 +432,7 @@ was written from (``constraints/func.sdc`` without its input drivers) and
 without the 5% derates. Both flat setup figures leave out the 25 ps setup
 uncertainty.
 
-.. list-table:: Liberty port arcs against flat timing, SS (sign-off run of commit 68b2bbc, layout B)
+.. list-table:: Liberty port arcs against flat timing, SS (sign-off run of commit 829e0db, layout B)
    :header-rows: 1
 
    * - Port
@@ -440,14 +442,14 @@ uncertainty.
      - ``rfu_slow.lib``
    * - ``bus_in[0]``
      - setup, falling data
-     - -178.6 ps
-     - -165.1 ps
-     - -165.1 ps
+     - -178.5 ps
+     - -165.0 ps
+     - -165.0 ps
    * - ``bus_in[551]``
      - setup, falling data
      - -184.8 ps
-     - -176.5 ps
-     - -176.5 ps
+     - -176.6 ps
+     - -176.6 ps
    * - ``rd_rsp_data[0]``
      - setup, falling data
      - -62.2 ps
@@ -460,14 +462,14 @@ uncertainty.
      - -122.7 ps
    * - ``wr_ready``
      - setup, rising data
-     - 114.7 ps
-     - 116.4 ps
-     - 116.4 ps
+     - 70.3 ps
+     - 70.9 ps
+     - 70.9 ps
    * - ``bus_out[0]``
      - clock to output, rising, 4 fF
-     - 726.4 ps
-     - 643.7 ps
-     - 639.8 ps
+     - 727.1 ps
+     - 644.4 ps
+     - 640.5 ps
    * - ``bus_out[551]``
      - clock to output, rising, 4 fF
      - 658.3 ps
@@ -475,13 +477,13 @@ uncertainty.
      - 590.6 ps
    * - ``cfg_ack``
      - clock to output, rising, 4 fF
-     - 666.1 ps
-     - 586.3 ps
-     - 597.3 ps
+     - 666.0 ps
+     - 586.2 ps
+     - 597.2 ps
    * - ``rd_req_valid``
      - clock to output, falling, 4 fF
-     - 556.1 ps
-     - 481.6 ps
+     - 556.0 ps
+     - 481.5 ps
      - 490.9 ps
    * - ``node_valid``
      - clock to output, falling, 4 fF
@@ -490,9 +492,9 @@ uncertainty.
      - 638.4 ps
    * - ``wr_data[0]``
      - clock to output, rising, 4 fF
-     - 562.2 ps
-     - 488.7 ps
-     - 499.1 ps
+     - 605.3 ps
+     - 529.8 ps
+     - 540.1 ps
 
 The model's setup arcs agree with the nominal flat figure within 0.1 ps, and
 its clock-to-output arcs within 12 ps. The chip must therefore apply its own
@@ -506,13 +508,13 @@ Estimated or unchecked
   and the sensor's timing on the views that we wrote (see the sensor note).
 - Power and IR drop take the macros' and the sensor's power from the power
   table, with ideal sources at the bumps.
-- The block misses setup by 52.85 ps at SS (137 of 54,428 endpoints,
-  2.32 ns in all, worst ``wr_ready`` into the ``_157241`` clock-gate enables)
-  and meets hold with 2.7 ps at FF, so its views describe a layout that is not
-  yet signed off. The ``electrical`` check fails only on a stale pending entry
-  for slew, and no pin is over the slew or capacitance limit at any corner.
-  The other sign-off checks pass or do not apply.
-- The port-register insertion delay was not measured at TT or in ``shift``.
+- The block misses setup by 23.85 ps at SS (23 of 54,428 endpoints,
+  0.13 ns in all, worst ``u_encode.e2_code[0][5]`` to ``u_encode.e3_fit``)
+  and meets hold with 2.6 ps at FF, so its views describe a layout that is not
+  yet signed off. The ``electrical`` check passes, and no pin is over the slew
+  or capacitance limit at any corner. The other sign-off checks pass or do not
+  apply.
+- The port-register insertion delay was not measured at TT.
 - Only eleven port arcs of the slow model were compared with flat timing,
   and the typical and fast models were not compared.
 - The ``shift`` constraints are not yet written as a stand-alone view.

@@ -9,9 +9,9 @@ specification, section Sensor requests). This note gives its placement,
 the static IR drop at its supply pins and the timing of its port, and lists the
 views that we wrote for it.
 
-Every figure below comes from the sign-off run of commit 68b2bbc, layout B
-(RTL of commit 117cbea, after two ECO passes and fill). That run ended in
-SIGNOFF FAIL, so each table names the report or measurement that gives its
+Every figure below comes from the sign-off run of commit 829e0db, layout B
+(RTL of commit 117cbea, after six ECO passes and fill). That run ended in
+SIGNOFF OPEN, so each table names the report or measurement that gives its
 figures, and the tables are meant to be refreshed from the next run. Figures
 that rest on the sensor's abstract, or on the typical-only SRAM models, are
 marked as estimates.
@@ -21,7 +21,7 @@ Placement
 
 The floorplan fixes the sensor. Its figures are read from the final DEF.
 
-.. list-table:: Placement (sign-off run of commit 68b2bbc, layout B)
+.. list-table:: Placement (sign-off run of commit 829e0db, layout B)
    :header-rows: 1
 
    * - Item
@@ -54,7 +54,7 @@ y = 71.280 to 109.080 um). The sensor placement check
 (``checks/sensor_placement.py --routed``, which ``make signoff`` runs) measures
 the lane cells and the routing over the cell on the final database:
 
-.. list-table:: Sensor placement check (sign-off run of commit 68b2bbc, layout B)
+.. list-table:: Sensor placement check (sign-off run of commit 829e0db, layout B)
    :header-rows: 1
 
    * - Item
@@ -78,14 +78,14 @@ Static IR drop
 
 The sign-off ``ir`` check solves each rail on its own, with ideal sources at
 the chip's bump points of the block's power table (SS corner, 0.63 V,
-161.4 mW from the sustained workload, macros and sensor at the figures of the
+161.7 mW from the sustained workload, macros and sensor at the figures of the
 specification). ``checks/sensor_drop.py`` then reads the solved node voltages
 at the sensor's supply pins (``make signoff`` runs it on the run's ``ir``
 folder and the database that was analysed). For ``VDD`` it takes the supply
 less the lowest voltage on the pin, for ``VSS`` the highest voltage on the pin,
 and it fails when either share passes 1%.
 
-.. list-table:: Static drop at the sensor (sign-off run of commit 68b2bbc, layout B, estimate)
+.. list-table:: Static drop at the sensor (sign-off run of commit 829e0db, layout B, estimate)
    :header-rows: 1
 
    * - Rail
@@ -102,7 +102,7 @@ and it fails when either share passes 1%.
      - 9.07 mV, 1.44%, at ``clkbuf_sram_8`` (81.9, 161.5) um
 
 The sensor passes its own limit on each rail, and the two rails together take
-1.070% of the supply between its pins. The block as a whole is within the
+1.071% of the supply between its pins. The block as a whole is within the
 specification's 2% on both rails. The figures are estimates, because the SRAM
 and sensor currents come from the power table rather than from their own
 views.
@@ -139,12 +139,12 @@ and the outputs carry a 50 fF limit. The specification gives only the bound of
 1.2 ns, so the TT and FF clock-to-output figures are our own assumptions.
 
 The slacks were measured with OpenSTA on the final database and SPEF of the
-sign-off run of commit 68b2bbc (layout B), loaded as the sign-off timing check
+sign-off run of commit 829e0db (layout B), loaded as the sign-off timing check
 loads them: one corner a session, the mode's SDC from ``constraints/``, clocks
 propagated, on-chip variation with the 5% derates of the SDC. Every path to
 and from the sensor pins is on ``sens_clk`` at 10 ns, which both modes share.
 
-.. list-table:: Worst slack at the sensor pins (sign-off run of commit 68b2bbc, layout B, estimate)
+.. list-table:: Worst slack at the sensor pins (sign-off run of commit 829e0db, layout B, estimate)
    :header-rows: 1
 
    * - Pin group, mode
@@ -164,24 +164,24 @@ and from the sensor pins is on ``sens_clk`` at 10 ns, which both modes share.
      - 0.026 ns
    * - ``code_valid``, ``func``
      - 8.570 ns
-     - 1.144 ns
+     - 1.143 ns
      - 8.901 ns
-     - 0.900 ns
+     - 0.899 ns
    * - ``code_valid``, ``shift``
      - 8.570 ns
-     - 1.144 ns
+     - 1.143 ns
      - 8.901 ns
-     - 0.900 ns
+     - 0.899 ns
    * - ``code[9:0]``, ``func``
      - 8.707 ns
      - 1.091 ns
      - 8.968 ns
      - 0.875 ns
    * - ``code[9:0]``, ``shift``
-     - not timed
-     - not timed
-     - not timed
-     - not timed
+     - 8.707 ns
+     - 1.091 ns
+     - 8.968 ns
+     - 0.875 ns
 
 ``meas_req`` is launched by its own flop on ``sens_clk`` and reaches the pin
 through a hold buffer. ``code_valid`` ends at the clock gate of
@@ -192,8 +192,8 @@ Hold at FF is the tight side. ``meas_req`` meets the sensor's 0.2 ns hold by
 26 ps, so the hold buffer that repair put on it must not be removed, and
 a faster sensor view would need it to be checked again. In ``shift`` the code
 bits end on scan flops whose data input is off while ``scan_en`` is 1, so
-those paths are not timed in that mode. The other slacks are the same in both
-modes, because ``sens_clk`` runs at 10 ns in each.
+those paths carry no data in that mode, although they are still timed. The
+slacks are the same in both modes, because ``sens_clk`` runs at 10 ns in each.
 
 Crossing to ``clk``
 ~~~~~~~~~~~~~~~~~~~
@@ -210,7 +210,7 @@ On layout B the sign-off ``crossings`` check found 16 crossings (2 for the
 resets, 4 for the request, acknowledge and flush synchronisers, 10 for the
 held code) and none without an entry.
 
-.. list-table:: Crossing paths (sign-off run of commit 68b2bbc, layout B)
+.. list-table:: Crossing paths (sign-off run of commit 829e0db, layout B)
    :header-rows: 1
 
    * - Path

@@ -107,3 +107,6 @@ run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-27-eco-pass4-signoff,6eb41ab,sign-off,-29.59,-0.41,2.6,,0,18914,122461,make signoff THREADS=12: 25 pass; slack and electrical failed only on their stale hold and slew rows; clocks open (12 port registers beyond at SS; worst +42.3 ps); 67 setup endpoints
 2026-12-27-eco-pass5,78d76a4,ECO fifth pass and final,-23.9,-0.18,0.0,,0,,,RFU_ECO_PASS=5 by hand on the fourth pass's route: 2 gates of late port registers and 38 gates of failing enables to LVT; -23.9 ps and -0.17 ns before its route; 1443 nets routed in one try; final stage by make signoff; 12 threads
 2026-12-27-eco-pass5-signoff,8f8a777,sign-off,-23.91,-0.14,2.7,,0,18914.5,122470,make signoff THREADS=12: 26 pass; slack open (33 setup endpoints; worst u_encode.e3_fit); clocks failed only on its stale port-skew row (worst port register +37.2 ps at SS); own steps as before
+2026-12-27-eco-pass6,1481609,ECO sixth pass and final (by hand),-23.8,-0.12,0.0,,0,,,RFU_ECO_PASS=6 by hand on the fifth pass's route: one setup round that only resizes (24 cells); -23.9 ps and -0.07 ns before its route; 1386 nets routed in one try; final stage by hand at 3 threads into a second build folder; 12 threads
+2026-12-27-eco-pass7,9e381a2,ECO seventh pass and final (dropped),-33.0,-0.09,0.0,,0,,,RFU_ECO_PASS=7 by hand on the sixth pass's route: buffer halfway along net14421 (142 um); -13.7 ps and -0.06 ns before its route; 1365 nets routed in one try; the route laid both halves on M2 to M4 and the final stage of make signoff read -33.0 ps; sign-off run stopped; step removed in 829e0db
+2026-12-27-eco-pass6-signoff,829e0db,sign-off,-23.85,-0.13,2.6,,0,18915.2,122471,make signoff THREADS=12: SIGNOFF OPEN; 27 pass; slack open (23 setup endpoints; worst u_encode.e3_fit); port skew met (+37.2 ps at SS); own steps as before
